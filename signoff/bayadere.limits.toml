@@ -4,6 +4,7 @@ cells = 74000                      # ceiling: twice the planned 37,000
 
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0                   # the ceiling is 'cells' itself
 
 [routing]
 top_layer = "met4"
@@ -76,3 +77,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_frame_cycles"
 max = 310000
+
+# Outline fixed at RTL freeze: 2,207.08 x 1,577.60 um (1.4:1, 45% of the free area)
+[[goal]]
+figure = "die_area_um2"
+max = 3482000
