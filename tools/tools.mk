@@ -8,6 +8,7 @@ export FLOW_BUILD := $(BUILD)/pnr
 export SYNTH_NETLIST := $(SYNTH_BUILD)/bayadere.v
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
+export SDC_MODEL := constraints/model.sdc
 export VIEWS
 export NUM_THREADS
 export PDK_ROOT
@@ -31,12 +32,18 @@ endef
 # The kit's functional models give the clock gate cell its behaviour.
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
+# A run that asks Verilator for a random start state gets a two-state random start of the design here, from the
+# run's Verilator seed. The four-state start would hold X until reset and trip the RTL's assertions.
+bench_start = $(if $(findstring +verilator+rand+reset+2,$(1)),--two-state=random:$(or $(patsubst +verilator+seed+%,%,\
+  $(filter +verilator+seed+%,$(subst @, ,$(1)))),1) --two-state-module bayadere)
+
+# $(1): RTL files, $(2): bench files, $(3): log folder, $(4): runs
 define run_bench
-	mkdir -p $(BUILD)/bench_run
-	$(foreach run,$(BENCH_RUNS),poppy sim -DFUNCTIONAL -DUNIT_DELAY= \
+	mkdir -p $(3)
+	$(foreach run,$(4),poppy sim -DFUNCTIONAL -DUNIT_DELAY= \
 	  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $(subst @, ,$(run)) --seed 1 2>&1 \
-	  | tee $(BUILD)/bench_run/$(subst @,_,$(subst =,-,$(subst +,,$(run)))).log &&) true
+	  $(1) $(2) --top $(BENCH_TOP) $(subst @, ,$(run)) $(call bench_start,$(run)) --seed 1 2>&1 \
+	  | tee $(call bench_log,$(3),$(run)) &&) true
 endef
 
 # LINT
@@ -124,13 +131,72 @@ define signoff_full
 endef
 
 # HAND-OFF VIEWS
-# The first run writes the parasitics, constraints, abstract and copies, and
-# each corner's timing model then comes from a run of its own.
+# The first run copies the parasitics and writes the constraints, abstract and
+# copies, and each corner's timing model then comes from a run of its own,
+# with the hook that aligns laypnr's timing with the sign-off timer.
+# $(1): the revision's layout folder, $(2): its views folder
 define handoff_views
-	rm -rf $(HANDOFF_BUILD)
-	mkdir -p $(HANDOFF_BUILD)/work
-	HANDOFF_BUILD=$(HANDOFF_BUILD) NUM_THREADS=$(HANDOFF_THREADS) laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 \
-	  | tee $(HANDOFF_BUILD)/work/handoff.log
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_CORNER=$(corner) NUM_THREADS=$(HANDOFF_THREADS) \
-	  laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/work/handoff_$(corner).log &&) true
+	rm -rf $(2)
+	mkdir -p $(2)/work
+	FLOW_BUILD=$(1) HANDOFF_BUILD=$(2) NUM_THREADS=$(HANDOFF_THREADS) laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 \
+	  | tee $(2)/work/handoff.log
+	$(foreach corner,$(HANDOFF_CORNERS),FLOW_BUILD=$(1) HANDOFF_BUILD=$(2) HANDOFF_CORNER=$(corner) HANDOFF_HOOK=tools/handoff_model.tcl \
+	  NUM_THREADS=$(HANDOFF_THREADS) laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(2)/work/handoff_$(corner).log &&) true
+endef
+
+# HAND-OFF CHECK
+# Three timer sessions for each corner, the flat block under the model constraints and under the functional ones,
+# and the model in its wrapper, up to HANDOFF_THREADS at once. Their reports are then compared.
+# $(1): the views folder
+HANDOFF_CHECK_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat func model,$(view)_$(corner)))
+
+define handoff_check
+	rm -rf $(1)/check
+	mkdir -p $(1)/check
+	python3 scripts/compare_models.py wrapper --netlist $(1)/bayadere.v --out $(1)/check/wrapper.v
+	printf '%s\n' $(HANDOFF_CHECK_SESSIONS) | xargs -P $(HANDOFF_THREADS) -I {} sh -c \
+	  'view=$${1%%_*}; corner=$${1#*_}; HANDOFF_BUILD=$(1) COMPARE_VIEW=$$view COMPARE_CORNER=$$corner \
+	   COMPARE_REPORT=$(1)/check/$$1.rpt sta -no_init -exit scripts/compare_models.tcl \
+	   > $(1)/check/$$1.log 2>&1' session {}
+	python3 scripts/compare_models.py compare --reports $(1)/check --corners $(HANDOFF_CORNERS) \
+	  | tee $(1)/check/comparison.txt
+endef
+
+# ECO LAYOUT
+# The stage reads the base database itself and writes the ECO build folder, so FLOW_BUILD is set for it alone.
+# $(1): a script run from the repository root, $(2): its log
+define eco_layout_run
+	mkdir -p $(ECO_BUILD)/logs
+	FLOW_BUILD=$(ECO_BUILD) ECO_BASE_BUILD=$(FLOW_BUILD) ECO_EDITS=$(ECO_EDITS) \
+	  laypnr -no_init -no_splash -exit $(1) 2>&1 | tee $(ECO_BUILD)/logs/$(2).log
+endef
+
+# ECO EQUIVALENCE
+# The ECO's routed netlist against the resynthesized patched RTL's netlist, register by register, which share
+# their names. Scan is held in functional mode as for the base, and the chain outputs are taken off both. The
+# tree builder copies clock gates, so copies are paired with their gate.
+ECO_EQ_BUILD := $(BUILD)/eco/eq
+
+define eco_equivalence
+	rm -rf $(ECO_EQ_BUILD)
+	mkdir -p $(ECO_EQ_BUILD)/in
+	cp $(EQ_LIBERTY) $(ECO_EQ_BUILD)/in/
+	python3 scripts/drop_ports.py $(ECO_SYNTH_BUILD)/bayadere.v $(ECO_EQ_BUILD)/in/golden.v --top bayadere scan_out
+	python3 scripts/drop_ports.py $(ECO_BUILD)/final.v $(ECO_EQ_BUILD)/in/netlist.v --top bayadere scan_out
+	{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/netlist.v'"; \
+	  echo "verilog_design1_top: 'bayadere'"; \
+	  echo "verilog_design2_top: 'bayadere'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'in/%',$(notdir $(EQ_LIBERTY))))]"; \
+	  echo "mode: strict"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: ['clk', 'axil_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(ECO_EQ_BUILD)/job.yaml
+	cd $$(realpath $(ECO_EQ_BUILD)) && eqcheck --config job.yaml
 endef
