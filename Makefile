@@ -26,6 +26,8 @@ BENCH_FILES := $(call design_field,d["bench"]["files"])
 BENCH_TOP := $(call design_field,[d["bench"]["top"]])
 # One word for each run of the bench, its plusargs joined by @
 BENCH_RUNS := $(call design_field,["@".join(run.split()) for run in d["bench"]["plusargs"]])
+# $(1): log folder, $(2): run
+bench_log = $(1)/$(subst @,_,$(subst =,-,$(subst +,,$(2)))).log
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -42,9 +44,10 @@ include tools/tools.mk
 PLATFORM_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                   $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all views synth floorplan pdn scan place cts check-floorplan clock-report scan-shift equivalence early lint bench \
-        model-test function reset-check ci signoff final-floorplan-check \
-        final-clock-report final-scan-shift handoff clean FORCE
+.PHONY: all views synth floorplan pdn scan place cts extract check-floorplan clock-report scan-shift equivalence early lint bench \
+        model-test function reset-check slot-check ci signoff final-floorplan-check \
+        final-clock-report final-scan-shift handoff handoff-eco handoff-check handoff-check-eco \
+        eco-sources eco-synth eco-layout eco-equivalence eco-bench eco-bench-base clean FORCE
 all: place
 
 # STAMPS
@@ -81,7 +84,7 @@ $(SYNTH_OUTPUTS) &: $(STAMPS)/synth
 # Each stage reads the database of the one before and writes its own. Flow scripts that are no stage
 # are shared by all, so they count as inputs of every stage.
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl pdn.tcl scan_replace.tcl place.tcl cts.tcl route.tcl eco.tcl finish.tcl \
-                   handoff.tcl)
+                   extract.tcl handoff.tcl eco_burst.tcl)
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS := $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER) $(VIEW_FILES) \
                  $(CELL_LIBERTY) $(FAST_LIBERTY) $(PLATFORM_FILES)
@@ -106,11 +109,17 @@ $(eval $(call layout_stage,route,route,$(FLOW_BUILD)/6_route.odb,$(FLOW_BUILD)/5
 $(eval $(call layout_stage,eco,eco,$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_route.odb))
 $(eval $(call layout_stage,finish,finish,$(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds final.png),$(FLOW_BUILD)/7_eco.odb scripts/stream_gds.py))
 
+# Parasitics of the final layout for timing and the hand-off views
+EXTRACTION_RULES := $(foreach rules,max min nom,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+FINAL_SPEF := $(addprefix $(FLOW_BUILD)/,final_max.spef final_min.spef final_nom.spef)
+$(eval $(call layout_stage,extract,extract,$(FINAL_SPEF),$(FLOW_BUILD)/final.odb $(EXTRACTION_RULES)))
+
 # CHECKS
 # These run at every call, since a check that was not run is no pass.
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	$(call layout_run,scripts/check_floorplan.tcl,check_floorplan)
 
+clock-report: export CLOCK_PARASITICS := estimated
 clock-report: $(FLOW_BUILD)/5_cts.odb
 	$(call layout_run,scripts/clock_insertion.tcl,clock_insertion)
 
@@ -147,35 +156,161 @@ final-floorplan-check: $(FLOW_BUILD)/final.odb
 	$(call layout_run,scripts/check_floorplan.tcl,check_floorplan_final)
 
 final-clock-report: export CLOCK_DB := $(FLOW_BUILD)/final.odb
-final-clock-report: $(FLOW_BUILD)/final.odb
+final-clock-report: export CLOCK_PARASITICS := extracted
+final-clock-report: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
 	$(call layout_run,scripts/clock_insertion.tcl,clock_insertion_final)
 
 final-scan-shift: $(FLOW_BUILD)/final.v
 	$(call scan_shift,$(FLOW_BUILD)/final.v)
 
-signoff: $(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds) reset-check final-floorplan-check \
-         final-clock-report final-scan-shift
+signoff: $(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds) reset-check slot-check final-floorplan-check \
+         final-clock-report final-scan-shift handoff handoff-check
 	$(signoff_full)
 
 # HAND-OFF
-# Views of the finished block for the level above. They are written again at every call.
-HANDOFF_BUILD := $(BUILD)/handoff
+# Views of a finished revision for the level above, written again at every call. The base revision's layout is in
+# FLOW_BUILD and the ECO revision's in ECO_BUILD, with the same file names.
+HANDOFF_ROOT := $(BUILD)/handoff
+HANDOFF_BUILD := $(HANDOFF_ROOT)/base
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_BUILD := $(BUILD)/eco/pnr
+ECO_SPEF := $(addprefix $(ECO_BUILD)/,final_max.spef final_min.spef final_nom.spef)
 
-handoff: $(FLOW_BUILD)/final.odb
-	$(handoff_views)
+handoff: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
+	$(call handoff_views,$(FLOW_BUILD),$(HANDOFF_BUILD))
+
+handoff-eco: $(ECO_BUILD)/final.odb $(ECO_SPEF)
+	$(call handoff_views,$(ECO_BUILD),$(HANDOFF_ROOT)/eco)
+
+# The ECO layout has no extract stage of its own, so the base's script runs on it.
+$(ECO_SPEF) &: $(ECO_BUILD)/final.odb $(EXTRACTION_RULES) flow/extract.tcl
+	$(call eco_layout_run,flow/extract.tcl,extract)
+
+# Each timing model against flat timing of its revision at its corner, on the views as they stand.
+handoff-check:
+	$(call handoff_check,$(HANDOFF_BUILD))
+
+handoff-check-eco:
+	$(call handoff_check,$(HANDOFF_ROOT)/eco)
+
+# ECO LAYOUT
+# The ECO revision's RTL is the base RTL with the patch applied, in a folder of its own with its own design.json.
+# Its layout is the base's routed database with the changed logic written in by hand-made edits, not a new flow.
+ECO_ROOT := $(BUILD)/eco
+ECO_SOURCES := $(ECO_ROOT)/src
+ECO_SYNTH_BUILD := $(ECO_ROOT)/syn
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_OUTPUTS := $(ECO_SYNTH_BUILD)/bayadere.v $(ECO_SYNTH_BUILD)/cells.rpt
+
+# New registers and the one whose next state changes, as the synthesized netlist names them without bit or suffix
+ECO_REGISTERS := u_sequencer.left_release_due u_sequencer.prior_left_tile_row u_prior_strip.left_bound \
+                 u_prior_strip.prior_tready
+ECO_EDITS := $(ECO_BUILD)/edits.tcl
+ECO_LAYOUT_OUTPUTS := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final.gds chains.txt)
+
+eco-synth: $(ECO_SYNTH_OUTPUTS)
+
+$(STAMPS)/eco-synth: FORCE | $(VIEW_FILES) $(ECO_SOURCES)/design.json
+	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_HELPER) $(VIEW_FILES) \
+	  $(CELL_LIBERTY) $(PLATFORM_FILES),$(synthesis_version))
+
+$(ECO_SYNTH_OUTPUTS): SYNTH_BUILD := $(ECO_SYNTH_BUILD)
+$(ECO_SYNTH_OUTPUTS): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_OUTPUTS) &: $(STAMPS)/eco-synth
+	$(synthesize)
+
+# The edits are made from the netlists of both revisions, and the stage runs on the base's routed database.
+# The base layout is taken as found, so that no ECO target rebuilds it.
+eco-layout: $(firstword $(ECO_LAYOUT_OUTPUTS))
+
+$(STAMPS)/eco-edits: FORCE | $(ECO_SYNTH_OUTPUTS)
+	$(call stamp,$(ECO_SYNTH_BUILD)/bayadere.v $(FLOW_BUILD)/final.v scripts/eco_cone.py,$(ECO_REGISTERS))
+
+$(ECO_EDITS): $(STAMPS)/eco-edits
+	mkdir -p $(@D)
+	python3 scripts/eco_cone.py --patched $(ECO_SYNTH_BUILD)/bayadere.v --base $(FLOW_BUILD)/final.v \
+	  --registers $(ECO_REGISTERS) --liberty $(CELL_LIBERTY) $(filter %.lib,$(VIEW_FILES)) --out $@ 2>&1 \
+	  | tee $(ECO_BUILD)/eco_cone.log
+
+$(STAMPS)/eco-layout: FORCE | $(ECO_EDITS)
+	$(call stamp,flow/eco_burst.tcl $(ECO_EDITS) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/chains.txt scripts/stream_gds.py \
+	  $(LAYOUT_INPUTS),$(layout_version) threads $(NUM_THREADS))
+
+$(ECO_LAYOUT_OUTPUTS) &: $(STAMPS)/eco-layout
+	$(call eco_layout_run,flow/eco_burst.tcl,eco_burst)
+
+# The ECO's routed netlist against the resynthesized patched RTL
+eco-equivalence: $(ECO_BUILD)/final.v $(ECO_SYNTH_OUTPUTS)
+	$(eco_equivalence)
+
+# ECO
+# The ECO revision's sources are a copy of rtl/, tb/ and design.json with eco/*.patch applied in name order, the RTL
+# change and then the bench's. Every hunk must apply without fuzz. The copied design.json names the files from the
+# repository root, so that sign-off can read it too.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_field = $(shell python3 -c 'import json; d = json.load(open("$(ECO_SOURCES)/design.json")); print(" ".join($(1)))')
+ECO_BENCH_RTL = $(call eco_field,d["files"])
+ECO_BENCH_FILES = $(call eco_field,d["bench"]["files"])
+ECO_BENCH_RUNS = $(call eco_field,["@".join(run.split()) for run in d["bench"]["plusargs"]])
+ECO_BENCH_LOGS := $(ECO_ROOT)/bench_run
+ECO_BASE_LOGS := $(ECO_ROOT)/bench_base
+# The run that holds the directed test of the 8-beat prior bursts
+ECO_TEST_RUN := +test=frames
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+$(ECO_SOURCES)/design.json $(ECO_RTL_FILES) &: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES) design.json
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -F 0 -d $(ECO_SOURCES) --no-backup-if-mismatch < $(patch) &&) true
+	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SOURCES)/\1/#' $(ECO_SOURCES)/design.json
+
+# $(1): log folder, $(2): runs. A run passes only when the last BENCH line of its log is BENCH PASS, because the
+# simulator ends with status 0 after a failing bench.
+define bench_verdict
+	@failed=0; $(foreach run,$(2),if grep '^BENCH' $(call bench_log,$(1),$(run)) | tail -n 1 | grep -qx 'BENCH PASS'; \
+	  then echo "pass  $(subst @, ,$(run))"; else echo "FAIL  $(subst @, ,$(run))"; failed=1; fi;) exit $$failed
+endef
+
+eco-bench: eco-sources
+	$(call run_bench,$(ECO_BENCH_RTL),$(ECO_BENCH_FILES),$(ECO_BENCH_LOGS),$(ECO_BENCH_RUNS))
+	$(call bench_verdict,$(ECO_BENCH_LOGS),$(ECO_BENCH_RUNS))
+
+# The ECO's bench against the base RTL, which its directed test must fail. The target shows the first failing line.
+eco-bench-base: eco-sources
+	$(call run_bench,$(RTL_FILES),$(ECO_BENCH_FILES),$(ECO_BASE_LOGS),$(ECO_TEST_RUN))
+	@if grep -qx 'BENCH PASS' $(call bench_log,$(ECO_BASE_LOGS),$(ECO_TEST_RUN)); then \
+	  echo "eco-bench-base: $(ECO_TEST_RUN) passes on the base RTL"; exit 1; fi
+	grep -m 1 '^BENCH FAIL \[cycle [0-9]*\] burst room: ' $(call bench_log,$(ECO_BASE_LOGS),$(ECO_TEST_RUN))
+
+# SLOT CHECK
+# Every bench run with the strip slot checker bound to both strips. The checker reaches inside the design, which
+# the sign-off bench may not, so it has a build of its own. The simulator's four-state random start trips the RTL
+# assertions in the resets run, so this build uses Verilator, as the sign-off bench does.
+SLOT_CHECK_BUILD := $(BUILD)/slot_check
+SLOT_CHECK_FILES := $(RTL_FILES) $(BENCH_FILES) tb/strip_checker.sv
+
+slot-check:
+	rm -rf $(SLOT_CHECK_BUILD)
+	mkdir -p $(SLOT_CHECK_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --Mdir $(SLOT_CHECK_BUILD)/obj --top-module $(BENCH_TOP) -o bench -j $(NUM_THREADS) \
+	  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SLOT_CHECK_FILES) \
+	  > $(SLOT_CHECK_BUILD)/verilate.log 2>&1
+	python3 scripts/slot_check.py --bench $(SLOT_CHECK_BUILD)/obj/bench --out $(SLOT_CHECK_BUILD)/runs
 
 # CONTINUOUS INTEGRATION
 # Sources, then the flow through placement with its own checks. Each target fails the run on a miss.
-CI_STEPS := model-test function reset-check place check-floorplan scan-shift equivalence early
+CI_STEPS := model-test function reset-check slot-check place check-floorplan scan-shift equivalence early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 bench:
-	$(run_bench)
+	$(call run_bench,$(RTL_FILES),$(BENCH_FILES),$(BUILD)/bench_run,$(BENCH_RUNS))
 
 clean:
 	rm -rf $(STAMPS) $(VIEWS) $(SYNTH_BUILD) $(FLOW_BUILD) $(EQ_BUILD) $(BUILD)/bench_run $(BUILD)/signoff/bayadere.early \
-	  $(HANDOFF_BUILD)
+	  $(HANDOFF_ROOT)

@@ -148,6 +148,8 @@ proc new_stage {name x y input_net} {
   [$second findITerm A] connect $middle_net
   set output_net [odb::dbNet_create $block "${name}_net"]
   [$second findITerm Y] connect $output_net
+  $middle_net setSigType CLOCK
+  $output_net setSigType CLOCK
   lappend trunk_cells $first $second
   lappend trunk_nets [$middle_net getName] [$output_net getName]
   return $output_net
@@ -414,7 +416,25 @@ dict for {trunk_index tap_inputs} $feeds {
   spread_taps [lindex $trunk_outputs $trunk_index] $trunk_point $by_distance
 }
 
-# The trunk and its ribs run on met3 and met4 at twice the width and spacing
+# UNUSED TRUNK END
+# A stage past the last one that feeds a tap would drive nothing
+set last_used [tcl::mathfunc::max {*}[dict keys $feeds]]
+for {set index [expr {[llength $trunk_points] - 1}]} {$index > $last_used} {incr index -1} {
+  foreach suffix {a b} {
+    set inst [$block findInst clock_trunk_${index}_$suffix]
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+    odb::dbInst_destroy $inst
+  }
+  foreach net_name [list clock_trunk_${index}_net_a clock_trunk_${index}_net] {
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net_name]
+    odb::dbNet_destroy [$block findNet $net_name]
+  }
+  puts "cts: trunk stage $index feeds no tap and is removed"
+}
+
+# The trunk and its ribs run on met3 and met4 at twice the width and spacing.
+# They are marked as clock nets, since the router keeps only clock nets to
+# the clock layers.
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 foreach net_name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net_name
@@ -463,6 +483,10 @@ proc add_pads {tap input count label} {
 }
 
 set pad_delay 0.2
+# Taps are padded to within this of the latest tap. Routed ribs read up to
+# 0.35 ns slower than their estimate, and a padded tap then set the latest
+# sink, so the pads stop short.
+set pad_allowance 0.15
 set target ""
 set padding [open $build_dir/cts_padding.rpt w]
 for {set round 0} {$round < 4} {incr round} {
@@ -476,7 +500,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    set target [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - $pad_allowance}]
   }
   set added 0
   dict for {index tap_entry} $taps {
@@ -582,7 +606,7 @@ save_stage 5_cts
 write_def $build_dir/5_cts.def
 
 set report [open $build_dir/cts.rpt w]
-puts $report "trunk stages     [llength $trunk_points]"
+puts $report "trunk stages     [expr {$last_used + 1}]"
 puts $report "rib stages       $rib_count"
 puts $report "taps             [dict size $taps] ([llength $gates] gates copied by cluster)"
 puts $report [format "core mean        %.3f ns" [mean_latency $core_sinks]]

@@ -119,3 +119,21 @@ area without fill.
      - 0
      - 0.477
      - Second whole sign-off run
+   * - C1
+     - clock report on extracted wires of S2's layout, clk insertion 3.637 ns at ss, over 3.5 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.477
+     - Insertion delay on extracted wires
+   * - R8
+     - clock padding to 0.15 ns below the latest tap, to GDS; clk insertion 3.411 ns extracted
+     - 0.696
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 0.474
+     - Clock padding for extracted ribs

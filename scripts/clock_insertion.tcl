@@ -1,5 +1,5 @@
 # SETTINGS
-# Environment variables override the database and the limits (ns).
+# Environment variables override the database, the parasitics and the limits (ns).
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -18,6 +18,7 @@ foreach name {FLOW_BUILD SDC_FUNC VIEWS PLATFORM_DIR PDK_ROOT} {
   }
 }
 set database [setting CLOCK_DB $::env(FLOW_BUILD)/5_cts.odb]
+set parasitics [setting CLOCK_PARASITICS estimated]
 set insertion_limit [setting INSERTION_LIMIT 3.5]
 set skew_limit [setting SKEW_LIMIT 0.6]
 set balance_limit [setting BALANCE_LIMIT 0.6]
@@ -25,8 +26,57 @@ if {![file exists $database]} {
   fail "no database $database"
 }
 
-# SLOW CORNER ONLY
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# CORNERS
+# Each corner's extraction rules. Insertion and skew are held to their limits
+# at the slow corner, and the balance between the clocks at every corner.
+set corner_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set limit_corner ss_100C_1v60
+
+switch $parasitics {
+  estimated {
+    set corner $limit_corner
+  }
+  extracted {
+    set spef_files [dict create]
+    dict for {name rules} $corner_rules {
+      set spef_file [file rootname $database]_$rules.spef
+      if {![file exists $spef_file] || [file size $spef_file] == 0} {
+        fail "no parasitics $spef_file for $name"
+      }
+      dict set spef_files $name $spef_file
+    }
+
+    # Each corner is timed in a session of its own, so that no library or
+    # parasitics of another corner are loaded beside it.
+    if {![info exists ::env(CLOCK_CORNER)]} {
+      set script_file [file normalize [info script]]
+      set failed {}
+      foreach name [dict keys $corner_rules] {
+        set ::env(CLOCK_CORNER) $name
+        if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $script_file >@ stdout 2>@ stderr}]} {
+          lappend failed $name
+        }
+      }
+      if {[llength $failed] > 0} {
+        puts stderr "clock_insertion: FAIL at [join $failed {, }]"
+        exit 1
+      }
+      puts "clock_insertion: PASS on extracted parasitics at [join [dict keys $corner_rules] {, }]"
+      exit 0
+    }
+    set corner $::env(CLOCK_CORNER)
+    if {![dict exists $corner_rules $corner]} {
+      fail "no corner $corner, expected one of [dict keys $corner_rules]"
+    }
+  }
+  default {
+    fail "CLOCK_PARASITICS is $parasitics, expected estimated or extracted"
+  }
+}
+
+# DESIGN
+# The SRAMs have a typical view only, which serves every corner.
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
   set views [glob -nocomplain $::env(VIEWS)/$macro*.lib]
   if {[llength $views] != 1} {
@@ -38,12 +88,71 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# PARASITICS
+# Placement estimates serve the trial tree alone. A routed database is timed
+# on its extracted files only.
+if {$parasitics eq "estimated"} {
+  if {$routed} {
+    fail "$database is routed, so it is timed on extracted parasitics (CLOCK_PARASITICS=extracted)"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set source "estimated from placement, trial tree only"
+} else {
+  if {!$routed} {
+    fail "$database has no routed wires to go with [dict get $spef_files $corner]"
+  }
+  read_spef [dict get $spef_files $corner]
+  set source "extracted, [dict get $spef_files $corner]"
+}
+puts "corner   $corner, parasitics $source"
+
+# A clock net that the file leaves out would be timed without wires
+if {$parasitics eq "extracted"} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    fail "no count of unannotated drivers"
+  }
+  set listed 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+      continue
+    }
+    incr listed
+    set driver [get_pins -quiet [string map {\\ {}} $pin_name]]
+    if {[llength $driver] != 1} {
+      set driver [get_ports -quiet [string map {\\ {}} $pin_name]]
+    }
+    if {[llength $driver] != 1} {
+      fail "unannotated driver $pin_name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0 || $net eq "NULL"} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[llength [get_property $load clocks]] > 0} {
+        fail "clock net of $pin_name has no parasitics in [dict get $spef_files $corner]"
+      }
+    }
+  }
+  if {$listed != $count} {
+    fail "$count unannotated drivers counted but $listed listed"
+  }
+}
 
 # SINKS
 # Register clock pins of each clock. The SRAM clock pins count as register
-# clock pins, and every clock pin of a macro must belong to some clock.
+# clock pins, and every macro pin that a clock reaches must be one of them.
 set macro_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -66,14 +175,68 @@ foreach clock_name {clk axil_clk} {
     dict set clocked_pins [get_full_name $pin] 1
   }
 }
+set macro_clock_pins 0
 dict for {name -} $macro_names {
+  set found 0
   foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
-    if {[get_property $pin is_register_clock] && ![dict exists $clocked_pins [get_full_name $pin]]} {
-      fail "macro clock pin [get_full_name $pin] is reached by neither clock"
+    if {![get_property $pin is_register_clock] && [llength [get_property $pin clocks]] == 0} {
+      continue
     }
+    if {![dict exists $clocked_pins [get_full_name $pin]]} {
+      fail "macro clock pin [get_full_name $pin] is no sink of either clock"
+    }
+    incr found
   }
+  if {$found == 0} {
+    fail "macro $name has no clock pin among the sinks"
+  }
+  incr macro_clock_pins $found
+}
+puts "macros   [dict size $macro_names] with $macro_clock_pins clock pins, all among the sinks"
+
+# CLOCK PATHS
+# The path from the clock port to a sink, walked back through each driver's
+# clock input. Each pin shows its latest rising and falling arrival, since
+# the trunk's inverters change the edge from stage to stage.
+proc path_line {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  return [format "           %7.3f r %7.3f f  %s (%s)" [get_property $pin arrival_max_rise] \
+    [get_property $pin arrival_max_fall] [get_full_name $pin] $cell]
 }
 
+proc clock_path {sink} {
+  set lines {}
+  set pin $sink
+  while {1} {
+    lappend lines [path_line $pin]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port] == 1} {
+        lappend lines "                              port [get_full_name $port]"
+      } else {
+        lappend lines "                              no single driver of [get_full_name $net]"
+      }
+      break
+    }
+    lappend lines [path_line $driver]
+    set pin ""
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] > 0} {
+        set pin $input
+        break
+      }
+    }
+    if {$pin eq ""} {
+      lappend lines "                              no clock input of [get_full_name $driver]"
+      break
+    }
+  }
+  return [lreverse $lines]
+}
+
+# FIGURES
 set figures [dict create]
 set failures {}
 foreach clock_name {clk axil_clk} {
@@ -84,8 +247,7 @@ foreach clock_name {clk axil_clk} {
   if {[llength $sinks] == 0} {
     fail "$clock_name reaches no clock pin"
   }
-  set latest ""
-  set earliest ""
+  set arrivals {}
   set total 0.0
   set macro_pins 0
   foreach pin $sinks {
@@ -96,42 +258,55 @@ foreach clock_name {clk axil_clk} {
     if {[is_macro_pin $pin]} {
       incr macro_pins
     }
-    if {$latest eq "" || $arrival > [lindex $latest 0]} {
-      set latest [list $arrival [get_full_name $pin]]
-    }
-    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-      set earliest [list $arrival [get_full_name $pin]]
-    }
+    lappend arrivals [list $arrival $pin]
     set total [expr {$total + $arrival}]
   }
+  set arrivals [lsort -real -decreasing -index 0 $arrivals]
+  lassign [lindex $arrivals 0] insertion latest_pin
+  lassign [lindex $arrivals end] earliest earliest_pin
   set mean [expr {$total / [llength $sinks]}]
-  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  dict set figures $clock_name mean $mean
+  set skew [expr {$insertion - $earliest}]
+  dict set figures $clock_name insertion $insertion
   puts [format "%-8s %6d sinks (%d macro pins)  insertion %.3f ns  earliest %.3f ns  mean %.3f ns  skew %.3f ns" \
-    $clock_name [llength $sinks] $macro_pins [lindex $latest 0] [lindex $earliest 0] $mean $skew]
-  puts "         latest   [lindex $latest 1]"
-  puts "         earliest [lindex $earliest 1]"
-  if {[lindex $latest 0] > $insertion_limit} {
-    lappend failures [format "%s insertion %.3f ns over %.3f ns" $clock_name [lindex $latest 0] $insertion_limit]
+    $clock_name [llength $sinks] $macro_pins $insertion $earliest $mean $skew]
+  puts "         latest   [get_full_name $latest_pin]"
+  puts "         earliest [get_full_name $earliest_pin]"
+  puts "         latest five"
+  foreach entry [lrange $arrivals 0 4] {
+    lassign $entry arrival pin
+    puts [format "           %7.3f  %s" $arrival [get_full_name $pin]]
   }
-  if {$skew > $skew_limit} {
-    lappend failures [format "%s skew %.3f ns over %.3f ns" $clock_name $skew $skew_limit]
+  puts "         path to the latest"
+  puts [join [clock_path $latest_pin] \n]
+  if {$corner eq $limit_corner} {
+    if {$insertion > $insertion_limit} {
+      lappend failures [format "%s insertion %.3f ns over %.3f ns" $clock_name $insertion $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "%s skew %.3f ns over %.3f ns" $clock_name $skew $skew_limit]
+    }
   }
 }
 
 # The AXI4-Lite tree is balanced to the core tree, since the crossings
 # between the two clocks are timed paths
-set balance [expr {abs([dict get $figures axil_clk mean] - [dict get $figures clk mean])}]
-puts [format "balance  axil_clk mean to clk mean %.3f ns" $balance]
-if {$balance > $balance_limit} {
-  lappend failures [format "axil_clk and clk means differ by %.3f ns, over %.3f ns" $balance $balance_limit]
+set balance [expr {[dict get $figures axil_clk insertion] - [dict get $figures clk insertion]}]
+puts [format "balance  axil_clk insertion less clk insertion %+.3f ns" $balance]
+if {abs($balance) > $balance_limit} {
+  lappend failures [format "axil_clk and clk insertions differ by %.3f ns, over %.3f ns" [expr {abs($balance)}] \
+    $balance_limit]
 }
 
+if {$corner eq $limit_corner} {
+  set checked "insertion <= $insertion_limit ns, skew <= $skew_limit ns, balance <= $balance_limit ns"
+} else {
+  set checked "balance <= $balance_limit ns; insertion and skew are held at $limit_corner"
+}
 if {[llength $failures] > 0} {
   foreach failure $failures {
-    puts stderr "clock_insertion: FAIL: $failure"
+    puts stderr "clock_insertion: FAIL: $corner, $failure"
   }
   exit 1
 }
-puts "clock_insertion: PASS (insertion <= $insertion_limit ns, skew <= $skew_limit ns, balance <= $balance_limit ns)"
+puts "clock_insertion: PASS at $corner ($checked)"
 exit 0
