@@ -30,15 +30,29 @@ First review
      - Occupancy kept as row pointers. The lowest live prior row becomes
        ``8i`` when the gap with the warp of tile (i, 15) ends, and the
        pointers clear after the frame.
-     - ``test=frames`` and ``test=workload``: back-to-back frames at N = 16,
-       64 and 512 in which every row is distinct, so a slot read too early or
-       too late changes the output.
+     - ``test=frames`` and ``test=workload``: back-to-back CONTINUOUS frames
+       at N = 16, 64 and 512 in which every row is distinct, so a slot read
+       too early or too late changes the output. The slot checker in
+       ``tb/strip_checker.sv``, bound to both strips, stops at the first read
+       word that does not hold the row and frame that the schedule asks for.
+       It passed all twelve runs and failed on a release at tile column 14:
+       ``prior slot 26 bank 4, warp tile 159 read 0: expected row 70 of frame
+       1 (slot 26), found row 114 of frame 1`` (``test=workload``). It runs in
+       ``make slot-check`` and CI, not in the sign-off bench, which may not
+       reach inside the design.
    * - O2
      - In CONTINUOUS mode the next frame's first rows overwrite slots that
        still hold the last rows of the current frame.
      - serious
      - A stream takes no beat past the frame's 16N-th until the frame ends.
      - ``test=frames`` and ``test=workload`` with both streams always valid.
+       The slot checker failed on row pointers that are not cleared at the
+       frame start: ``prior slot 0 bank 0, SAD tile 1 offset 6 kernel row 0:
+       expected row 0 of frame 4 (slot 0), found row 44 of frame 4``
+       (``test=frames``). It also failed on a frame that ends while its last
+       slot still reads: ``prior slot 15 bank 4, warp tile 31 read 0:
+       expected row 15 of frame 1 (slot 15), found row 15 of frame 2``
+       (``test=frames``).
    * - O3
      - Current beats written only in gap cycles cannot fill the 192 beats that
        tile (0, 0) needs.

@@ -53,9 +53,13 @@ and the IR drop are estimates.
 * One mutant survives: the lost reset of the sequencer's restart flag. The
   flag clears itself in the first cycle of any legal reset, so no test within
   the interface's reset rules can show it.
-* The testbench sees only ports, so a strip slot read too early or too late
-  (design review O1 and O2) shows only as an output mismatch, in frames whose
-  rows are all distinct.
+* The strip slot checker (design review O1 and O2) reaches inside the design,
+  which the sign-off bench may not, so it runs in its own build (``make
+  slot-check``, in CI) and not in the sign-off command's bench, gate
+  simulation or mutants.
+* The simulator's own runs of the bench (``make bench``) fail in the resets
+  run: from its four-state random start, the RTL assertions fire before the
+  reset has acted. The sign-off bench and ``make slot-check`` pass there.
 * The own clock report times the final database on estimated wires; the
   sign-off run's extracted figures count registers only.
 * The IR drop is fed at both ends of every met5 strap, with ideal supplies.
