@@ -118,24 +118,113 @@ Hand-off views
 --------------
 
 Both revisions, the base and the ECO, are handed off with the same set of
-views, built from the signed-off database.
+views, each built from its own signed-off database. ``make handoff`` writes
+the base revision's views to ``build/handoff/base``, and ``make handoff-eco``
+writes the ECO revision's to ``build/handoff/eco``.
 
-=============  ================================================================
-View           Content
-=============  ================================================================
-GDS            the block, with the SRAM layouts merged
-LEF            abstract of the outline, pins and blockages
-Liberty        timing model of the ports at the slow and the fast corner
-Netlist        flat Verilog netlist with the scan chains
-SPEF           parasitics of the routed block
-SDC            the block's constraints, one file per mode
-=============  ================================================================
+==================  ===========================================================
+View                Content
+==================  ===========================================================
+GDS                 the block, with the SRAM layouts merged
+LEF                 abstract of the outline, pins and blockages, with every
+                    met5 strap as a pin shape of its supply
+Liberty             timing model at ss_100C_1v60, tt_025C_1v80 and
+                    ff_n40C_1v95
+Model SDC           the constraints of each model, one file per corner, naming
+                    ports only
+Netlist             flat Verilog netlist with the scan chains
+SPEF                parasitics of the routed block at maximum, minimum and
+                    nominal RC, as the layout's extraction writes them
+Mode SDC            the block's constraints for ``func`` and ``shift``, for
+                    flat timing of the netlist
+==================  ===========================================================
 
 The timing, IR and ECO equivalence results go with them. The SRAMs have a
 typical Liberty view only (1.8 V, 25 C), so every timing figure through a
 macro, including the half-cycle read paths inside the block, is an estimate.
 No port path passes through a macro. The ECO revision keeps the clock tree
 and the macros of the base revision.
+
+The mode SDC files count each port budget from a register clock pin inside
+the block, so they serve flat timing only. The models come with their own.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with one corner's cell
+library and parasitics loaded: maximum RC at ss_100C_1v60, nominal at
+tt_025C_1v80 and minimum at ff_n40C_1v95. With several corners loaded,
+every model would get the slow clock-to-output.
+
+The model constraints are the functional ones with three changes:
+
+* No input has a driving cell, since the model would count it into every
+  arc. The chip times the inputs with its own drivers.
+* Every port budget counts from the clock port, ``clk`` or ``axil_clk``. The
+  functional budgets count from the mean arrival of the tree, at a register
+  that the model does not have, so each budget is moved by the insertion
+  delay at that register, late for the maximum and early for the minimum.
+  Port timing is then the same as under the functional constraints.
+* The reset release bound keeps the clock latency, and each reset budget is
+  moved by the early insertion at its synchronizer, because a model's
+  recovery arcs count from the clock port. The bound then also takes the
+  setup uncertainty, so it is 0.36 ns (``rst_n``) and 0.72 ns
+  (``axil_rst_n``) stricter than in the functional mode.
+
+The insertion delays that the model constraints carry, in ns (run H1):
+
+=============  =========  =========  ==============  ==============  ==========  ===============
+Corner         ``clk``    ``clk``    ``axil_clk``    ``axil_clk``    ``rst_n``   ``axil_rst_n``
+               late       early      late            early           recovery    recovery
+=============  =========  =========  ==============  ==============  ==========  ===============
+ss_100C_1v60   2.695      2.438      3.034           2.745           2.303       2.739
+tt_025C_1v80   1.520      1.375      1.670           1.511           1.292       1.513
+ff_n40C_1v95   1.033      0.935      1.107           1.001           0.877       1.002
+=============  =========  =========  ==============  ==============  ==========  ===============
+
+A model's setup and hold arcs include the block's derates, and its delay
+arcs include none. The model SDC therefore keeps the 5% cell derates, and
+the chip must derate the block's cell as it derates its own cells, with no
+derate on timing checks. The router times the inputs of a gate that carry
+one signal as switching together, where the sign-off timer takes them one by
+one, so the models are written with them taken one by one.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` compares each model with flat timing of the routed
+block at its corner. Flat timing reads the routed netlist and the corner's
+SPEF in the open timer, one corner per session, under the model
+constraints. The model is timed as the only cell of a wrapper under its own
+SDC. For every port we compare the worst setup and hold slack from an input
+to a timing check, and the longest and shortest delay from the clock edge at
+the clock port to an output. A port fails when the model differs from flat
+timing by more than 25 ps or 2% of the flat figure, whichever is larger.
+Flat timing is also repeated under the functional constraints less their
+driving cells, and every port budget but the resets' must match there too.
+
+Run H1, made from commit 5dd2f84, passed at all three corners. The
+functional and the model constraints gave the same figures within 0.01 ps at
+every port but the resets.
+
+=============  ===================  ===========================================
+Corner         Largest difference   Port and figure
+=============  ===================  ===========================================
+ss_100C_1v60   -5.2 ps              ``blend_tdata[62]``, shortest clock to output
+tt_025C_1v80   -3.5 ps              ``cur_tready``, shortest clock to output
+ff_n40C_1v95   +2.5 ps              ``scan_out[5]``, longest clock to output
+=============  ===================  ===========================================
+
+With the router's default for joint inputs, the first pass of H1 missed at
+the hold of ``s_axil_wvalid``, by 26.6 ps at ss_100C_1v60 (15.0 and 8.7 ps at
+the other corners), on one and-or gate whose two inputs carry the write
+enable.
+
+The check does not cover the shift mode, for which no model is written, nor
+the release paths that end at the test-mode bypass of each synchronizer,
+where case analysis leaves no timing check. Both timings read the same
+netlist and SPEF, so the extraction itself is not compared. The ECO
+revision's views are not written yet.
 
 Power
 -----

@@ -1,9 +1,6 @@
 set ::clock_tree_built 1
 set top_module bayadere
 set handoff_dir $::env(HANDOFF_BUILD)
-set work_dir $handoff_dir/work
-file mkdir $work_dir
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
 proc require_written {files} {
@@ -17,10 +14,11 @@ proc require_written {files} {
 
 # TIMING MODEL
 # One corner alone is loaded in this session, since with several loaded every
-# model gets the slow clock-to-output. The constraints leave out the driving
-# cells, which the model would otherwise count into every arc.
+# model gets the slow clock-to-output. The model constraints leave out the
+# driving cells, which the model would otherwise count into every arc, and
+# name the clock ports only.
 proc write_corner_model {corner} {
-  global handoff_dir work_dir top_module corner_rules
+  global handoff_dir top_module corner_rules
   set_thread_count $::env(NUM_THREADS)
   set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
   read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -29,21 +27,34 @@ proc write_corner_model {corner} {
   }
   read_db $::env(FLOW_BUILD)/final.odb
 
-  set sdc_file $work_dir/func_without_drivers.sdc
-  set source [open $::env(SDC_FUNC)]
-  set target [open $sdc_file w]
+  # Timer settings where the router's timing differs from the sign-off timer
+  if {[info exists ::env(HANDOFF_HOOK)]} {
+    source $::env(HANDOFF_HOOK)
+  }
+
+  # The parasitics come first, since the constraints measure the tree's insertion.
+  read_spef $handoff_dir/${top_module}_[dict get $corner_rules $corner].spef
+  read_sdc $::env(SDC_MODEL)
+
+  set model_file $handoff_dir/${top_module}_$corner.lib
+  set model_sdc $handoff_dir/${top_module}_$corner.sdc
+  write_timing_model -library_name ${top_module}_$corner $model_file
+
+  # The model's checks hold the derates and its delay arcs hold none, so the
+  # written constraints keep the global derates. The SRAM derates and the
+  # design name are dropped, since the level above has neither.
+  set written_sdc $handoff_dir/work/${top_module}_$corner.sdc
+  write_sdc $written_sdc
+  set source [open $written_sdc]
+  set target [open $model_sdc w]
   foreach line [split [read $source] \n] {
-    if {![string match "set_driving_cell *" [string trimleft $line]]} {
+    if {![string match "*get_lib_cells*" $line] && ![string match "current_design *" $line]} {
       puts $target $line
     }
   }
   close $source
   close $target
-  read_sdc $sdc_file
-
-  read_spef $handoff_dir/${top_module}_[dict get $corner_rules $corner].spef
-  write_timing_model -library_name ${top_module}_$corner $handoff_dir/${top_module}_$corner.lib
-  require_written [list $handoff_dir/${top_module}_$corner.lib]
+  require_written [list $model_file $model_sdc]
 }
 
 if {[info exists ::env(HANDOFF_CORNER)]} {
@@ -56,18 +67,19 @@ open_stage final
 set block [ord::get_db_block]
 
 # PARASITICS
-# The kit's rules, as in the route stage. The nominal file serves the typical
-# model only.
-define_process_corner -ext_model_index 0 X
+# Copies of the extract stage's files, made with the kit's rules and cut
+# resistances. The nominal file serves the typical model only.
 foreach rules {max min nom} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $handoff_dir/${top_module}_$rules.spef
+  set spef_file $build_dir/final_$rules.spef
+  require_written [list $spef_file]
+  file copy -force $spef_file $handoff_dir/${top_module}_$rules.spef
 }
 
 # MODE CONSTRAINTS
 # Written by the timer after the tree, so they read without the sign-off
 # helper. Each port budget names the register clock pin whose latency the
-# helper chose as the mean arrival.
+# helper chose as the mean arrival, so these serve flat timing of the netlist
+# only, and the models have constraints of their own.
 foreach mode {func shift} {
   write_sdc -mode $mode $handoff_dir/${top_module}_$mode.sdc
 }
