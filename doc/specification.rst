@@ -888,3 +888,101 @@ holds CTRL, IRQ_ENABLE and the shadow configuration, sets DONE and
 FRAMING_ERR from the core's two-cycle pulses, reads the core's counters, and
 drives ``irq``. The register map and every access rule are in the interface
 document.
+
+ECO revision: 8-beat prior bursts
+---------------------------------
+
+Once the frame DMA reads the prior frame in 8-beat bursts, prior TREADY may
+fall only between bursts and rises only when the strip has room for eight
+beats. The base revision already meets both rules, since it counts room in
+whole rows and TREADY falls only after beat 15 of a row. The ECO revision
+therefore counts room in bursts. The two halves of a prior row slot, beats
+0..7 (columns 0..63) and beats 8..15 (columns 64..127), are released
+separately, each when the last tile that reads it retires. The change lies
+in the prior strip's write control and in the sequencer's occupancy
+pointers, which drive the bank write ports beside the macros, and in the
+port-1 enables of four banks.
+
+Release of the left half
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile of column j reads the 32 samples from column 8j-8, so columns 0..63
+are read by tile columns 0..8 only (tile 8 reads columns 56..87). The
+window of tile 14 also takes words 0 and 1 of its rows, that of tile 15
+words 0..3 and that of tile 0 words 30 and 31, past the frame edges. The
+rotator replaces those samples by edge replication and never uses them.
+Rows below 8i are read by the warps of tile row i and by the SADs of tile
+row i+1. The warp of (i, 8) runs in the gap of slot 16i+26, in which the SAD
+of (i+1, 10) runs, so when that gap ends no tile left reads columns 0..63 of
+rows below 8i.
+
+* When the gap that holds the warp of (i, 8) ends, the lowest live left row
+  becomes ``8i``. It is held as the tile row i (``prior_left_tile_row``) and
+  is 0 at frame start and after a core reset.
+* The lowest live row of the base revision, now the right half's, still
+  moves at the gap of (i, 15).
+* A prior beat b of row r may be written when ``r < left + 44`` for
+  b % 16 < 8, and when ``r < low + 44`` for b % 16 >= 8. The left pointer is
+  never below the right one, so the halves of a slot are overwritten in row
+  order.
+* Row 8i+36 can then take its beats 0..7 while the warps of (i, 14) and
+  (i, 15) still read row 8i-8 in the same slot, and a write and a read of
+  one word could meet in a cycle. The banks that would read words past the
+  right frame edge (banks 0 and 1 for tile 14, banks 0..3 for tile 15) are
+  therefore not enabled on port 1, so port 0 still never writes the word
+  that port 1 reads.
+
+Beat counter and TREADY
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip's beat counter ``wr_beat`` counts the beats of a row. Its bit 3
+selects the half, and so the bound, and bits 2..0 count the beats of a
+burst. TREADY for the next cycle is decided for the position of the next
+beat, the count plus the beat in the input register and the beat taken now,
+as in the base revision. The room of a burst is judged at its first beat,
+and both bounds only grow within a frame, so TREADY falls only after the
+eighth beat of a burst. The left bound follows the left pointer one cycle
+later and the right bound the lowest live row two cycles later.
+
+With the stream waiting at beat 0 of row r = 8i + 36, the first row that
+the new left pointer admits, TREADY rises in the third cycle after the one
+that issues c = 287 of the slot whose gap holds the warp of (i, 8). With
+the stream waiting at beat 8, TREADY rises in the fourth cycle after the
+one that issues c = 287 of the gap of (i, 15), as in the base revision.
+
+Port behaviour
+~~~~~~~~~~~~~~
+
+==============================  ======================================  ======================================
+Case                            Base revision                           ECO revision
+==============================  ======================================  ======================================
+Frame start                     TREADY rises at g+4 and both bounds     The same. Both bounds are
+                                are ``min(43, N-1)``.                   ``min(43, N-1)``.
+Strip full at a tile row        TREADY falls after beat 15 of row       TREADY falls after beat 15 of row
+                                ``8i + 35`` and rises four cycles       ``8i + 35``, rises three cycles after the
+                                after the gap of (i, 15).               gap of (i, 8) for beats 0..7 of row
+                                                                        ``8i + 36``, falls after its beat 7
+                                                                        and rises four cycles after the gap of
+                                                                        (i, 15).
+The 16N-th beat                 TREADY falls after it until the frame   The same. Beat 16N-1 ends a burst.
+                                has ended.
+BYPASS                          Closed for the whole frame.             The same.
+Core reset (``rst_n``)          TREADY falls at once, at any beat.      The same, so a burst can be cut. The
+                                                                        DMA starts over with a whole frame.
+Register reset (``axil_rst_n``) No effect on the prior stream.          The same.
+==============================  ======================================  ======================================
+
+Each tile row therefore takes beats 0..7 of one row about seven slots
+earlier than the base revision, and the stream pauses once in the middle of
+that row. "Cycles after the gap" counts from the cycle that issues c = 287. Throughput is unchanged, since the SAD start conditions still wait
+for whole rows.
+
+Size
+~~~~
+
+The ECO adds 17 flip-flops (the six-bit left pointer and its release flag in
+the sequencer, the ten-bit left bound in the prior strip), a six-bit adder,
+a ten-bit comparison and minimum for the left bound, two ten-bit comparisons
+of the row count with it, the burst select and the port-1 enables of banks
+0..3, about 100 cells against the limit of 150. The new flip-flops join the prior strip's and the sequencer's
+existing clock leaves and the nearest scan chain.
