@@ -202,3 +202,56 @@ Second reading
      - The rising edge is kept as a pending start, which begins a frame once
        none is running and is acknowledged only then.
      - ``test=start_queue``.
+
+ECO review
+----------
+
+The 8-beat burst ECO changes the prior strip's occupancy rules, so its
+section of the specification was reviewed before the patch was final, by a
+reviewer who had no part in it and had the requirements, the specification
+and the patch only. The review worked through half slots released while a
+warp or a SAD still reads them, the frame's top and bottom edges at N = 16,
+24, 64 and 512, back-to-back CONTINUOUS frames, the reorder area, and a core
+reset in mid-burst, partly in a simulation of the two changed units alone.
+It found these faults, both fixed in the patch and the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The window of tile 14 also reads words 0 and 1 of its rows, past the
+       right frame edge. At N = 64 with a vertical vector of -8 samples, the
+       DMA offers beat 0 of row 44 (early, by the new left pointer) in the
+       cycle that issues c = 272 of the gap of (1, 14). Port 0 then writes
+       banks 0 and 1 at address 0 while port 1 reads row 0 there, and the
+       strip's assertion that port 0 never writes the word that port 1 reads
+       fails.
+     - moderate
+     - Banks that would read words past the right edge (banks 0 and 1 for
+       tile 14, banks 0..3 for tile 15) are not enabled on port 1. Edge
+       replication never used those words.
+     - The strip's same-word assertion in every run of the ECO revision.
+       The directed case (vector of -8 and the DMA holding beat 0 of row
+       8i+36 until that cycle) is not part of the bench.
+   * - E2
+     - The section stated that TREADY rises in the fourth and fifth cycles
+       after the cycle that issues c = 287, one cycle later than the RTL's
+       register stages give.
+     - minor
+     - The third cycle for the left half and the fourth for the right half,
+       in the text and in the port table.
+     - The ECO revision's directed burst test checks the rise cycle.
+
+The cases that the review found correct: the last readers of columns 0..63
+(warp (i, 8) and SAD (i+1, 8)), the left pointer at i = 0 and 1, bounds at
+N - 1 for N = 16 and 24, the last tile rows, clearing at launch for
+back-to-back frames, a shadow copy that lowers N at the frame start, no fall
+of TREADY inside a burst through the TUSER search and framing errors (random
+TVALID at 1% to 100%), the reorder area and port-0 priority, a core reset in
+mid-burst, and the size of about 90 cells before E1's fix.
