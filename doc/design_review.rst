@@ -119,7 +119,9 @@ First review
        x = 1,900 um in the south channel.
      - The trial tree on the placed design, with insertion and skew from
        ``scripts/clock_insertion.tcl``, macro clock pins included: 3.396 ns
-       in run P2, 3.318 ns with 0.248 ns of skew in run S2.
+       in run P2 on estimated wires. On extracted wires the routed tree
+       read 3.637 ns (run C1), and 3.411 ns with 0.452 ns of skew after the
+       padding change of run R8 (run S3).
    * - B2
      - LANES = 8 misses throughput (573,440 cycles a frame) and narrows the
        outline below the row of four banks.

@@ -171,7 +171,7 @@ The model constraints are the functional ones with three changes:
   setup uncertainty, so it is 0.36 ns (``rst_n``) and 0.72 ns
   (``axil_rst_n``) stricter than in the functional mode.
 
-The insertion delays that the model constraints carry, in ns (run H1):
+The insertion delays that the model constraints carry, in ns (run S3):
 
 =============  =========  =========  ==============  ==============  ==========  ===============
 Corner         ``clk``    ``clk``    ``axil_clk``    ``axil_clk``    ``rst_n``   ``axil_rst_n``
@@ -203,7 +203,7 @@ timing by more than 25 ps or 2% of the flat figure, whichever is larger.
 Flat timing is also repeated under the functional constraints less their
 driving cells, and every port budget but the resets' must match there too.
 
-Run H1, made from commit 5dd2f84, passed at all three corners. The
+The hand-off check of run S3, on commit 01955f5, passed at all three corners. The
 functional and the model constraints gave the same figures within 0.01 ps at
 every port but the resets.
 
@@ -215,7 +215,7 @@ tt_025C_1v80   -3.5 ps              ``cur_tready``, shortest clock to output
 ff_n40C_1v95   +2.5 ps              ``scan_out[5]``, longest clock to output
 =============  ===================  ===========================================
 
-With the router's default for joint inputs, the first pass of H1 missed at
+With the router's default for joint inputs, a first pass of the check missed at
 the hold of ``s_axil_wvalid``, by 26.6 ps at ss_100C_1v60 (15.0 and 8.7 ps at
 the other corners), on one and-or gate whose two inputs carry the write
 enable.

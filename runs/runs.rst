@@ -137,3 +137,12 @@ area without fill.
      - 0
      - 0.474
      - Clock padding for extracted ribs
+   * - S3
+     - whole sign-off from a clean checkout of 01955f5, SIGNOFF PASS, record compared
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.474
+     - Whole sign-off from a clean checkout

@@ -12,56 +12,58 @@ with ten sky130 SRAMs and runs at 83.33 MHz at ss_100C_1v60.
 
 ## Status
 
-The base revision is signed off: the whole sign-off run S2 on commit
-a116af1 ended in SIGNOFF PASS (29 checks passed, 5 not applicable), and the
-project's own checks on the same layout passed. The design is flat, so there
-is one sign-off level (`bayadere`), and flat timing across a hierarchy does
-not apply. The RTL is frozen (see *RTL freeze* in the specification). The
-planned functional change for 8-beat prior bursts is not made yet. The SRAMs
-have typical views only, so every slack that ends at a macro pin, the power
-and the IR drop are estimates.
+The base revision is signed off: the whole sign-off run S3, made by `make
+signoff` from a clean checkout of commit 01955f5, ended in SIGNOFF PASS (29
+checks passed, its figures within 2% of the record), and the project's own
+checks on the same layout passed. The design is flat, so there is one
+sign-off level (`bayadere`), and flat timing across a hierarchy does not
+apply. The RTL is frozen (see *RTL freeze* in the specification). The ECO
+for 8-beat prior bursts is specified and reviewed, and its RTL and bench
+changes stand in `eco/`, but its layout, its own sign-off and the release
+are not done yet. The SRAMs have typical views only, so every slack that
+ends at a macro pin, the power and the IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.766 ns | S2 |
-| Hold, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.091 / +0.432 ns | S2 |
-| Setup and hold, shift, 40 ns | >= 0 ns | +15.299 / +0.091 ns | S2 |
-| Insertion delay, macro clock pins included | <= 3.5 ns | clk 3.318 ns, axil_clk 3.351 ns (estimated wires) | S2, own clock report |
-| Skew, macro clock pins included | <= 0.6 ns | clk 0.248 ns, axil_clk 0.006 ns | S2, own clock report |
-| Clock latency and skew at registers (extracted) | | 3.240 ns, 0.365 ns | S2 |
-| Static IR drop per rail | <= 2% | 0.42% (7.6 mV), estimate | S2 |
-| Power, workload at 83.33 MHz | | 144.3 mW, estimate | S2 |
-| Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | S2, `test=workload` |
-| Cells | about 37,000 | 26,360 synthesized, 40,855 placed without fill and taps | S2 |
-| Utilization of the free area | 45% | 44.9% | S2, own floorplan check |
-| Outline | 1.4:1 | 2,207.08 x 1,577.60 um die, 1.399:1 | S2 |
-| Router and DRC violations, LVS, antennas | 0, match, 0 | 0, match, 0 | S2 |
-| Coverage, lines and branches | >= 90% | 100% / 99.6% | S2 |
-| Mutants, all and control | >= 85% / 70% | 96.7% / 100% | S2 |
-| Scan chains shifted | 8 | 8 of 8 (245 and 7 x 940 or 941 flops) | S2, own scan shift |
+| Setup, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | S3 |
+| Hold, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | S3 |
+| Setup and hold, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | S3 |
+| Insertion delay, macro clock pins included, extracted, ss | <= 3.5 ns | clk 3.411 ns, axil_clk 3.078 ns | S3, own clock report |
+| Skew, macro clock pins included, extracted, ss | <= 0.6 ns | clk 0.452 ns, axil_clk 0.025 ns | S3, own clock report |
+| Static IR drop per rail | <= 2% | 0.42% (7.6 mV), estimate | S3 |
+| Power, workload at 83.33 MHz | | 143.9 mW, estimate | S3 |
+| Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | S3, `test=workload` |
+| Cells | about 37,000 | 26,360 synthesized, 40,916 placed without fill and taps | S3 |
+| Utilization of the free area | 45% | 44.6% | S3, own floorplan check |
+| Outline, frozen at RTL freeze | die <= 3,482,000 um2 | 2,207.08 x 1,577.60 um, 3,481,889 um2 | S3 |
+| Router and DRC violations, LVS, antennas | 0, match, 0 | 0, match, 0 | S3 |
+| Coverage, lines and branches | >= 90% | 100% / 99.6% | S3 |
+| Mutants, all and control | >= 85% / 70% | 96.7% / 100% | S3 |
+| Scan chains shifted | 8 | 8 of 8 (245 and 7 x 940 or 941 flops) | S3, own scan shift |
+| Timing models against flat timing | <= 25 ps or 2% | 5.2 ps largest | S3, own hand-off check |
 
 ## Open items and known weaknesses
 
-* `make handoff` writes the hand-off views of the signed-off layout (GDS,
-  netlist, abstract LEF, timing models at ss_100C_1v60, tt_025C_1v80 and
-  ff_n40C_1v95, SPEF at maximum, minimum and nominal RC, and SDC by mode).
-  The models rest on the SRAMs' typical view and have not been compared with
-  flat timing, and their constraints refer to an inner clock pin as the mean
-  arrival.
-* The functional change for 8-beat prior bursts, with its own sign-off
-  configuration, is not made yet.
+* The ECO for 8-beat prior bursts has its specification, review, RTL patch
+  and directed bench test (it fails on the base revision and passes on the
+  ECO revision), but not yet its layout stage, its sign-off configuration,
+  its hand-off views or the release runs.
 * One mutant survives: the lost reset of the sequencer's restart flag. The
   flag clears itself in the first cycle of any legal reset, so no test within
   the interface's reset rules can show it.
 * The strip slot checker (design review O1 and O2) reaches inside the design,
-  which the sign-off bench may not, so it runs in its own build (``make
-  slot-check``, in CI) and not in the sign-off command's bench, gate
-  simulation or mutants.
-* The simulator's own runs of the bench (``make bench``) fail in the resets
-  run: from its four-state random start, the RTL assertions fire before the
-  reset has acted. The sign-off bench and ``make slot-check`` pass there.
-* The own clock report times the final database on estimated wires; the
-  sign-off run's extracted figures count registers only.
+  which the sign-off bench may not, so it runs in its own build (`make
+  slot-check`, in CI and in `make signoff`) and not in the sign-off command's
+  bench, gate simulation or mutants.
+* The clock insertion margin is 0.09 ns on the flow's own extraction, which
+  reads clock wires up to 11% higher than sign-off's. Part of the trunk's
+  ribs still run on met1 and met2 (run R8).
+* The capture registers of prior banks 0 and 1 and of the current banks lie
+  770 to 1,200 um from their read pins, so those SRAM reads keep 2.2 to
+  3.1 ns of the 3.81 ns that the specification derives (run S3, estimates).
+* The timing models do not cover the shift mode, and the reset release paths
+  that end at the synchronizers' test-mode bypass have no timing check in
+  them.
 * The IR drop is fed at both ends of every met5 strap, with ideal supplies.
 
 ## Documents
@@ -86,12 +88,15 @@ It runs the model tests, the sign-off checks that need only the sources
 (lock, design, bench, coverage, mutants), the four-state reset check, the
 layout flow through placement, the floorplan and scan target check, the scan
 shift simulation through all eight chains, the equivalence proof of the
-placed netlist and the early sign-off of the placed design. `.ci/run` calls
-it from a clean clone.
+placed netlist and the early sign-off of the placed design, and the bench
+with the strip slot checker. `.ci/run` calls it from a clean clone.
 
 `make finish` builds the whole layout to GDS, `make signoff` runs the own
-checks and the full sign-off on it, and `make handoff` writes the views for
-chip integration. Each stage saves a database under `build/` and reruns only
+checks (reset, slot checker, floorplan, clock insertion on extracted wires,
+scan shift, hand-off views and their comparison with flat timing) and the
+full sign-off on it, and `make handoff` writes the views for chip
+integration. The ECO revision's sources are made by `make eco-sources` and
+its bench runs by `make eco-bench` and `make eco-bench-base`. Each stage saves a database under `build/` and reruns only
 when the content of its inputs changes.
 
 The project needs the PDK in `$PDK_ROOT` (sky130A with sky130_fd_sc_hd and
