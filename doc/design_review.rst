@@ -238,9 +238,12 @@ It found these faults, both fixed in the patch and the specification:
      - Banks that would read words past the right edge (banks 0 and 1 for
        tile 14, banks 0..3 for tile 15) are not enabled on port 1. Edge
        replication never used those words.
-     - The strip's same-word assertion in every run of the ECO revision.
-       The directed case (vector of -8 and the DMA holding beat 0 of row
-       8i+36 until that cycle) is not part of the bench.
+     - The strip's same-word assertion in every run of the ECO revision, and
+       the directed case in the ECO revision's ``test=frames``: a frame whose
+       prior is the current frame moved by eight rows (a vertical vector of
+       -8 samples), with the DMA holding beat 0 of row 8i+36 until the cycle
+       that issues c = 271 of the gap of (i, 14). The patch as it stood
+       before the fix failed there on the assertion.
    * - E2
      - The section stated that TREADY rises in the fourth and fifth cycles
        after the cycle that issues c = 287, one cycle later than the RTL's
