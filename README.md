@@ -88,8 +88,9 @@ It runs the model tests, the sign-off checks that need only the sources
 (lock, design, bench, coverage, mutants), the four-state reset check, the
 layout flow through placement, the floorplan and scan target check, the scan
 shift simulation through all eight chains, the equivalence proof of the
-placed netlist and the early sign-off of the placed design, and the bench
-with the strip slot checker. `.ci/run` calls it from a clean clone.
+placed netlist and the early sign-off of the placed design, the bench with
+the strip slot checker, and the ECO revision's bench runs with its burst test
+failing on the base RTL. `.ci/run` calls it from a clean clone.
 
 `make finish` builds the whole layout to GDS, `make signoff` runs the own
 checks (reset, slot checker, floorplan, clock insertion on extracted wires,
