@@ -146,3 +146,12 @@ area without fill.
      - 0
      - 0.474
      - Whole sign-off from a clean checkout
+   * - V1
+     - release run of the base revision on S3's layout, SIGNOFF PASS
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.474
+     - Release run of the base revision
