@@ -10,9 +10,9 @@ AXI4-Lite on the north edge. The function and the schedule are in the
 *Bayadere-MCP specification*, and the ports and registers in the
 *Bayadere-MCP interface*.
 
-The limits below are the specification's. None of them is measured yet, so
-they stand as targets until the block is signed off, and a figure that comes
-from a run names it.
+The limits below are the specification's. The base revision is signed off
+(run S3, released in run V1), and each measured figure names its run. Figures
+that rest on the SRAMs' typical view are estimates.
 
 Clocks
 ------
@@ -35,6 +35,17 @@ Clock         Function    Shift       Source
   clock pins included, with skew within 0.6 ns and the ``axil_clk`` tree
   within 0.6 ns of the core tree. The detector and the DMA balance their port
   flops to this insertion, and the timing model carries the measured figure.
+* Measured on the routed block's own extraction (maximum RC at ss, nominal
+  at tt, minimum at ff), with all 20 SRAM clock pins among the sinks (run
+  S3, estimates at the SRAM pins):
+
+  ==============  =============  ========  ==================  =============
+  Corner          clk insertion  clk skew  axil_clk insertion  axil_clk skew
+  ==============  =============  ========  ==================  =============
+  ss_100C_1v60    3.411 ns       0.452 ns  3.078 ns            0.025 ns
+  tt_025C_1v80    1.899 ns       0.257 ns  1.696 ns            0.014 ns
+  ff_n40C_1v95    1.272 ns       0.167 ns  1.124 ns            0.010 ns
+  ==============  =============  ========  ==================  =============
 * Setup uncertainty is 3% of each period (0.36 ns, 0.72 ns and 1.2 ns in
   shift) and hold uncertainty 50 ps.
 
@@ -241,6 +252,8 @@ Power
 * The SRAMs have no power models. The IR analysis takes 4 mW per 256x32 bank
   and 5 mW per 512x32 bank at full rate, 42 mW for the ten, and the cells'
   power from the activity of a sustained frame.
+* The base revision drops 7.6 mV (0.42%) at worst, with 143.9 mW for the
+  sustained workload (run S3, estimates, since the SRAM power is assumed).
 
 Scan
 ----
@@ -282,9 +295,13 @@ row. FRAME_ROWS sets N, so each frame is 16N beats each way.
   ended. By the schedule that is at least 50 slots (about 14,400 cycles).
 * In the base revision prior TREADY falls only after the last beat of a row
   or of the frame, when the strip is full, and at a reset. It can stay low
-  for about two slots at every tile-row boundary. Once the DMA moves to
-  8-beat read bursts, the ECO revision lets TREADY fall only between bursts
-  and rise only when eight beats fit.
+  for about two slots at every tile-row boundary.
+* From the ECO revision on, the DMA may send 8-beat read bursts. Prior
+  TREADY then falls only after the eighth beat of a burst (a core reset
+  aside) and rises only when the strip has room for the whole burst. Room is
+  counted per half row, so at every tile-row boundary with a full strip the
+  block takes beats 0..7 of one row about seven slots early and pauses after
+  them (the specification, *ECO revision: 8-beat prior bursts*).
 * With BYPASS the prior stream stays closed for the whole frame, so the DMA
   must not send a prior frame for it. A frame left waiting would be taken as
   the prior of the next frame that reads the stream.
