@@ -171,6 +171,24 @@ define eco_layout_run
 	  laypnr -no_init -no_splash -exit $(1) 2>&1 | tee $(ECO_BUILD)/logs/$(2).log
 endef
 
+# ECO CONES
+# Each group of changed logic is mapped again for area alone, with the cells that the base's synthesis may use.
+ECO_DONT_USE := sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* \
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__probe_p_* \
+  sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* \
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einv*
+
+# $(1): the folder of the cones
+define eco_cone_remap
+	for cone in $(1)/cone_*.v; do \
+	  case $$cone in *.mapped.v) continue;; esac; \
+	  gatesyn --top $$(basename $$cone .v) --lib $(CELL_LIBERTY) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	    $(addprefix --dont-use ,$(ECO_DONT_USE)) -o $${cone%.v}.mapped.v $$cone > $${cone%.v}.log 2>&1 \
+	    || { cat $${cone%.v}.log; exit 1; }; \
+	  grep 'FLOW-040' $${cone%.v}.log; \
+	done
+endef
+
 # ECO EQUIVALENCE
 # The ECO's routed netlist against the resynthesized patched RTL's netlist, register by register, which share
 # their names. Scan is held in functional mode as for the base, and the chain outputs are taken off both. The
