@@ -227,11 +227,15 @@ eco-layout: $(firstword $(ECO_LAYOUT_OUTPUTS))
 $(STAMPS)/eco-edits: FORCE | $(ECO_SYNTH_OUTPUTS)
 	$(call stamp,$(ECO_SYNTH_BUILD)/bayadere.v $(FLOW_BUILD)/final.v scripts/eco_cone.py,$(ECO_REGISTERS))
 
+# The cones are found in the patched netlist, mapped again for area, and written as edits.
+ECO_CONES := $(ECO_BUILD)/cones
+
 $(ECO_EDITS): $(STAMPS)/eco-edits
 	mkdir -p $(@D)
-	python3 scripts/eco_cone.py --patched $(ECO_SYNTH_BUILD)/bayadere.v --base $(FLOW_BUILD)/final.v \
-	  --registers $(ECO_REGISTERS) --liberty $(CELL_LIBERTY) $(filter %.lib,$(VIEW_FILES)) --out $@ 2>&1 \
-	  | tee $(ECO_BUILD)/eco_cone.log
+	python3 scripts/eco_cone.py extract --patched $(ECO_SYNTH_BUILD)/bayadere.v --base $(FLOW_BUILD)/final.v \
+	  --registers $(ECO_REGISTERS) --liberty $(CELL_LIBERTY) $(filter %.lib,$(VIEW_FILES)) --cones $(ECO_CONES)
+	$(call eco_cone_remap,$(ECO_CONES))
+	python3 scripts/eco_cone.py edits --cones $(ECO_CONES) --liberty $(CELL_LIBERTY) --out $@
 
 $(STAMPS)/eco-layout: FORCE | $(ECO_EDITS)
 	$(call stamp,flow/eco_burst.tcl $(ECO_EDITS) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/chains.txt scripts/stream_gds.py \

@@ -155,3 +155,12 @@ area without fill.
      - 0
      - 0.474
      - Release run of the base revision
+   * - E2
+     - ECO stage on S3's layout, routed, equivalent; 156 cells added against 150
+     - 0.689
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - n/a
+     - First layout of the ECO stage
