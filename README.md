@@ -17,10 +17,13 @@ signoff` from a clean checkout of commit 01955f5, ended in SIGNOFF PASS (29
 checks passed, its figures within 2% of the record), and the project's own
 checks on the same layout passed. The design is flat, so there is one
 sign-off level (`bayadere`), and flat timing across a hierarchy does not
-apply. The RTL is frozen (see *RTL freeze* in the specification). The ECO
-for 8-beat prior bursts is specified and reviewed, and its RTL and bench
-changes stand in `eco/`, but its layout, its own sign-off and the release
-are not done yet. The SRAMs have typical views only, so every slack that
+apply. The RTL is frozen (see *RTL freeze* in the specification). The base
+revision's release run V1 also ended in SIGNOFF PASS. The ECO for 8-beat
+prior bursts is specified and reviewed, its RTL and bench changes stand in
+`eco/`, and its first layout (run E2) is proved equal to the patched RTL,
+but it adds 156 cells against the limit of 150, and its whole sign-off, its
+hand-off views and its release run are not done yet. Release 1.0 is
+therefore not made. The SRAMs have typical views only, so every slack that
 ends at a macro pin, the power and the IR drop are estimates.
 
 | Target | Limit | Measured | Run |
@@ -44,10 +47,13 @@ ends at a macro pin, the power and the IR drop are estimates.
 
 ## Open items and known weaknesses
 
-* The ECO for 8-beat prior bursts has its specification, review, RTL patch
-  and directed bench test (it fails on the base revision and passes on the
-  ECO revision), but not yet its layout stage, its sign-off configuration,
-  its hand-off views or the release runs.
+* The ECO for 8-beat prior bursts has its specification, review, RTL patch,
+  directed bench test (it fails on the base revision and passes on the ECO
+  revision), layout stage and sign-off configuration. Its first layout adds
+  156 cells against 150 (45 of them repair buffers, listed in
+  `signoff/pending`), and its whole sign-off, its own checks on the ECO
+  layout, its hand-off views and the release runs are not done yet.
+* `make signoff` builds and signs off the base revision only.
 * One mutant survives: the lost reset of the sequencer's restart flag. The
   flag clears itself in the first cycle of any legal reset, so no test within
   the interface's reset rules can show it.
@@ -96,8 +102,10 @@ failing on the base RTL. `.ci/run` calls it from a clean clone.
 checks (reset, slot checker, floorplan, clock insertion on extracted wires,
 scan shift, hand-off views and their comparison with flat timing) and the
 full sign-off on it, and `make handoff` writes the views for chip
-integration. The ECO revision's sources are made by `make eco-sources` and
-its bench runs by `make eco-bench` and `make eco-bench-base`. Each stage saves a database under `build/` and reruns only
+integration. The ECO revision's sources are made by `make eco-sources`, its
+bench runs by `make eco-bench` and `make eco-bench-base`, its layout by `make
+eco-layout` on the base's routed database, and its equivalence proof by
+`make eco-equivalence`. Each stage saves a database under `build/` and reruns only
 when the content of its inputs changes.
 
 The project needs the PDK in `$PDK_ROOT` (sky130A with sky130_fd_sc_hd and
