@@ -164,3 +164,12 @@ area without fill.
      - 0
      - n/a
      - First layout of the ECO stage
+   * - E3
+     - whole sign-off of the ECO revision on E2's layout, SIGNOFF FAIL (slew at the new cones)
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.475
+     - First whole sign-off of the ECO revision
