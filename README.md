@@ -73,6 +73,10 @@ ends at a macro pin, the power and the IR drop are estimates.
 * The timing models do not cover the shift mode, and the reset release paths
   that end at the synchronizers' test-mode bypass have no timing check in
   them.
+* `make bench` runs the twelve runs in the simulator but judges only its
+  exit status, which stays 0 after a run that prints BENCH FAIL. The ECO
+  bench targets, `make slot-check` and the sign-off bench read each run's
+  verdict line.
 * The IR drop is fed at both ends of every met5 strap, with ideal supplies.
 
 ## Documents
