@@ -104,8 +104,9 @@ report_line "edits: [llength $new_registers] new registers, [llength $cone_cells
 # ANCHORS
 # The groups of cells (a register and its cone) of the prior strip's write
 # control, its new registers and prior_tready, are placed beside it, where
-# prior_tready and row_bound sit. Any other group is placed at the centre of
-# its register, where the base has it, and the base registers that feed it.
+# prior_tready and row_bound sit. Any other group is placed beside its
+# register where the base has one, and else at the centre of the base
+# registers that feed it.
 proc module_of {name} {
   return [lindex [split $name .] 0]
 }
@@ -136,10 +137,11 @@ foreach entry $new_registers {
 }
 
 set group_points [dict create]
+set register_points [dict create]
 foreach entry $data_inputs {
   set register [lindex $entry 0]
   if {[dict exists $inst_by_name $register]} {
-    dict lappend group_points [group_of_register $register] [centre_of [find_inst $register]]
+    dict lappend register_points [group_of_register $register] [centre_of [find_inst $register]]
   }
 }
 foreach entry $cone_cells {
@@ -153,7 +155,11 @@ foreach entry $cone_cells {
 set anchors [dict create]
 foreach group [lsort -unique [concat [lmap entry $new_registers {lindex $entry 3}] \
     [lmap entry $cone_cells {lindex $entry 2}]]] {
-  if {$group ni $write_control_groups && [dict exists $group_points $group]} {
+  if {$group in $write_control_groups} {
+    dict set anchors $group $write_control_anchor
+  } elseif {[dict exists $register_points $group]} {
+    dict set anchors $group [centroid [dict get $register_points $group]]
+  } elseif {[dict exists $group_points $group]} {
     dict set anchors $group [centroid [dict get $group_points $group]]
   } else {
     dict set anchors $group $write_control_anchor
@@ -373,20 +379,24 @@ foreach line $removed {
 }
 
 # PLACEMENT
-# Only the new cells are legalized, around their anchors, with the other
-# cells locked meanwhile.
+# The base cells are held firm from here on, so that legalization, repair and
+# the router's antenna repair move only the new cells and those that are
+# grown below. They are set back to placed before the database is written.
+set pinned {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    $inst setPlacementStatus FIRM
+    lappend pinned [$inst getName]
+  }
+}
+
 proc place_new_cells {insts} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
     }
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
 }
 
@@ -472,6 +482,123 @@ foreach chain $chains clock $chain_clocks {
 }
 close $chain_file
 
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, so the kit's contact
+# values are set first, as in the base's ECO stage.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+proc read_extraction {} {
+  global build_dir rules_dir
+  foreach {rules corners} {max {slow shift_slow} min {fast shift_fast}} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $build_dir/eco_burst_$rules.spef
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/eco_burst_$rules.spef
+    }
+  }
+}
+
+# Pins over the slew target at the slow corner, on extracted wires. The
+# target keeps a margin under the limit of 0.5 ns, as the base's ECO stage
+# does, because sign-off's extraction reads slews up to a fifth slower.
+set slew_target 0.4
+proc slew_violators {target} {
+  set_max_transition $target [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition 0.5 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return $pins
+}
+
+# A cell that drives a net over the slew target takes the next drive of
+# its kind. Growing a cell adds none, where a buffer would, so a buffer is
+# taken only where a new cell has no larger drive. A grown base
+# cell may move, like the new cells, since its wider self can overlap its
+# neighbours. Clock tree cells are left alone.
+set movable {}
+proc grow_drivers {may_buffer} {
+  global db block movable resized slew_target
+  set grown {}
+  set over_limit {}
+  if {$may_buffer} {
+    set over_limit [slew_violators 0.5]
+  }
+  foreach pin_name [slew_violators $slew_target] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || $inst in $grown} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match *clkbuf* $master] || [string match *clkinv* $master] || \
+          ![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+        continue
+      }
+      set largest 1
+      foreach bigger {2 4 8 12 16} {
+        set stronger [$db findMaster ${stem}_$bigger]
+        if {$bigger > $drive && $stronger ne "NULL"} {
+          set largest 0
+          report_line "slew: [plain_name [$inst getName]] $master to [$stronger getName]"
+          $inst swapMaster $stronger
+          lappend grown $inst
+          if {$inst ni $movable} {
+            lappend movable $inst
+            lappend resized $inst
+          }
+          break
+        }
+      }
+      if {$largest && $inst in $::added && $pin_name in $over_limit} {
+        lappend grown $inst [buffer_output $inst]
+      }
+    }
+  }
+  return $grown
+}
+
+# A new cell that is already at its largest drive and still over the
+# limit itself on extracted wires gets a buffer beside it, which takes over
+# all of its loads.
+set slew_buffers 0
+proc buffer_output {inst} {
+  global slew_buffers
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set buffer [new_inst "[module_of [$inst getName]].eco_burst_slew_buffer_$slew_buffers" \
+    sky130_fd_sc_hd__buf_4 [lrange [$inst getLocation] 0 1]]
+  set output [new_net "[module_of [$inst getName]].eco_burst_slew_net_$slew_buffers"]
+  incr slew_buffers
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  connect $buffer A $net
+  connect $buffer X $output
+  lappend ::added $buffer
+  lappend ::movable $buffer
+  report_line "slew: [plain_name [$inst getName]] is at its largest drive, buffered by [$buffer getName]"
+  return $buffer
+}
+
 # REPAIR
 # The cones are mapped for area, with small drives. Slew and load are
 # repaired on the nets that the edits touched, and the other nets are held
@@ -487,6 +614,54 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+
+# The cone cells take at least drive 2. Mapped for area they would be the
+# smallest, and placed into the gaps that the base leaves they stand up to
+# a hundred microns apart, too far for the slew limit at the slow corner.
+foreach inst $added {
+  if {$inst ni $new_flops && [regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> stem drive] && $drive < 2} {
+    set stronger [$db findMaster ${stem}_2]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+    }
+  }
+}
+
+# A new flop whose output runs far, as the left pointer does from the
+# sequencer into the prior strip, takes the strongest drive of its kind,
+# which costs no cell where a buffer would.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+foreach inst $new_flops {
+  set span [net_span [[$inst findITerm Q] getNet]]
+  if {$span > 100.0} {
+    regsub {_\d+$} [[$inst getMaster] getName] _4 strongest
+    $inst swapMaster [$db findMaster $strongest]
+    report_line "[plain_name [$inst getName]]: output spans [format %.0f $span] um, drive 4"
+  }
+}
+
+# Drivers are grown on estimated wires first, and only what growing
+# cannot mend is buffered.
+set movable $added
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set grown [grow_drivers 0]
+  report_line "slew round $round on estimated wires: [llength $grown] cells grown"
+  if {[llength $grown] == 0} {
+    break
+  }
+}
 estimate_parasitics -placement
 repair_design_with_free_controls
 foreach net $held {
@@ -497,21 +672,21 @@ foreach inst [$block getInsts] {
   if {![dict exists $base_masters $inst]} {
     lappend buffers $inst
     lappend added $inst
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
   } elseif {[dict get $base_masters $inst] ne [[$inst getMaster] getName]} {
     report_line "resized [plain_name [$inst getName]] [dict get $base_masters $inst] to [[$inst getMaster] getName]"
     if {$inst ni $added} {
       lappend resized $inst
     }
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
   }
 }
 report_line "repair: [llength $buffers] buffers"
-place_new_cells $added
+set movable [lsort -unique [concat $movable $added]]
+place_new_cells $movable
 global_connect
 
 # ROUTING
@@ -541,9 +716,38 @@ proc clean_reports {} {
   return 1
 }
 
+# SLEW
+# Extracted wires in the crowded write control run longer than estimated,
+# so drivers are grown again on them, and their nets routed again, three
+# rounds at most.
+route_in_detail
+for {set round 0} {$round < 3} {incr round} {
+  read_extraction
+  set grown [grow_drivers 1]
+  report_line "slew round $round on extracted wires: [llength $grown] cells grown"
+  if {[llength $grown] == 0} {
+    break
+  }
+  global_route -start_incremental
+  place_new_cells $movable
+  global_connect
+  foreach inst $grown {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        touch $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  route_in_detail
+}
+
 # Rerouted nets can break the antenna rule again, so diodes are repaired and
 # the nets routed again, three rounds at most.
-route_in_detail
 for {set round 0} {$round < 3 && ![clean_reports]} {incr round} {
   repair_antennas $diode_cell -ratio_margin 30
   route_in_detail
@@ -557,6 +761,13 @@ if {![clean_reports]} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+foreach name $pinned {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # FINAL VIEWS
 # OpenROAD's antenna checker, which sign-off runs on the DEF, judges the
@@ -618,22 +829,13 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "cells added: [llength $added] ([llength $new_flops] flops), removed: [llength $removed],\
-  resized: [llength $resized], moved: $moved"
+  resized: [llength [lsort -unique $resized]], moved: $moved"
 report_line "fill cells: $base_fill in the base, $eco_fill now"
 report_line "nets rerouted: [llength $touched]"
 
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {rules corners} {max {slow shift_slow} min {fast shift_fast}} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build_dir/eco_burst_$rules.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_burst_$rules.spef
-  }
-}
+read_extraction
+report_line "pins over the slew target of $slew_target ns: [llength [slew_violators $slew_target]],\
+  over the limit of 0.5 ns: [llength [slew_violators 0.5]]"
 report_line [format "setup %7.3f ns  hold %7.3f ns  shift setup %7.3f ns  shift hold %7.3f ns" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
   [sta::worst_slack -corner shift_slow -max] [sta::worst_slack -corner shift_fast -min]]

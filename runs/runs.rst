@@ -173,3 +173,12 @@ area without fill.
      - 0
      - 0.475
      - First whole sign-off of the ECO revision
+   * - E4
+     - ECO stage with drives for the loads; 137 cells added, slew within the limit (partial sign-off)
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.475
+     - ECO cones with drives for their loads

@@ -22,10 +22,11 @@ revision's release run V1 also ended in SIGNOFF PASS. The ECO for 8-beat
 prior bursts is specified and reviewed, its RTL and bench changes stand in
 `eco/`, and its first layout (run E2) is proved equal to the patched RTL.
 Its first whole sign-off (run E3) ended in SIGNOFF FAIL: 28 checks passed,
-but the new cones break the 0.5 ns slew limit (0.93 ns at worst) and the ECO
-adds 156 cells against the limit of 150. Both stand in `signoff/pending`.
-Its hand-off views and release run are not done, so release 1.0 is not
-made. The SRAMs have typical views only, so every slack that
+but the new cones broke the 0.5 ns slew limit and the ECO added 156 cells.
+With drives sized for their loads (run E4) it adds 137 cells and passes
+frozen, equiv, slack and electrical in a partial run, but no whole sign-off
+of that layout has been made. Its hand-off views and release run are not
+done, so release 1.0 is not made. The SRAMs have typical views only, so every slack that
 ends at a macro pin, the power and the IR drop are estimates.
 
 | Target | Limit | Measured | Run |
@@ -51,11 +52,11 @@ ends at a macro pin, the power and the IR drop are estimates.
 
 * The ECO for 8-beat prior bursts has its specification, review, RTL patch,
   directed bench test (it fails on the base revision and passes on the ECO
-  revision), layout stage and sign-off configuration. Its first layout adds
-  156 cells against 150 (45 of them repair buffers) and leaves 106 pins over
-  the slew limit at ss_100C_1v60 (run E3), both listed in `signoff/pending`.
-  Its own checks on the ECO layout, its hand-off views, `make signoff` of
-  both revisions and the release runs are not done yet.
+  revision), layout stage and sign-off configuration. The current layout
+  (run E4) adds 137 cells and moves 36, and passed only a partial sign-off.
+  Its whole sign-off, its clock and floorplan checks on the ECO layout, its
+  hand-off views, `make signoff` of both revisions and the release runs are
+  not done yet.
 * `make signoff` builds and signs off the base revision only.
 * One mutant survives: the lost reset of the sequencer's restart flag. The
   flag clears itself in the first cycle of any legal reset, so no test within
