@@ -101,11 +101,12 @@ endef
 # The script fills in {filelist} and {top}. The four-state simulator also shows an unknown on a chain output.
 SCAN_SHIFT_SIM := poppy sim -f {filelist} --top {top} --threads 4 --build-threads 4
 
+# $(1): netlist, $(2): chain list (default: the base's), $(3): output folder (default: build/scan_shift)
 define scan_shift
-	mkdir -p $(BUILD)/scan_shift
-	python3 scripts/scan_shift.py --netlist $(1) --chains $(FLOW_BUILD)/chains.txt \
-	  --cell-models $(CELL_MODELS) --models $(MODEL_FILES) --out $(BUILD)/scan_shift \
-	  --sim-cmd '$(SCAN_SHIFT_SIM)' 2>&1 | tee $(BUILD)/scan_shift/scan_shift.log
+	mkdir -p $(or $(3),$(BUILD)/scan_shift)
+	python3 scripts/scan_shift.py --netlist $(1) --chains $(or $(2),$(FLOW_BUILD)/chains.txt) \
+	  --cell-models $(CELL_MODELS) --models $(MODEL_FILES) --out $(or $(3),$(BUILD)/scan_shift) \
+	  --sim-cmd '$(SCAN_SHIFT_SIM)' 2>&1 | tee $(or $(3),$(BUILD)/scan_shift)/scan_shift.log
 endef
 
 # FUNCTION CHECKS
@@ -116,18 +117,20 @@ endef
 
 # RESET CHECK
 # Four-state simulation from an unknown start: no control output may be unknown after both resets.
+# $(1): RTL files, $(2): the check's bench, $(3): output folder
 define reset_check
-	mkdir -p $(BUILD)/reset_check
-	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/reset_check_tb.sv > $(BUILD)/reset_check/files.f
-	poppy sim -f $(BUILD)/reset_check/files.f -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top reset_check_tb 2>&1 | tee $(BUILD)/reset_check/reset_check.log
-	grep -q '^RESET CHECK PASS' $(BUILD)/reset_check/reset_check.log
+	mkdir -p $(3)
+	printf '%s\n' $(1) $(MODEL_FILES) $(2) > $(3)/files.f
+	poppy sim -f $(3)/files.f -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top reset_check_tb 2>&1 | tee $(3)/reset_check.log
+	grep -q '^RESET CHECK PASS' $(3)/reset_check.log
 endef
 
 # SIGN-OFF
-# The whole run, one at a time, in its own folder. RECORD=1 writes its figures to runs/signoff.csv.
+# The whole run of a configuration, one at a time, in its own folder. RECORD=1 writes its figures to
+# runs/signoff.csv. $(1): the configuration's name
 define signoff_full
-	signoff run signoff/bayadere.toml --out $(BUILD)/signoff/bayadere -j $(NUM_THREADS) $(if $(RECORD),--record)
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(NUM_THREADS) $(if $(RECORD),--record)
 endef
 
 # HAND-OFF VIEWS
