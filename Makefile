@@ -19,6 +19,9 @@ STAMPS := $(BUILD)/stamps
 VIEWS := $(BUILD)/views
 SYNTH_BUILD := $(BUILD)/syn
 EQ_BUILD := $(BUILD)/eq
+# The ECO revision's sources, synthesis and layout
+ECO_ROOT := $(BUILD)/eco
+ECO_BUILD := $(ECO_ROOT)/pnr
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_field,d["files"])
@@ -47,6 +50,7 @@ PLATFORM_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/s
 .PHONY: all views synth floorplan pdn scan place cts extract check-floorplan clock-report scan-shift equivalence early lint bench \
         model-test function reset-check slot-check ci signoff final-floorplan-check \
         final-clock-report final-scan-shift handoff handoff-eco handoff-check handoff-check-eco \
+        signoff-base signoff-eco eco-reset-check eco-slot-check eco-floorplan-check eco-clock-report eco-scan-shift eco-picture \
         eco-sources eco-synth eco-layout eco-equivalence eco-bench eco-bench-base clean FORCE
 all: place
 
@@ -141,7 +145,7 @@ model-test:
 	python3 -m pytest -q tests
 
 reset-check:
-	$(reset_check)
+	$(call reset_check,$(RTL_FILES),tb/reset_check_tb.sv,$(BUILD)/reset_check)
 
 # The sign-off checks that need only the sources, mutants and coverage included.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -150,7 +154,10 @@ function:
 	$(call signoff_function,$(FUNCTION_CHECKS))
 
 # SIGN-OFF
-# The own checks on the final layout, then the whole sign-off run.
+# The own checks on each revision's final layout, then the whole sign-off run of each configuration. make signoff
+# builds and judges the base revision first and the ECO revision, made from the base's final layout, after it.
+signoff: signoff-base signoff-eco
+
 final-floorplan-check: export CHECK_DB := $(FLOW_BUILD)/final.odb
 final-floorplan-check: $(FLOW_BUILD)/final.odb
 	$(call layout_run,scripts/check_floorplan.tcl,check_floorplan_final)
@@ -163,9 +170,46 @@ final-clock-report: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
 final-scan-shift: $(FLOW_BUILD)/final.v
 	$(call scan_shift,$(FLOW_BUILD)/final.v)
 
-signoff: $(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds) reset-check slot-check final-floorplan-check \
-         final-clock-report final-scan-shift handoff handoff-check
-	$(signoff_full)
+signoff-base: $(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds) reset-check slot-check \
+              final-floorplan-check final-clock-report final-scan-shift handoff handoff-check
+	$(call signoff_full,bayadere)
+
+# The same checks on the ECO revision: the reset check and the slot checker on the patched RTL, the floorplan
+# check with every macro compared with the base's final layout, insertion and skew on the ECO layout's own
+# extracted wires, and scan shift through the chains with the new flops.
+eco-reset-check: eco-sources
+	$(call reset_check,$(ECO_RTL_FILES),$(ECO_SOURCES)/tb/reset_check_tb.sv,$(ECO_ROOT)/reset_check)
+
+eco-slot-check: eco-sources
+	$(call slot_check,$(ECO_BENCH_RTL) $(ECO_BENCH_FILES) $(ECO_SOURCES)/tb/strip_checker.sv,$(ECO_ROOT)/slot_check,$(ECO_SOURCES)/design.json)
+
+eco-floorplan-check: export CHECK_DB := $(ECO_BUILD)/final.odb
+eco-floorplan-check: export CHAINS := $(ECO_BUILD)/chains.txt
+eco-floorplan-check: export REFERENCE_DEF := $(FLOW_BUILD)/final.def
+eco-floorplan-check: export REFERENCE_CHAINS := $(FLOW_BUILD)/chains.txt
+eco-floorplan-check: $(ECO_LAYOUT_OUTPUTS)
+	$(call eco_layout_run,scripts/check_floorplan.tcl,check_floorplan_final)
+
+eco-clock-report: export CLOCK_DB := $(ECO_BUILD)/final.odb
+eco-clock-report: export CLOCK_PARASITICS := extracted
+eco-clock-report: $(ECO_BUILD)/final.odb $(ECO_SPEF)
+	$(call eco_layout_run,scripts/clock_insertion.tcl,clock_insertion_final)
+
+eco-scan-shift: $(ECO_LAYOUT_OUTPUTS)
+	$(call scan_shift,$(ECO_BUILD)/final.v,$(ECO_BUILD)/chains.txt,$(ECO_ROOT)/scan_shift)
+
+# The ECO's changed cells against the base's final layout, listed and marked in a picture around them: added cells
+# in highlight group 0, moved in 1 and resized in 2.
+eco-picture: $(ECO_LAYOUT_OUTPUTS)
+	python3 scripts/eco_diff.py --base $(FLOW_BUILD)/final.def --eco $(ECO_BUILD)/final.def --out $(ECO_BUILD)/eco_cells.txt
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_MARKS=$(ECO_BUILD)/eco_cells.txt PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(ECO_BUILD)/eco_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl \
+	  > $(ECO_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/picture.log; exit 1; }
+	test -s $(ECO_BUILD)/eco_cells.png
+
+signoff-eco: $(ECO_LAYOUT_OUTPUTS) eco-reset-check eco-slot-check eco-equivalence eco-floorplan-check \
+             eco-clock-report eco-scan-shift eco-picture handoff-eco handoff-check-eco
+	$(call signoff_full,bayadere_eco)
 
 # HAND-OFF
 # Views of a finished revision for the level above, written again at every call. The base revision's layout is in
@@ -174,7 +218,6 @@ HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_BUILD := $(HANDOFF_ROOT)/base
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-ECO_BUILD := $(BUILD)/eco/pnr
 ECO_SPEF := $(addprefix $(ECO_BUILD)/,final_max.spef final_min.spef final_nom.spef)
 
 handoff: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
@@ -197,7 +240,6 @@ handoff-check-eco:
 # ECO LAYOUT
 # The ECO revision's RTL is the base RTL with the patch applied, in a folder of its own with its own design.json.
 # Its layout is the base's routed database with the changed logic written in by hand-made edits, not a new flow.
-ECO_ROOT := $(BUILD)/eco
 ECO_SOURCES := $(ECO_ROOT)/src
 ECO_SYNTH_BUILD := $(ECO_ROOT)/syn
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
@@ -296,14 +338,18 @@ eco-bench-base: eco-sources
 SLOT_CHECK_BUILD := $(BUILD)/slot_check
 SLOT_CHECK_FILES := $(RTL_FILES) $(BENCH_FILES) tb/strip_checker.sv
 
-slot-check:
-	rm -rf $(SLOT_CHECK_BUILD)
-	mkdir -p $(SLOT_CHECK_BUILD)
+# $(1): the files, $(2): the build folder, $(3): the design file whose bench runs are run
+define slot_check
+	rm -rf $(2)
+	mkdir -p $(2)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --Mdir $(SLOT_CHECK_BUILD)/obj --top-module $(BENCH_TOP) -o bench -j $(NUM_THREADS) \
-	  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SLOT_CHECK_FILES) \
-	  > $(SLOT_CHECK_BUILD)/verilate.log 2>&1
-	python3 scripts/slot_check.py --bench $(SLOT_CHECK_BUILD)/obj/bench --out $(SLOT_CHECK_BUILD)/runs
+	  --Mdir $(2)/obj --top-module $(BENCH_TOP) -o bench -j $(NUM_THREADS) \
+	  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(1) > $(2)/verilate.log 2>&1
+	python3 scripts/slot_check.py --bench $(2)/obj/bench --design $(3) --out $(2)/runs
+endef
+
+slot-check:
+	$(call slot_check,$(SLOT_CHECK_FILES),$(SLOT_CHECK_BUILD),design.json)
 
 # CONTINUOUS INTEGRATION
 # Sources, then the flow through placement with its own checks. Each target fails the run on a miss.

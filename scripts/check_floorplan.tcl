@@ -1,6 +1,8 @@
 # SETTINGS
 # Environment variables override the database, the chain list and the
-# utilization target.
+# utilization target. REFERENCE_DEF names an earlier revision's DEF whose
+# macros and die area must stand exactly as in the database, and
+# REFERENCE_CHAINS its chain list, whose chains must stay as they were.
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -144,6 +146,52 @@ foreach role {prior current} {
       miss [format "%s bank %s top edge lies %.2f um above the route grid" $role $index $above]
     }
   }
+}
+
+# REFERENCE
+# Every macro of the reference at the same place and in the same orientation,
+# with no macro added or removed, and the same die area.
+set reference_def [setting REFERENCE_DEF ""]
+if {$reference_def ne ""} {
+  if {![file exists $reference_def]} {
+    stop "no reference $reference_def"
+  }
+  set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  set macro_pattern "^\\s*- (\\S+) ($prior_master|$current_master) \\+ (?:FIXED|PLACED) \\( (-?\\d+) (-?\\d+) \\) (\\S+)"
+  set reference_macros [dict create]
+  set reference_die ""
+  set handle [open $reference_def]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> rx1 ry1 rx2 ry2]} {
+      set reference_die [list $rx1 $ry1 $rx2 $ry2]
+    } elseif {[regexp $macro_pattern $line -> name master x y orient]} {
+      dict set reference_macros [string map {\\ {}} $name] [list $x $y [dict get $def_orients $orient]]
+    }
+  }
+  close $handle
+  if {[dict size $reference_macros] != 10} {
+    stop "expected 10 macros in $reference_def, read [dict size $reference_macros]"
+  }
+  if {$reference_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+    miss "die area [$die xMin] [$die yMin] [$die xMax] [$die yMax] differs from the reference's $reference_die"
+  }
+  set matched 0
+  foreach role {prior current} {
+    dict for {index inst} [dict get $banks $role] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $reference_macros $name]} {
+        miss "macro $name is not in the reference"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set now [list $x $y [$inst getOrient]]
+      if {$now ne [dict get $reference_macros $name]} {
+        miss "macro $name stands at $now, the reference at [dict get $reference_macros $name]"
+      }
+      incr matched
+    }
+  }
+  puts "reference     $matched of [dict size $reference_macros] macros compared with $reference_def"
 }
 
 # OUTLINE
@@ -413,22 +461,26 @@ proc source_of {net} {
   return [list none none [expr {$inversions % 2}]]
 }
 
-set chains [dict create]
-set current ""
-set handle [open $chain_file]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)$} $line -> index clock length in out]} {
-    set current $index
-    dict set chains $index [dict create clock $clock length $length in $in out $out flops {}]
-  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $current ne ""} {
-    dict with chains $current {
-      lappend flops $name
+proc read_chains {chain_file} {
+  set chains [dict create]
+  set current ""
+  set handle [open $chain_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)$} $line -> index clock length in out]} {
+      set current $index
+      dict set chains $index [dict create clock $clock length $length in $in out $out flops {}]
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && $current ne ""} {
+      dict with chains $current {
+        lappend flops $name
+      }
+    } elseif {[string trim $line] ne ""} {
+      stop "unread line in $chain_file: $line"
     }
-  } elseif {[string trim $line] ne ""} {
-    stop "unread line in $chain_file: $line"
   }
+  close $handle
+  return $chains
 }
-close $handle
+set chains [read_chains $chain_file]
 
 if {[lsort -integer [dict keys $chains]] ne {0 1 2 3 4 5 6 7}} {
   miss "chains.txt has chains [lsort -integer [dict keys $chains]], not 0 to 7"
@@ -483,8 +535,53 @@ foreach inst [$block getInsts] {
 if {$outside > 0} {
   miss "$outside scan flops belong to no chain"
 }
+# A revision made by ECO keeps the reference's chains: each chain, less the
+# flops that the reference has in no chain, is the reference's chain in the
+# same order, and the balance is judged on those lengths. The added flops
+# join the chain nearest to them, so they are counted, not balanced.
+set reference_chain_file [setting REFERENCE_CHAINS ""]
+set added_flops [dict create]
+if {$reference_chain_file ne ""} {
+  if {![file exists $reference_chain_file]} {
+    stop "no reference chain list $reference_chain_file"
+  }
+  set reference_chains [read_chains $reference_chain_file]
+  set reference_flops [dict create]
+  dict for {index chain} $reference_chains {
+    foreach name [dict get $chain flops] {
+      dict set reference_flops $name $index
+    }
+  }
+  dict for {index chain} $chains {
+    if {![dict exists $reference_chains $index]} {
+      miss "chain $index is not in the reference"
+      continue
+    }
+    set kept {}
+    set added 0
+    foreach name [dict get $chain flops] {
+      if {[dict exists $reference_flops $name]} {
+        lappend kept $name
+      } else {
+        incr added
+      }
+    }
+    if {$kept ne [dict get $reference_chains $index flops]} {
+      miss "chain $index does not keep the reference's flops in their order"
+    }
+    foreach key {clock in out} {
+      if {[dict get $chain $key] ne [dict get $reference_chains $index $key]} {
+        miss "chain $index has $key [dict get $chain $key], the reference [dict get $reference_chains $index $key]"
+      }
+    }
+    dict set added_flops $index $added
+  }
+  puts "reference     flops added to chains [join [lmap index [lsort -integer [dict keys $added_flops]] \
+    {dict get $added_flops $index}] { }], compared with $reference_chain_file"
+}
 set core_lengths [lmap index {1 2 3 4 5 6 7} {
-  expr {[dict exists $chains $index] ? [dict get $chains $index length] : 0}
+  expr {[dict exists $chains $index] ? [dict get $chains $index length] -
+    ([dict exists $added_flops $index] ? [dict get $added_flops $index] : 0) : 0}
 }]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
   miss "the clk chains are not balanced: $core_lengths"
