@@ -182,3 +182,12 @@ area without fill.
      - 0
      - 0.475
      - ECO cones with drives for their loads
+   * - E5
+     - whole sign-off of the ECO revision on E4's layout, SIGNOFF PASS (30 passed), record renewed
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.475
+     - Whole sign-off of the ECO revision on E4's layout

@@ -14,7 +14,7 @@ bayadere,synth_cells,26360
 bayadere,timed_endpoints,28642
 bayadere,wire_length_um,2.7726e+06
 bayadere_eco,bench_frame_cycles,303628
-bayadere_eco,cell_area_um2,458234
+bayadere_eco,cell_area_um2,458750
 bayadere_eco,core_area_um2,3.44346e+06
 bayadere_eco,die_area_um2,3.48189e+06
 bayadere_eco,excepted_endpoints,1288
@@ -22,8 +22,8 @@ bayadere_eco,exceptions,8
 bayadere_eco,hold_slack_ns,0.096017
 bayadere_eco,max_delays_ns,52
 bayadere_eco,period_ns,12
-bayadere_eco,power_mw,143.869
-bayadere_eco,setup_slack_ns,0.796253
+bayadere_eco,power_mw,143.883
+bayadere_eco,setup_slack_ns,0.791919
 bayadere_eco,synth_cells,26585
 bayadere_eco,timed_endpoints,28710
-bayadere_eco,wire_length_um,2.78564e+06
+bayadere_eco,wire_length_um,2.78687e+06
