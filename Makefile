@@ -353,7 +353,7 @@ slot-check:
 
 # CONTINUOUS INTEGRATION
 # Sources, then the flow through placement with its own checks. Each target fails the run on a miss.
-CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base place check-floorplan scan-shift equivalence early
+CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
