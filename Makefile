@@ -22,6 +22,8 @@ EQ_BUILD := $(BUILD)/eq
 # The ECO revision's sources, synthesis and layout
 ECO_ROOT := $(BUILD)/eco
 ECO_BUILD := $(ECO_ROOT)/pnr
+ECO_SPEF := $(addprefix $(ECO_BUILD)/,final_max.spef final_min.spef final_nom.spef)
+ECO_LAYOUT_OUTPUTS := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final.gds chains.txt)
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_field,d["files"])
@@ -218,7 +220,6 @@ HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_BUILD := $(HANDOFF_ROOT)/base
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-ECO_SPEF := $(addprefix $(ECO_BUILD)/,final_max.spef final_min.spef final_nom.spef)
 
 handoff: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
 	$(call handoff_views,$(FLOW_BUILD),$(HANDOFF_BUILD))
@@ -249,7 +250,6 @@ ECO_SYNTH_OUTPUTS := $(ECO_SYNTH_BUILD)/bayadere.v $(ECO_SYNTH_BUILD)/cells.rpt
 ECO_REGISTERS := u_sequencer.left_release_due u_sequencer.prior_left_tile_row u_prior_strip.left_bound \
                  u_prior_strip.prior_tready
 ECO_EDITS := $(ECO_BUILD)/edits.tcl
-ECO_LAYOUT_OUTPUTS := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final.gds chains.txt)
 
 eco-synth: $(ECO_SYNTH_OUTPUTS)
 
