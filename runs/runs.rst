@@ -191,3 +191,21 @@ area without fill.
      - 0
      - 0.475
      - Whole sign-off of the ECO revision on E4's layout
+   * - S4
+     - make signoff from a clean checkout, base revision: SIGNOFF PASS (29 passed)
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.474
+     - make signoff of both revisions from a clean checkout
+   * - E6
+     - make signoff from a clean checkout, ECO revision: SIGNOFF PASS (30 passed), 137 cells added, 36 moved
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.476
+     - make signoff of both revisions from a clean checkout
