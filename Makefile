@@ -51,7 +51,7 @@ PLATFORM_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/s
 
 .PHONY: all views synth floorplan pdn scan place cts extract check-floorplan clock-report scan-shift equivalence early lint bench \
         model-test function reset-check slot-check ci signoff final-floorplan-check \
-        final-clock-report final-scan-shift handoff handoff-eco handoff-check handoff-check-eco \
+        final-clock-report final-scan-shift handoff handoff-base handoff-eco handoff-check handoff-check-base handoff-check-eco \
         signoff-base signoff-eco eco-reset-check eco-slot-check eco-floorplan-check eco-clock-report eco-scan-shift eco-picture \
         eco-sources eco-synth eco-layout eco-equivalence eco-bench eco-bench-base clean FORCE
 all: place
@@ -173,7 +173,7 @@ final-scan-shift: $(FLOW_BUILD)/final.v
 	$(call scan_shift,$(FLOW_BUILD)/final.v)
 
 signoff-base: $(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds) reset-check slot-check \
-              final-floorplan-check final-clock-report final-scan-shift handoff handoff-check
+              final-floorplan-check final-clock-report final-scan-shift handoff-base handoff-check-base
 	$(call signoff_full,bayadere)
 
 # The same checks on the ECO revision: the reset check and the slot checker on the patched RTL, the floorplan
@@ -221,7 +221,10 @@ HANDOFF_BUILD := $(HANDOFF_ROOT)/base
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-handoff: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
+# make handoff writes the views of both revisions, make handoff-base and make handoff-eco those of one.
+handoff: handoff-base handoff-eco
+
+handoff-base: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
 	$(call handoff_views,$(FLOW_BUILD),$(HANDOFF_BUILD))
 
 handoff-eco: $(ECO_BUILD)/final.odb $(ECO_SPEF)
@@ -232,7 +235,9 @@ $(ECO_SPEF) &: $(ECO_BUILD)/final.odb $(EXTRACTION_RULES) flow/extract.tcl
 	$(call eco_layout_run,flow/extract.tcl,extract)
 
 # Each timing model against flat timing of its revision at its corner, on the views as they stand.
-handoff-check:
+handoff-check: handoff-check-base handoff-check-eco
+
+handoff-check-base:
 	$(call handoff_check,$(HANDOFF_BUILD))
 
 handoff-check-eco:
