@@ -209,3 +209,21 @@ area without fill.
      - 0
      - 0.476
      - make signoff of both revisions from a clean checkout
+   * - V2
+     - release run of the base revision on S4's layout: SIGNOFF PASS, nothing open
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.474
+     - Release runs of both revisions
+   * - V3
+     - release run of the ECO revision on E6's layout: SIGNOFF PASS, nothing open
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.476
+     - Release runs of both revisions
