@@ -10,9 +10,47 @@ AXI4-Lite on the north edge. The function and the schedule are in the
 *Bayadere-MCP specification*, and the ports and registers in the
 *Bayadere-MCP interface*.
 
-The limits below are the specification's. The base revision is signed off
-(run S3, released in run V1), and each measured figure names its run. Figures
-that rest on the SRAMs' typical view are estimates.
+The limits below are the specification's. Two revisions are handed off: the
+base revision, and the ECO revision, which is the base's routed layout with
+the 8-beat burst ECO written in (the specification, *ECO revision: 8-beat
+prior bursts*). Each is signed off on its own configuration, and each
+measured figure names its run; the section *Revisions* compares the two.
+Figures that rest on the SRAMs' typical view are estimates.
+
+Revisions
+---------
+
+Both revisions come from one commit: ``make signoff`` builds the base
+revision, then the ECO revision from the base's routed database, runs the
+project's own checks on both layouts and the sign-off command on both
+configurations. Runs S4 and E6 are that build from a clean checkout, and V2
+and V3 the release runs on the same layouts.
+
+==================================  ========================  ========================
+Figure                              Base revision             ECO revision
+==================================  ========================  ========================
+Sign-off                            SIGNOFF PASS (S4)         SIGNOFF PASS (E6)
+Release run                         SIGNOFF PASS (V2)         SIGNOFF PASS (V3)
+Setup, func, ss_100C_1v60           +0.796 ns                 +0.792 ns
+Hold, func, ff_n40C_1v95            +0.096 ns                 +0.096 ns
+Setup / hold, shift                 +15.321 / +0.097 ns       +15.322 / +0.096 ns
+Static IR drop, worst rail          7.6 mV (0.42%), estimate  7.5 mV (0.42%), estimate
+Power, sustained workload           143.9 mW, estimate        143.9 mW, estimate
+Cells placed, without fill, taps    40,916                    41,023
+clk insertion / skew, ss            3.411 / 0.452 ns          3.412 / 0.452 ns
+Cells added / moved by the ECO                                137 / 36 (of 150 / 300)
+Prior TREADY                        falls after a row's last  falls after a burst's
+                                    beat                      eighth beat
+==================================  ========================  ========================
+
+Equivalence: the base revision's placed netlist is proved equal to its RTL
+(``make equivalence``), and the ECO revision's routed netlist to the patched
+RTL resynthesized (``make eco-equivalence``, register by register, with scan
+held in functional mode). The sign-off command's equiv check passed on each
+configuration (6 of 6 items). The ECO keeps every macro, the clock tree, the pins and their
+order and the outline of the base revision; the command's frozen check
+compares them with the base's final layout, and the project's floorplan
+check compares the macros and the scan chains.
 
 Clocks
 ------
@@ -37,7 +75,7 @@ Clock         Function    Shift       Source
   flops to this insertion, and the timing model carries the measured figure.
 * Measured on the routed block's own extraction (maximum RC at ss, nominal
   at tt, minimum at ff), with all 20 SRAM clock pins among the sinks (run
-  S3, estimates at the SRAM pins):
+  S3, and the same in S4; estimates at the SRAM pins):
 
   ==============  =============  ========  ==================  =============
   Corner          clk insertion  clk skew  axil_clk insertion  axil_clk skew
@@ -46,6 +84,11 @@ Clock         Function    Shift       Source
   tt_025C_1v80    1.899 ns       0.257 ns  1.696 ns            0.014 ns
   ff_n40C_1v95    1.272 ns       0.167 ns  1.124 ns            0.010 ns
   ==============  =============  ========  ==================  =============
+
+  The ECO revision keeps the tree; its 17 new flops hang on existing leaves.
+  On its own extraction (runs E5 and E6) clk reads 3.412 ns with 0.452 ns
+  of skew at ss, 1.900 and 0.257 ns at tt and 1.273 and 0.167 ns at ff, and
+  ``axil_clk`` is unchanged.
 * Setup uncertainty is 3% of each period (0.36 ns, 0.72 ns and 1.2 ns in
   shift) and hold uncertainty 50 ps.
 
@@ -130,8 +173,9 @@ Hand-off views
 
 Both revisions, the base and the ECO, are handed off with the same set of
 views, each built from its own signed-off database. ``make handoff`` writes
-the base revision's views to ``build/handoff/base``, and ``make handoff-eco``
-writes the ECO revision's to ``build/handoff/eco``.
+both: the base revision's views to ``build/handoff/base`` (``make
+handoff-base``) and the ECO revision's to ``build/handoff/eco`` (``make
+handoff-eco``).
 
 ==================  ===========================================================
 View                Content
@@ -203,7 +247,7 @@ one, so the models are written with them taken one by one.
 Comparison with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` compares each model with flat timing of the routed
+``make handoff-check-base`` compares each model with flat timing of the routed
 block at its corner. Flat timing reads the routed netlist and the corner's
 SPEF in the open timer, one corner per session, under the model
 constraints. The model is timed as the only cell of a wrapper under its own
@@ -214,9 +258,10 @@ timing by more than 25 ps or 2% of the flat figure, whichever is larger.
 Flat timing is also repeated under the functional constraints less their
 driving cells, and every port budget but the resets' must match there too.
 
-The hand-off check of run S3, on commit 01955f5, passed at all three corners. The
-functional and the model constraints gave the same figures within 0.01 ps at
-every port but the resets.
+The hand-off check of run S3, on commit 01955f5, passed at all three
+corners, and gave the same figures in S4. The functional and the model
+constraints gave the same figures within 0.01 ps at every port but the
+resets.
 
 =============  ===================  ===========================================
 Corner         Largest difference   Port and figure
@@ -231,11 +276,14 @@ the hold of ``s_axil_wvalid``, by 26.6 ps at ss_100C_1v60 (15.0 and 8.7 ps at
 the other corners), on one and-or gate whose two inputs carry the write
 enable.
 
+``make handoff-check-eco`` runs the same comparison on the ECO revision's
+views (runs E5 and E6): it passed at all three corners with the same
+largest differences as the base, -5.2, -3.5 and +2.5 ps, at the same ports.
+
 The check does not cover the shift mode, for which no model is written, nor
 the release paths that end at the test-mode bypass of each synchronizer,
 where case analysis leaves no timing check. Both timings read the same
-netlist and SPEF, so the extraction itself is not compared. The ECO
-revision's views are not written yet.
+netlist and SPEF, so the extraction itself is not compared.
 
 Power
 -----
@@ -253,7 +301,9 @@ Power
   and 5 mW per 512x32 bank at full rate, 42 mW for the ten, and the cells'
   power from the activity of a sustained frame.
 * The base revision drops 7.6 mV (0.42%) at worst, with 143.9 mW for the
-  sustained workload (run S3, estimates, since the SRAM power is assumed).
+  sustained workload (runs S3 and S4, estimates, since the SRAM power is
+  assumed). The ECO revision drops 7.5 mV (0.42%) with 143.9 mW (runs E5 and
+  E6, estimates).
 
 Scan
 ----
@@ -276,8 +326,11 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift``
 which are timed at 12 ns.
 
 Scan is full apart from the first stage of each reset synchronizer. In the
-trial layout chain 0 held 245 flops and each core chain 940, so a load takes
-940 shift cycles (37.6 us). The SRAMs are neither written nor read in test
+base revision chain 0 holds 245 flops and each core chain 940 or 941, so a
+load takes 941 shift cycles (37.6 us). The ECO revision stitches its 17 new
+flops into chain 2, the one nearest to them, which then holds 957 flops: a
+load takes 957 shift cycles (38.3 us), and the other chains keep their
+flops and order. The SRAMs are neither written nor read in test
 mode, so scan does not cover them, and the block has no memory test logic.
 
 Frame DMA
