@@ -44,6 +44,11 @@ more than the base). ``make eco-reset-check`` and ``make eco-slot-check``
 (12 runs with the strip slot checker bound to the patched strips) passed on
 the patched RTL. ``make handoff-eco handoff-check-eco`` wrote the ECO
 revision's views and held its models within 5.2 ps of flat timing.
+``scripts/eco_diff.py``, which lists the ECO's changed cells against the
+base's final DEF for the picture, found 137 added, 36 moved, 21 resized in
+place and 32 removed. Its first pattern stopped on a filler component with
+a SOURCE attribute (``unread component line``), so a line it cannot read
+stops it rather than being skipped; the pattern now takes attributes.
 
 The whole run was made in the working copy, not a clean checkout; the
 release runs of both revisions follow on layouts built by ``make signoff``
