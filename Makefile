@@ -363,8 +363,10 @@ CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# Each run is judged by its last BENCH line, since the simulator ends with status 0 after a failing bench.
 bench:
 	$(call run_bench,$(RTL_FILES),$(BENCH_FILES),$(BUILD)/bench_run,$(BENCH_RUNS))
+	$(call bench_verdict,$(BUILD)/bench_run,$(BENCH_RUNS))
 
 clean:
 	rm -rf $(STAMPS) $(VIEWS) $(SYNTH_BUILD) $(FLOW_BUILD) $(EQ_BUILD) $(BUILD)/bench_run $(BUILD)/signoff/bayadere.early \

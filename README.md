@@ -82,10 +82,6 @@ eco-picture` (run E6's layout) and copied to `doc/images`.
 * The timing models do not cover the shift mode, and the reset release paths
   that end at the synchronizers' test-mode bypass have no timing check in
   them.
-* `make bench` runs the twelve runs in the simulator but judges only its
-  exit status, which stays 0 after a run that prints BENCH FAIL. The ECO
-  bench targets, `make slot-check` and the sign-off bench read each run's
-  verdict line.
 * The IR drop is fed at both ends of every met5 strap, with ideal supplies.
 * The ECO's new flops all join chain 2, the nearest, so the ECO revision's
   longest chain is 16 flops longer than the base's and a scan load takes
