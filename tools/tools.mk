@@ -21,11 +21,35 @@ define synthesize
 	SYNTH_BUILD=$(SYNTH_BUILD) RTL_FILES='$(RTL_FILES)' gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_BUILD)/synth.log
 endef
 
+# Synthesis of another revision. $(1): its folder, $(2): its RTL files, $(3): its functional constraints
+define synthesize_revision
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	SYNTH_BUILD=$(1) RTL_FILES='$(2)' SDC_FUNC=$(3) gatesyn tools/synth.tcl 2>&1 | tee $(1)/synth.log
+endef
+
+# LAYOUT
+# Another revision's stage. The base revision's layout folder is passed as BASE_BUILD.
+# $(1): a script, $(2): its log, $(3): the revision's layout folder, $(4): its netlist, $(5) and $(6): its
+# functional and shift constraints
+define revision_layout_run
+	mkdir -p $(3)/logs
+	FLOW_BUILD=$(3) BASE_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(4) SDC_FUNC=$(5) SDC_SHIFT=$(6) \
+	  laypnr -no_init -no_splash -exit $(1) 2>&1 | tee $(3)/logs/$(2).log
+endef
+
 # LAYOUT
 # $(1): a script run from the repository root, $(2): its log
 define layout_run
 	mkdir -p $(FLOW_BUILD)/logs
 	laypnr -no_init -no_splash -exit $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
+endef
+
+# A check script on another revision's layout. $(1): the script, $(2): its log, $(3): the revision's layout folder,
+# $(4): the script's settings as assignments
+define check_run
+	mkdir -p $(3)/logs
+	FLOW_BUILD=$(3) $(4) laypnr -no_init -no_splash -exit $(1) 2>&1 | tee $(3)/logs/$(2).log
 endef
 
 # SIMULATION
@@ -92,6 +116,54 @@ define equivalence
 	cd $$(realpath $(EQ_BUILD)) && eqcheck --config job.yaml
 endef
 
+# Another revision's netlist against its RTL, as above. $(1): netlist, $(2): its synthesis folder, $(3): its RTL
+# files, $(4): the working folder
+define revision_equivalence
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	cp $(EQ_LIBERTY) $(4)/in/
+	cp -r $(2)/stages $(4)/in/stages
+	python3 scripts/drop_ports.py $(1) $(4)/in/netlist.v --top bayadere scan_out
+	gatesyn ref --top bayadere $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
+	  --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(3)
+	$(call equivalence_job,in/ref.v,in/ref.v.boxes,in/netlist.v,in/ref.v.boxes,replace,hints: ['in/stages']) > $(4)/job.yaml
+	cd $$(realpath $(4)) && eqcheck --config job.yaml
+endef
+
+# One revision's RTL against another's, register by register, which must share their names.
+# $(1): the golden RTL files, $(2): the revised RTL files, $(3): the working folder
+define rtl_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(EQ_LIBERTY) $(3)/in/
+	gatesyn ref --top bayadere $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
+	  --findings $(3)/in/golden.findings -o $(3)/in/golden.v $(1)
+	gatesyn ref --top bayadere $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
+	  --findings $(3)/in/revised.findings -o $(3)/in/revised.v $(2)
+	$(call equivalence_job,in/golden.v,in/golden.v.boxes,in/revised.v,in/revised.v.boxes,strict,) > $(3)/job.yaml
+	cd $$(realpath $(3)) && eqcheck --config job.yaml
+endef
+
+# $(1) and $(2): the golden design and its boxes, $(3) and $(4): the revised design and its boxes, $(5): the
+# matching mode, $(6): one more line
+equivalence_job = { echo "input_paths:"; \
+	  echo "  - ['$(1)', '$(2)']"; \
+	  echo "  - ['$(3)', '$(4)']"; \
+	  echo "verilog_design1_top: 'bayadere'"; \
+	  echo "verilog_design2_top: 'bayadere'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'in/%',$(notdir $(EQ_LIBERTY))))]"; \
+	  echo "mode: $(5)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'axil_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "$(6)"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; }
+
 # SIGN-OFF
 define signoff_early
 	signoff run signoff/bayadere.toml --early $(1) --out $(BUILD)/signoff/bayadere.early -j $(NUM_THREADS)
@@ -126,6 +198,28 @@ define reset_check
 	grep -q '^RESET CHECK PASS' $(3)/reset_check.log
 endef
 
+# SLOT CHECK
+# Each bench run of a design file with the strip slot checker bound, with the start state that make bench gives it.
+# The script runs the commands and fails a run on a nonzero status, which a failed assertion or $error gives,
+# or on an error line. The first error ends a run, because the simulator otherwise goes on and a wrong slot
+# writes one line at every read.
+# $(1): the files, $(2): the build folder, $(3): the design file whose bench runs are run
+SLOT_CHECK_SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+  --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 1 --stop-after-errors 1
+slot_check_runs = $(shell python3 -c 'import json; d = json.load(open("$(1)")); \
+  print(" ".join("@".join(run.split()) for run in d["bench"]["plusargs"]))')
+
+define slot_check
+	rm -rf $(2)
+	mkdir -p $(2)
+	printf '%s\n' $(1) > $(2)/files.f
+	@$(foreach run,$(call slot_check_runs,$(3)),printf '%s\t%s\n' '$(subst @, ,$(run))' \
+	  '$(SLOT_CHECK_SIM) -f $(2)/files.f $(subst @, ,$(run)) $(call bench_start,$(run))' >> $(2)/runs.tsv &&) true
+	python3 scripts/slot_check.py --runs $(2)/runs.tsv --design $(3) --out $(2)/runs --jobs $(SLOT_CHECK_JOBS) \
+	  --error-line '^ERROR'
+endef
+
 # SIGN-OFF
 # The whole run of a configuration, one at a time, in its own folder. RECORD=1 writes its figures to
 # runs/signoff.csv. $(1): the configuration's name
@@ -135,34 +229,41 @@ endef
 
 # HAND-OFF VIEWS
 # The first run copies the parasitics and writes the constraints, abstract and
-# copies, and each corner's timing model then comes from a run of its own,
-# with the hook that aligns laypnr's timing with the sign-off timer.
-# $(1): the revision's layout folder, $(2): its views folder
+# copies, and each mode's timing model at each corner then comes from a run of
+# its own, with the hook that aligns laypnr's timing with the sign-off timer.
+# $(1): the revision's layout folder, $(2): its views folder, $(3): its functional constraints, $(4): its
+# functional model constraints. The shift constraints and their model constraints serve every revision.
+handoff_sdc = SDC_FUNC=$(1) SDC_SHIFT=$(SDC_SHIFT) SDC_MODEL=$(2) SDC_MODEL_SHIFT=$(HANDOFF_SHIFT_MODEL)
+
 define handoff_views
 	rm -rf $(2)
 	mkdir -p $(2)/work
-	FLOW_BUILD=$(1) HANDOFF_BUILD=$(2) NUM_THREADS=$(HANDOFF_THREADS) laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 \
-	  | tee $(2)/work/handoff.log
-	$(foreach corner,$(HANDOFF_CORNERS),FLOW_BUILD=$(1) HANDOFF_BUILD=$(2) HANDOFF_CORNER=$(corner) HANDOFF_HOOK=tools/handoff_model.tcl \
-	  NUM_THREADS=$(HANDOFF_THREADS) laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(2)/work/handoff_$(corner).log &&) true
+	FLOW_BUILD=$(1) HANDOFF_BUILD=$(2) $(call handoff_sdc,$(3),$(4)) NUM_THREADS=$(HANDOFF_THREADS) \
+	  laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(2)/work/handoff.log
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),FLOW_BUILD=$(1) HANDOFF_BUILD=$(2) \
+	  $(call handoff_sdc,$(3),$(4)) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_HOOK=tools/handoff_model.tcl \
+	  NUM_THREADS=$(HANDOFF_THREADS) laypnr -no_init -no_splash -exit flow/handoff.tcl 2>&1 \
+	  | tee $(2)/work/handoff_$(mode)_$(corner).log &&)) true
 endef
 
 # HAND-OFF CHECK
-# Three timer sessions for each corner, the flat block under the model constraints and under the functional ones,
-# and the model in its wrapper, up to HANDOFF_THREADS at once. Their reports are then compared.
-# $(1): the views folder
-HANDOFF_CHECK_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat func model,$(view)_$(corner)))
+# Three timer sessions for each mode and corner, the flat block under the model constraints and under the mode's
+# own, and the model in its wrapper, up to HANDOFF_THREADS at once. Their reports are then compared.
+# $(1): the views folder, $(2) and $(3): the revision's functional constraints and functional model constraints
+HANDOFF_CHECK_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach view,flat mode model,$(mode)_$(view)_$(corner))))
 
 define handoff_check
 	rm -rf $(1)/check
 	mkdir -p $(1)/check
 	python3 scripts/compare_models.py wrapper --netlist $(1)/bayadere.v --out $(1)/check/wrapper.v
 	printf '%s\n' $(HANDOFF_CHECK_SESSIONS) | xargs -P $(HANDOFF_THREADS) -I {} sh -c \
-	  'view=$${1%%_*}; corner=$${1#*_}; HANDOFF_BUILD=$(1) COMPARE_VIEW=$$view COMPARE_CORNER=$$corner \
-	   COMPARE_REPORT=$(1)/check/$$1.rpt sta -no_init -exit scripts/compare_models.tcl \
+	  'mode=$${1%%_*}; rest=$${1#*_}; view=$${rest%%_*}; corner=$${rest#*_}; \
+	   HANDOFF_BUILD=$(1) $(call handoff_sdc,$(2),$(3)) COMPARE_MODE=$$mode COMPARE_VIEW=$$view \
+	   COMPARE_CORNER=$$corner COMPARE_REPORT=$(1)/check/$$1.rpt sta -no_init -exit scripts/compare_models.tcl \
 	   > $(1)/check/$$1.log 2>&1' session {}
-	python3 scripts/compare_models.py compare --reports $(1)/check --corners $(HANDOFF_CORNERS) \
-	  | tee $(1)/check/comparison.txt
+	python3 scripts/compare_models.py compare --reports $(1)/check --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) | tee $(1)/check/comparison.txt
 endef
 
 # ECO LAYOUT
