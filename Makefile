@@ -338,20 +338,11 @@ eco-bench-base: eco-sources
 
 # SLOT CHECK
 # Every bench run with the strip slot checker bound to both strips. The checker reaches inside the design, which
-# the sign-off bench may not, so it has a build of its own. The simulator's four-state random start trips the RTL
-# assertions in the resets run, so this build uses Verilator, as the sign-off bench does.
+# the sign-off bench may not, so it has a build of its own. Each run is a simulation of its own with the start
+# state of make bench, and passes only when it ends with the bench's and the checker's pass.
 SLOT_CHECK_BUILD := $(BUILD)/slot_check
 SLOT_CHECK_FILES := $(RTL_FILES) $(BENCH_FILES) tb/strip_checker.sv
-
-# $(1): the files, $(2): the build folder, $(3): the design file whose bench runs are run
-define slot_check
-	rm -rf $(2)
-	mkdir -p $(2)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --Mdir $(2)/obj --top-module $(BENCH_TOP) -o bench -j $(NUM_THREADS) \
-	  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(1) > $(2)/verilate.log 2>&1
-	python3 scripts/slot_check.py --bench $(2)/obj/bench --design $(3) --out $(2)/runs
-endef
+SLOT_CHECK_JOBS := 4
 
 slot-check:
 	$(call slot_check,$(SLOT_CHECK_FILES),$(SLOT_CHECK_BUILD),design.json)
