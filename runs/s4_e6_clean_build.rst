@@ -73,3 +73,44 @@ The project's list counts as resized only cells that kept their place,
 where the sign-off command's 57 count every cell whose master changed.
 These figures are those of S3 and E5 to within 0.1%, so the record rows
 stand as they are. The release runs V2 and V3 followed on these layouts.
+
+The ECO stage's cell count
+--------------------------
+
+The ECO stage's own report of E6 ends with::
+
+    cells added: 139 (17 flops), removed: 32, resized: 57, moved: 36
+
+while the ECO cell list and the sign-off command count 137 added cells.
+The stage counts every instance that the base's final layout does not
+have, with only fill cells left out, so its count takes in what the router
+and its antenna repair placed after the ECO's nets were routed again::
+
+    added by the router antload3 sky130_fd_sc_hd__buf_1
+    added by the router ANTENNA_53 sky130_fd_sc_hd__diode_2
+    added by the router ANTENNA_54 sky130_fd_sc_hd__diode_2
+
+The DEF comparison leaves diode cells out with fill, decap and tap cells,
+as cells without logic. The two antenna diodes ANTENNA_53 and ANTENNA_54
+(sky130_fd_sc_hd__diode_2 at (740.60, 688.16) and (740.60, 693.60) um) are
+therefore the whole difference. The same comparison with diodes counted
+gives 139, with the names of the stage's list.
+
+====================================================  =====
+Cells added by the ECO stage                          Count
+====================================================  =====
+New registers, as scan flops                          17
+Cone cells                                            94
+Buffers of the repair on the touched nets             24
+Buffer of a cone cell already at its largest drive    1
+Buffer placed by the router (antload3)                1
+Antenna diodes (ANTENNA_53, ANTENNA_54)               2
+Stage's report                                        139
+DEF comparison and sign-off, diodes left out          137
+====================================================  =====
+
+The ECO script is part of the released revision and stays as it is, so
+its report keeps counting the diodes. The figures of this record and the
+README are the count without them. The ECO stage was run again from the
+same scripts on the base's final layout, and gave the same report line and
+the same cell list (added 137, moved 36, resized 21, removed 32).
