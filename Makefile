@@ -215,33 +215,72 @@ signoff-eco: $(ECO_LAYOUT_OUTPUTS) eco-reset-check eco-slot-check eco-equivalenc
 
 # HAND-OFF
 # Views of a finished revision for the level above, written again at every call. The base revision's layout is in
-# FLOW_BUILD and the ECO revision's in ECO_BUILD, with the same file names.
+# FLOW_BUILD, the ECO revision's in ECO_BUILD and the fast revision's in build/fast/pnr, with the same file names.
+# Each revision gets a timing model of each mode at each corner. The shift models of the base and ECO revisions
+# come with release 1.1, written from their release 1.0 layouts as they stand.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_BUILD := $(HANDOFF_ROOT)/base
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_SHIFT_MODEL := constraints/model_shift.sdc
+# The fast revision's section further down names the same folder, too late for the prerequisites here.
+HANDOFF_FAST_LAYOUT := $(BUILD)/fast/pnr
+HANDOFF_FAST_MODEL := constraints/fast/model.sdc
 
-# make handoff writes the views of both revisions, make handoff-base and make handoff-eco those of one.
-handoff: handoff-base handoff-eco
+.PHONY: handoff-fast handoff-check-fast
+
+# make handoff writes the views of all three revisions, make handoff-base, handoff-eco and handoff-fast those of one.
+handoff: handoff-base handoff-eco handoff-fast
 
 handoff-base: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
-	$(call handoff_views,$(FLOW_BUILD),$(HANDOFF_BUILD))
+	$(call handoff_views,$(FLOW_BUILD),$(HANDOFF_BUILD),$(SDC_FUNC),$(SDC_MODEL))
 
 handoff-eco: $(ECO_BUILD)/final.odb $(ECO_SPEF)
-	$(call handoff_views,$(ECO_BUILD),$(HANDOFF_ROOT)/eco)
+	$(call handoff_views,$(ECO_BUILD),$(HANDOFF_ROOT)/eco,$(SDC_FUNC),$(SDC_MODEL))
+
+handoff-fast: $(addprefix $(HANDOFF_FAST_LAYOUT)/,final.odb final_max.spef final_min.spef final_nom.spef)
+	$(call handoff_views,$(HANDOFF_FAST_LAYOUT),$(HANDOFF_ROOT)/fast,$(FAST_SDC_FUNC),$(HANDOFF_FAST_MODEL))
 
 # The ECO layout has no extract stage of its own, so the base's script runs on it.
 $(ECO_SPEF) &: $(ECO_BUILD)/final.odb $(EXTRACTION_RULES) flow/extract.tcl
 	$(call eco_layout_run,flow/extract.tcl,extract)
 
-# Each timing model against flat timing of its revision at its corner, on the views as they stand.
-handoff-check: handoff-check-base handoff-check-eco
+# Each timing model against flat timing of its revision in its mode at its corner, on the views as they stand.
+handoff-check: handoff-check-base handoff-check-eco handoff-check-fast
 
 handoff-check-base:
-	$(call handoff_check,$(HANDOFF_BUILD))
+	$(call handoff_check,$(HANDOFF_BUILD),$(SDC_FUNC),$(SDC_MODEL))
 
 handoff-check-eco:
-	$(call handoff_check,$(HANDOFF_ROOT)/eco)
+	$(call handoff_check,$(HANDOFF_ROOT)/eco,$(SDC_FUNC),$(SDC_MODEL))
+
+handoff-check-fast:
+	$(call handoff_check,$(HANDOFF_ROOT)/fast,$(FAST_SDC_FUNC),$(HANDOFF_FAST_MODEL))
+
+# SPOILED MODELS
+# The comparison must fail on a bad model. Each case links the base's views into a folder of its own, spoils the
+# shift model at the slow corner there, and passes only when the comparison of that folder reports misses.
+# $(1): case, $(2): pin, $(3): how its arcs are spoiled
+define handoff_fault
+	mkdir -p $(HANDOFF_ROOT)/faults/$(1)
+	ln -s $(abspath $(HANDOFF_BUILD))/* $(HANDOFF_ROOT)/faults/$(1)/
+	rm $(HANDOFF_ROOT)/faults/$(1)/check $(HANDOFF_ROOT)/faults/$(1)/bayadere_shift_ss_100C_1v60.lib
+	python3 scripts/compare_models.py spoil --model $(HANDOFF_BUILD)/bayadere_shift_ss_100C_1v60.lib --pin '$(2)' $(3) \
+	  --out $(HANDOFF_ROOT)/faults/$(1)/bayadere_shift_ss_100C_1v60.lib
+	if $(MAKE) --no-print-directory handoff-check-base HANDOFF_BUILD=$(HANDOFF_ROOT)/faults/$(1) \
+	  > $(HANDOFF_ROOT)/faults/$(1).log 2>&1; then echo "handoff-check-faults: $(1) passed"; exit 1; fi
+	grep -E 'MISS|one side only|^handoff-check:' $(HANDOFF_ROOT)/faults/$(1)/check/comparison.txt
+	grep -q '^handoff-check: [0-9]* misses' $(HANDOFF_ROOT)/faults/$(1)/check/comparison.txt
+endef
+
+.PHONY: handoff-check-faults
+
+handoff-check-faults:
+	rm -rf $(HANDOFF_ROOT)/faults
+	$(call handoff_fault,scaled,scan_in[3],--scale 1.1)
+	$(call handoff_fault,dropped,scan_out[0],--drop)
+	@echo "handoff-check-faults: the comparison failed on both spoiled models"
 
 # ECO LAYOUT
 # The ECO revision's RTL is the base RTL with the patch applied, in a folder of its own with its own design.json.

@@ -16,9 +16,16 @@ proc require_written {files} {
 # One corner alone is loaded in this session, since with several loaded every
 # model gets the slow clock-to-output. The model constraints leave out the
 # driving cells, which the model would otherwise count into every arc, and
-# name the clock ports only.
-proc write_corner_model {corner} {
+# name the clock ports only. The functional models keep the names of release
+# 1.0, and the shift models carry the mode in theirs.
+proc write_corner_model {mode corner} {
   global handoff_dir top_module corner_rules
+  set model_name ${top_module}_$corner
+  set model_sdc_source $::env(SDC_MODEL)
+  if {$mode eq "shift"} {
+    set model_name ${top_module}_shift_$corner
+    set model_sdc_source $::env(SDC_MODEL_SHIFT)
+  }
   set_thread_count $::env(NUM_THREADS)
   set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
   read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -34,16 +41,16 @@ proc write_corner_model {corner} {
 
   # The parasitics come first, since the constraints measure the tree's insertion.
   read_spef $handoff_dir/${top_module}_[dict get $corner_rules $corner].spef
-  read_sdc $::env(SDC_MODEL)
+  read_sdc $model_sdc_source
 
-  set model_file $handoff_dir/${top_module}_$corner.lib
-  set model_sdc $handoff_dir/${top_module}_$corner.sdc
-  write_timing_model -library_name ${top_module}_$corner $model_file
+  set model_file $handoff_dir/$model_name.lib
+  set model_sdc $handoff_dir/$model_name.sdc
+  write_timing_model -library_name $model_name -cell_name $top_module $model_file
 
   # The model's checks hold the derates and its delay arcs hold none, so the
   # written constraints keep the global derates. The SRAM derates and the
   # design name are dropped, since the level above has neither.
-  set written_sdc $handoff_dir/work/${top_module}_$corner.sdc
+  set written_sdc $handoff_dir/work/$model_name.sdc
   write_sdc $written_sdc
   set source [open $written_sdc]
   set target [open $model_sdc w]
@@ -58,7 +65,7 @@ proc write_corner_model {corner} {
 }
 
 if {[info exists ::env(HANDOFF_CORNER)]} {
-  write_corner_model $::env(HANDOFF_CORNER)
+  write_corner_model $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)
   exit 0
 }
 

@@ -6,8 +6,8 @@ from pathlib import Path
 
 INTERFACES = ["prior", "current", "blend", "axil", "scan", "resets"]
 CHECKS = ["input_setup", "input_hold", "clock_to_output_max", "clock_to_output_min"]
-# The model constraints time the reset release against the clock at the synchronizers, uncertainty included,
-# where the functional constraints bound it with the latency ignored. The two differ there by design.
+# The model constraints time the reset release against the clock at its registers, uncertainty included, where the
+# mode constraints bound it with the latency ignored. The two differ there by design.
 UNEQUAL_BUDGETS = {"resets"}
 CHECK_LABELS = {
     "input_setup": "input setup slack",
@@ -76,7 +76,14 @@ def read_report(path):
     return figures
 
 
-def allowed(reference, limit_ps, limit_pct):
+# A slack is held to the fixed limit alone. It grows with the period and the budget, and 2% of a slack of
+# 20 ns in the shift mode would let a model be 400 ps off.
+SLACK_CHECKS = {"input_setup", "input_hold"}
+
+
+def allowed(reference, check, limit_ps, limit_pct):
+    if check in SLACK_CHECKS:
+        return limit_ps / 1000.0
     return max(limit_ps / 1000.0, abs(reference) * limit_pct / 100.0)
 
 
@@ -92,78 +99,141 @@ def shown(value):
     return "-" if value is None else f"{value:.4f}"
 
 
-# One table per corner. Every port is compared, and a figure that only one side has counts as a miss.
+# One table per mode and corner. Every port is compared, and a figure that only one side has counts as a miss.
 def compare(args):
     misses = 0
     largest = {}
-    for corner in args.corners:
-        flat = read_report(Path(args.reports) / f"flat_{corner}.rpt")
-        model = read_report(Path(args.reports) / f"model_{corner}.rpt")
-        func = read_report(Path(args.reports) / f"func_{corner}.rpt")
-        if set(flat) != set(model) or set(flat) != set(func):
-            fail(f"{corner}: the flat, functional and model reports do not list the same ports")
-
-        print(f"\n{corner}: model against flat timing, each port within {args.limit_ps:g} ps or {args.limit_pct:g}%, "
-              "whichever is larger")
-        print(f"{'interface':<9} {'check':<23} {'flat ns':>8} {'model ns':>8} {'diff ps':>8} {'limit ps':>8} "
-              f"{'func ns':>8} {'flat-func':>9}  {'verdict':<8} port of largest difference")
-        largest[corner] = (0.0, "")
-        for interface in INTERFACES:
-            for check in CHECKS:
-                ports = sorted(key[2] for key in flat if key[:2] == (interface, check))
-                flat_values = [flat[(interface, check, port)] for port in ports]
-                model_values = [model[(interface, check, port)] for port in ports]
-                func_values = [func[(interface, check, port)] for port in ports]
-                row = f"{interface:<9} {CHECK_LABELS[check]:<23} {shown(worst(flat_values, check)):>8} " \
-                      f"{shown(worst(model_values, check)):>8}"
-                if all(value is None for value in flat_values + model_values + func_values):
-                    print(f"{row} {'':>8} {'':>8} {'-':>8} {'':>9}  no path")
-                    continue
-
-                row_misses = 0
-                budget_misses = 0
-                difference, limit, where = 0.0, 0.0, "-"
-                func_difference = 0.0
-                for port, flat_value, model_value, func_value in zip(ports, flat_values, model_values, func_values):
-                    if flat_value is None and model_value is None and func_value is None:
-                        continue
-                    if flat_value is None or model_value is None or func_value is None:
-                        row_misses += 1
-                        print(f"  {port}: a path on one side only (flat {shown(flat_value)}, model {shown(model_value)}, "
-                              f"func {shown(func_value)})")
-                        continue
-                    port_limit = allowed(flat_value, args.limit_ps, args.limit_pct)
-                    if abs(model_value - flat_value) > port_limit:
-                        row_misses += 1
-                    if abs(model_value - flat_value) >= abs(difference):
-                        difference, limit, where = model_value - flat_value, port_limit, port
-                    if abs(flat_value - func_value) >= abs(func_difference):
-                        func_difference = flat_value - func_value
-                    if interface not in UNEQUAL_BUDGETS and \
-                            abs(flat_value - func_value) > allowed(func_value, args.limit_ps, args.limit_pct):
-                        budget_misses += 1
-
-                verdict = "ok"
-                if row_misses:
-                    verdict = f"MISS, {row_misses} ports"
-                if budget_misses:
-                    verdict += f", budgets differ at {budget_misses} ports"
-                elif interface in UNEQUAL_BUDGETS and func_difference < 0:
-                    verdict += ", model constraints stricter"
-                misses += row_misses + budget_misses
-                if abs(difference) >= abs(largest[corner][0]):
-                    largest[corner] = (difference, f"{interface} {CHECK_LABELS[check]} ({where})")
-                print(f"{row} {difference * 1000:>8.1f} {limit * 1000:>8.1f} {shown(worst(func_values, check)):>8} "
-                      f"{func_difference * 1000:>9.1f}  {verdict:<8} {where}")
+    for mode in args.modes:
+        for corner in args.corners:
+            misses += compare_corner(args, mode, corner, largest)
 
     print("\nLargest difference of a model from flat timing")
-    for corner, (difference, where) in largest.items():
-        print(f"  {corner}: {difference * 1000:+.1f} ps, {where}")
-    checked = len(args.corners)
+    for (mode, corner), (difference, where) in largest.items():
+        print(f"  {mode} {corner}: {difference * 1000:+.1f} ps, {where}")
+    checked = len(largest)
     if misses:
-        print(f"handoff-check: {misses} misses in {checked} corners")
+        print(f"handoff-check: {misses} misses in {checked} models")
         return 1
-    print(f"handoff-check: {checked} corners within limits")
+    print(f"handoff-check: {checked} models within limits")
+    return 0
+
+
+def compare_corner(args, mode, corner, largest):
+    flat = read_report(Path(args.reports) / f"{mode}_flat_{corner}.rpt")
+    model = read_report(Path(args.reports) / f"{mode}_model_{corner}.rpt")
+    own = read_report(Path(args.reports) / f"{mode}_mode_{corner}.rpt")
+    if set(flat) != set(model) or set(flat) != set(own):
+        fail(f"{mode} {corner}: the flat, mode and model reports do not list the same ports")
+
+    print(f"\n{mode} {corner}: model against flat timing, each slack within {args.limit_ps:g} ps and each delay "
+          f"within {args.limit_ps:g} ps or {args.limit_pct:g}%, whichever is larger")
+    print(f"{'interface':<9} {'check':<23} {'flat ns':>8} {'model ns':>8} {'diff ps':>8} {'limit ps':>8} "
+          f"{'mode ns':>8} {'flat-mode':>9}  {'verdict':<8} port of largest difference")
+    misses = 0
+    compared = 0
+    largest[(mode, corner)] = (0.0, "")
+    for interface in INTERFACES:
+        for check in CHECKS:
+            ports = sorted(key[2] for key in flat if key[:2] == (interface, check))
+            flat_values = [flat[(interface, check, port)] for port in ports]
+            model_values = [model[(interface, check, port)] for port in ports]
+            own_values = [own[(interface, check, port)] for port in ports]
+            row = f"{interface:<9} {CHECK_LABELS[check]:<23} {shown(worst(flat_values, check)):>8} " \
+                  f"{shown(worst(model_values, check)):>8}"
+            if all(value is None for value in flat_values + model_values + own_values):
+                print(f"{row} {'':>8} {'':>8} {'-':>8} {'':>9}  no path")
+                continue
+
+            row_misses = 0
+            budget_misses = 0
+            difference, limit, where = 0.0, 0.0, "-"
+            own_difference = 0.0
+            for port, flat_value, model_value, own_value in zip(ports, flat_values, model_values, own_values):
+                if flat_value is None and model_value is None and own_value is None:
+                    continue
+                if flat_value is None or model_value is None or own_value is None:
+                    row_misses += 1
+                    print(f"  {port}: a path on one side only (flat {shown(flat_value)}, model {shown(model_value)}, "
+                          f"mode {shown(own_value)})")
+                    continue
+                compared += 1
+                port_limit = allowed(flat_value, check, args.limit_ps, args.limit_pct)
+                if abs(model_value - flat_value) > port_limit:
+                    row_misses += 1
+                if abs(model_value - flat_value) >= abs(difference):
+                    difference, limit, where = model_value - flat_value, port_limit, port
+                if abs(flat_value - own_value) >= abs(own_difference):
+                    own_difference = flat_value - own_value
+                if interface not in UNEQUAL_BUDGETS and \
+                        abs(flat_value - own_value) > allowed(own_value, check, args.limit_ps, args.limit_pct):
+                    budget_misses += 1
+
+            verdict = "ok"
+            if row_misses:
+                verdict = f"MISS, {row_misses} ports"
+            if budget_misses:
+                verdict += f", budgets differ at {budget_misses} ports"
+            elif interface in UNEQUAL_BUDGETS and own_difference < 0:
+                verdict += ", model constraints stricter"
+            misses += row_misses + budget_misses
+            if abs(difference) >= abs(largest[(mode, corner)][0]):
+                largest[(mode, corner)] = (difference, f"{interface} {CHECK_LABELS[check]} ({where})")
+            print(f"{row} {difference * 1000:>8.1f} {limit * 1000:>8.1f} {shown(worst(own_values, check)):>8} "
+                  f"{own_difference * 1000:>9.1f}  {verdict:<8} {where}")
+
+    # A model that times no port at all would pass every row above.
+    if not compared:
+        fail(f"{mode} {corner}: no port has a figure on both sides")
+    print(f"{compared} port figures compared")
+    return misses
+
+
+# SPOILED MODELS
+# A copy of a model with the arcs of one pin scaled or dropped, for showing that the comparison fails on it.
+TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+
+
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    fail(f"unclosed group at offset {start}")
+
+
+def spoil(args):
+    text = Path(args.model).read_text()
+    header = re.search(r'\bpin\("' + re.escape(args.pin) + r'"\)\s*\{', text)
+    if not header:
+        fail(f"{args.model} has no pin {args.pin}")
+    end = group_end(text, header.start())
+    body = text[header.start():end]
+    if args.drop:
+        arcs = [match.start() for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body)]
+        for start in reversed(arcs):
+            body = body[:start] + body[group_end(body, start):]
+        changed = len(arcs)
+    else:
+        pattern = r"\b(" + "|".join(TABLES) + r")\s*\([^)]*\)\s*\{\s*values\s*\(([^)]*)\)"
+        pieces = []
+        last = 0
+        changed = 0
+        for match in re.finditer(pattern, body):
+            values = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                            lambda number: f"{float(number.group(0)) * args.scale:.6g}", match.group(2))
+            pieces.append(body[last:match.start(2)] + values)
+            last = match.end(2)
+            changed += 1
+        body = "".join(pieces) + body[last:]
+    if not changed:
+        fail(f"pin {args.pin} of {args.model} has no arc to change")
+    Path(args.out).write_text(text[:header.start()] + body + text[end:])
+    print(f"compare_models: {'dropped' if args.drop else 'scaled'} {changed} "
+          f"{'arcs' if args.drop else 'tables'} of {args.pin}")
     return 0
 
 
@@ -177,11 +247,21 @@ def main():
     wrapper.add_argument("--out", required=True)
     table = commands.add_parser("compare")
     table.add_argument("--reports", required=True)
+    table.add_argument("--modes", nargs="+", required=True)
     table.add_argument("--corners", nargs="+", required=True)
     table.add_argument("--limit-ps", type=float, default=25.0)
     table.add_argument("--limit-pct", type=float, default=2.0)
+    spoiled = commands.add_parser("spoil")
+    spoiled.add_argument("--model", required=True)
+    spoiled.add_argument("--pin", required=True)
+    spoiled.add_argument("--out", required=True)
+    fault = spoiled.add_mutually_exclusive_group(required=True)
+    fault.add_argument("--scale", type=float)
+    fault.add_argument("--drop", action="store_true")
     args = parser.parse_args()
 
+    if args.command == "spoil":
+        return spoil(args)
     if args.command == "wrapper":
         write_wrapper(args.netlist, args.top, args.wrapper_top, args.out)
         return 0

@@ -1,3 +1,4 @@
+set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set view $::env(COMPARE_VIEW)
 set handoff_dir $::env(HANDOFF_BUILD)
@@ -12,13 +13,27 @@ proc require_file {file} {
   }
 }
 
+# MODES
+if {$mode eq "func"} {
+  set model_name ${top_module}_$corner
+  set mode_sdc $::env(SDC_FUNC)
+  set model_constraints $::env(SDC_MODEL)
+} elseif {$mode eq "shift"} {
+  set model_name ${top_module}_shift_$corner
+  set mode_sdc $::env(SDC_SHIFT)
+  set model_constraints $::env(SDC_MODEL_SHIFT)
+} else {
+  puts stderr "compare_models: unknown mode $mode"
+  exit 1
+}
+
 # DESIGN
-# flat: the routed netlist with this corner's parasitics and the model constraints
-# func: the same with the functional constraints less their driving cells
+# flat: the routed netlist with this corner's parasitics and the model constraints of the mode
+# mode: the same with the mode's own constraints less their driving cells
 # model: a wrapper around the block's timing model, with the constraints written for it
 if {$view eq "model"} {
-  set model $handoff_dir/${top_module}_$corner.lib
-  set model_sdc $handoff_dir/${top_module}_$corner.sdc
+  set model $handoff_dir/$model_name.lib
+  set model_sdc $handoff_dir/$model_name.sdc
   foreach file [list $model $model_sdc $work_dir/wrapper.v] {
     require_file $file
   }
@@ -26,10 +41,10 @@ if {$view eq "model"} {
   read_verilog $work_dir/wrapper.v
   link_design ${top_module}_wrapper
   read_sdc $model_sdc
-} elseif {$view in {flat func}} {
+} elseif {$view in {flat mode}} {
   set netlist $handoff_dir/$top_module.v
   set spef $handoff_dir/${top_module}_[dict get $corner_rules $corner].spef
-  foreach file [list $netlist $spef] {
+  foreach file [list $netlist $spef $mode_sdc $model_constraints] {
     require_file $file
   }
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -41,10 +56,10 @@ if {$view eq "model"} {
   read_spef $spef
   set ::clock_tree_built 1
   if {$view eq "flat"} {
-    read_sdc $::env(SDC_MODEL)
+    read_sdc $model_constraints
   } else {
-    set sdc_file $work_dir/func_without_drivers_$corner.sdc
-    set source [open $::env(SDC_FUNC)]
+    set sdc_file $work_dir/${mode}_without_drivers_$corner.sdc
+    set source [open $mode_sdc]
     set target [open $sdc_file w]
     foreach line [split [read $source] \n] {
       if {![string match "set_driving_cell *" [string trimleft $line]]} {
