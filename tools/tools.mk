@@ -130,20 +130,6 @@ define revision_equivalence
 	cd $$(realpath $(4)) && eqcheck --config job.yaml
 endef
 
-# One revision's RTL against another's, register by register, which must share their names.
-# $(1): the golden RTL files, $(2): the revised RTL files, $(3): the working folder
-define rtl_equivalence
-	rm -rf $(3)
-	mkdir -p $(3)/in
-	cp $(EQ_LIBERTY) $(3)/in/
-	gatesyn ref --top bayadere $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
-	  --findings $(3)/in/golden.findings -o $(3)/in/golden.v $(1)
-	gatesyn ref --top bayadere $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
-	  --findings $(3)/in/revised.findings -o $(3)/in/revised.v $(2)
-	$(call equivalence_job,in/golden.v,in/golden.v.boxes,in/revised.v,in/revised.v.boxes,strict,) > $(3)/job.yaml
-	cd $$(realpath $(3)) && eqcheck --config job.yaml
-endef
-
 # $(1) and $(2): the golden design and its boxes, $(3) and $(4): the revised design and its boxes, $(5): the
 # matching mode, $(6): one more line
 equivalence_job = { echo "input_paths:"; \
