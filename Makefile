@@ -157,8 +157,9 @@ function:
 
 # SIGN-OFF
 # The own checks on each revision's final layout, then the whole sign-off run of each configuration. make signoff
-# builds and judges the base revision first and the ECO revision, made from the base's final layout, after it.
-signoff: signoff-base signoff-eco
+# builds and judges the base revision first, the ECO revision, made from the base's final layout, after it, and
+# the fast revision, on the base's floorplan, last.
+signoff: signoff-base signoff-eco signoff-fast
 
 final-floorplan-check: export CHECK_DB := $(FLOW_BUILD)/final.odb
 final-floorplan-check: $(FLOW_BUILD)/final.odb
@@ -387,8 +388,10 @@ slot-check:
 	$(call slot_check,$(SLOT_CHECK_FILES),$(SLOT_CHECK_BUILD),design.json)
 
 # CONTINUOUS INTEGRATION
-# Sources, then the flow through placement with its own checks. Each target fails the run on a miss.
-CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early
+# Sources, then the flow through placement with its own checks, for the base revision and then for the fast one.
+# Each target fails the run on a miss.
+CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early \
+            fast-bench fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -401,3 +404,131 @@ bench:
 clean:
 	rm -rf $(STAMPS) $(VIEWS) $(SYNTH_BUILD) $(FLOW_BUILD) $(EQ_BUILD) $(BUILD)/bench_run $(BUILD)/signoff/bayadere.early \
 	  $(HANDOFF_ROOT)
+
+# FAST REVISION
+# The 100 MHz grade has the ECO revision's function. Its sources are the ECO revision's with fast/*.patch applied
+# after eco/*.patch, its constraints are in constraints/fast, and its layout is a full flow on the outline, macros
+# and pins of the base revision's floorplan.
+FAST_ROOT := $(BUILD)/fast
+FAST_SOURCES := $(FAST_ROOT)/src
+FAST_SYNTH_BUILD := $(FAST_ROOT)/syn
+FAST_BUILD := $(FAST_ROOT)/pnr
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+FAST_RTL_FILES := $(patsubst rtl/%,$(FAST_SOURCES)/rtl/%,$(RTL_FILES))
+FAST_SDC_FUNC := constraints/fast/func.sdc
+FAST_SDC_SHIFT := constraints/shift.sdc
+FAST_PERIOD := 10.0
+FAST_SYNTH_OUTPUTS := $(FAST_SYNTH_BUILD)/bayadere.v $(FAST_SYNTH_BUILD)/cells.rpt
+FAST_SPEF := $(addprefix $(FAST_BUILD)/,final_max.spef final_min.spef final_nom.spef)
+FAST_LAYOUT_OUTPUTS := $(addprefix $(FAST_BUILD)/,final.odb final.def final.v final.gds chains.txt)
+
+.PHONY: fast-sources fast-synth fast-place fast-layout fast-bench fast-reset-check fast-slot-check fast-floorplan-check \
+        fast-final-floorplan-check fast-clock-report fast-final-clock-report fast-scan-shift fast-final-scan-shift \
+        fast-early fast-equivalence signoff-fast
+
+fast-sources: $(FAST_SOURCES)/design.json
+
+$(FAST_SOURCES)/design.json $(FAST_RTL_FILES) &: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES) \
+                                                  $(FAST_PATCHES) design.json scripts/revision_design.py
+	rm -rf $(FAST_SOURCES)
+	mkdir -p $(FAST_SOURCES)
+	cp -r rtl tb design.json $(FAST_SOURCES)/
+	$(foreach patch,$(ECO_PATCHES) $(FAST_PATCHES),patch -p1 -F 0 -d $(FAST_SOURCES) --no-backup-if-mismatch < $(patch) &&) true
+	python3 scripts/revision_design.py $(FAST_SOURCES)/design.json --root $(FAST_SOURCES) \
+	  --clock clk=$(FAST_PERIOD) --clock axil_clk=$(shell echo '2 * $(FAST_PERIOD)' | bc) --sdc $(FAST_SDC_FUNC) \
+	  --plusarg +period_ns=$(FAST_PERIOD)
+
+fast_field = $(shell python3 -c 'import json; d = json.load(open("$(FAST_SOURCES)/design.json")); print(" ".join($(1)))')
+FAST_BENCH_RTL = $(call fast_field,d["files"])
+FAST_BENCH_FILES = $(call fast_field,d["bench"]["files"])
+FAST_BENCH_RUNS = $(call fast_field,["@".join(run.split()) for run in d["bench"]["plusargs"]])
+
+fast-bench: fast-sources
+	$(call run_bench,$(FAST_BENCH_RTL),$(FAST_BENCH_FILES),$(FAST_ROOT)/bench_run,$(FAST_BENCH_RUNS))
+	$(call bench_verdict,$(FAST_ROOT)/bench_run,$(FAST_BENCH_RUNS))
+
+fast-reset-check: fast-sources
+	$(call reset_check,$(FAST_RTL_FILES),$(FAST_SOURCES)/tb/reset_check_tb.sv,$(FAST_ROOT)/reset_check)
+
+fast-slot-check: fast-sources
+	$(call slot_check,$(FAST_BENCH_RTL) $(FAST_BENCH_FILES) $(FAST_SOURCES)/tb/strip_checker.sv,$(FAST_ROOT)/slot_check,$(FAST_SOURCES)/design.json)
+
+# SYNTHESIS
+fast-synth: $(FAST_SYNTH_OUTPUTS)
+
+$(STAMPS)/fast-synth: FORCE | $(VIEW_FILES) $(FAST_SOURCES)/design.json
+	$(call stamp,$(FAST_RTL_FILES) tools/synth.tcl $(FAST_SDC_FUNC) $(SDC_HELPER) $(VIEW_FILES) \
+	  $(CELL_LIBERTY) $(PLATFORM_FILES),$(synthesis_version))
+
+$(FAST_SYNTH_OUTPUTS) &: $(STAMPS)/fast-synth
+	$(call synthesize_revision,$(FAST_SYNTH_BUILD),$(FAST_RTL_FILES),$(FAST_SDC_FUNC))
+
+# LAYOUT
+# The stages are the base revision's scripts, run on this revision's netlist and constraints, except for the
+# floorplan, which takes the base's outline, macros, rows, blockages and pins from its floorplan database.
+FAST_LAYOUT_INPUTS := $(FLOW_SHARED) $(FAST_SDC_FUNC) $(FAST_SDC_SHIFT) $(SDC_HELPER) $(VIEW_FILES) \
+                      $(CELL_LIBERTY) $(FAST_LIBERTY) $(PLATFORM_FILES)
+
+# $(1): target, $(2): stage script, $(3): outputs, $(4): input files
+define fast_layout_stage
+$(1): $(firstword $(3))
+
+$(STAMPS)/$(1): FORCE | $(4) $(VIEW_FILES)
+	$$(call stamp,$(2) $(4) $(FAST_LAYOUT_INPUTS),$$(layout_version) threads $(NUM_THREADS))
+
+$(3) &: $(STAMPS)/$(1)
+	$$(call revision_layout_run,$(2),$(basename $(notdir $(2))),$(FAST_BUILD),$(FAST_SYNTH_BUILD)/bayadere.v,$(FAST_SDC_FUNC),$(FAST_SDC_SHIFT))
+endef
+
+$(eval $(call fast_layout_stage,fast-outline,flow/fast/outline.tcl,$(FAST_BUILD)/outline.def,$(FLOW_BUILD)/1_floorplan.odb))
+$(eval $(call fast_layout_stage,fast-floorplan,flow/fast/floorplan.tcl,$(FAST_BUILD)/1_floorplan.odb,$(FAST_BUILD)/outline.def $(FAST_SYNTH_BUILD)/bayadere.v))
+$(eval $(call fast_layout_stage,fast-pdn,flow/pdn.tcl,$(FAST_BUILD)/2_pdn.odb,$(FAST_BUILD)/1_floorplan.odb))
+$(eval $(call fast_layout_stage,fast-scan,flow/fast/scan_replace.tcl,$(FAST_BUILD)/3_scan.odb,$(FAST_BUILD)/2_pdn.odb flow/scan_replace.tcl flow/fast/bands.tcl))
+$(eval $(call fast_layout_stage,fast-place,flow/fast/place.tcl,$(addprefix $(FAST_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt),$(FAST_BUILD)/3_scan.odb flow/place.tcl))
+$(eval $(call fast_layout_stage,fast-cts,flow/fast/cts.tcl,$(addprefix $(FAST_BUILD)/,5_cts.odb 5_cts.def),$(FAST_BUILD)/4_place.odb flow/cts.tcl))
+$(eval $(call fast_layout_stage,fast-route,flow/fast/route.tcl,$(FAST_BUILD)/6_route.odb,$(FAST_BUILD)/5_cts.odb))
+$(eval $(call fast_layout_stage,fast-eco,flow/fast/eco.tcl,$(FAST_BUILD)/7_eco.odb,$(FAST_BUILD)/6_route.odb flow/eco.tcl))
+$(eval $(call fast_layout_stage,fast-finish,flow/finish.tcl,$(addprefix $(FAST_BUILD)/,final.odb final.def final.v final.gds final.png),$(FAST_BUILD)/7_eco.odb scripts/stream_gds.py))
+$(eval $(call fast_layout_stage,fast-extract,flow/extract.tcl,$(FAST_SPEF),$(FAST_BUILD)/final.odb $(EXTRACTION_RULES)))
+
+fast-layout: $(FAST_LAYOUT_OUTPUTS)
+
+fast-early: $(FAST_BUILD)/4_place.def
+	signoff run signoff/bayadere_fast.toml --early $(FAST_BUILD)/4_place.def --out $(BUILD)/signoff/bayadere_fast.early -j $(NUM_THREADS)
+
+# CHECKS
+# The own checks on this revision's placed and final layouts. The floorplan check holds the die, the macros and
+# every port to the base revision's placed layout, and utilization to a ceiling of half the free area.
+FAST_UTILIZATION_MAX := 0.50
+fast_env := SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) SYNTH_NETLIST=$(FAST_SYNTH_BUILD)/bayadere.v
+fast_check_env = $(fast_env) CHAINS=$(FAST_BUILD)/chains.txt REFERENCE_DEF=$(FLOW_BUILD)/4_place.def \
+  UTILIZATION_MAX=$(FAST_UTILIZATION_MAX)
+
+fast-floorplan-check: $(FAST_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def
+	$(call check_run,scripts/check_floorplan.tcl,check_floorplan,$(FAST_BUILD),$(fast_check_env) CHECK_DB=$(FAST_BUILD)/4_place.odb)
+
+fast-final-floorplan-check: $(FAST_BUILD)/final.odb $(FLOW_BUILD)/4_place.def
+	$(call check_run,scripts/check_floorplan.tcl,check_floorplan_final,$(FAST_BUILD),$(fast_check_env) CHECK_DB=$(FAST_BUILD)/final.odb)
+
+fast-clock-report: $(FAST_BUILD)/5_cts.odb
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion,$(FAST_BUILD),$(fast_env) CLOCK_DB=$(FAST_BUILD)/5_cts.odb CLOCK_PARASITICS=estimated)
+
+fast-final-clock-report: $(FAST_BUILD)/final.odb $(FAST_SPEF)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_final,$(FAST_BUILD),$(fast_env) CLOCK_DB=$(FAST_BUILD)/final.odb CLOCK_PARASITICS=extracted)
+
+fast-scan-shift: $(FAST_BUILD)/4_place.v
+	$(call scan_shift,$(FAST_BUILD)/4_place.v,$(FAST_BUILD)/chains.txt,$(FAST_ROOT)/scan_shift)
+
+fast-final-scan-shift: $(FAST_BUILD)/final.v
+	$(call scan_shift,$(FAST_BUILD)/final.v,$(FAST_BUILD)/chains.txt,$(FAST_ROOT)/scan_shift_final)
+
+# The placed netlist against the fast RTL. The fast RTL changes registers of the output stream, the vector median
+# and the warp, so the locked bench, not an equivalence proof, shows it equal to the ECO revision's RTL.
+fast-equivalence: $(FAST_BUILD)/4_place.v $(FAST_SYNTH_OUTPUTS)
+	$(call revision_equivalence,$(FAST_BUILD)/4_place.v,$(FAST_SYNTH_BUILD),$(FAST_RTL_FILES),$(FAST_ROOT)/eq)
+
+
+# SIGN-OFF
+signoff-fast: $(FAST_LAYOUT_OUTPUTS) fast-reset-check fast-slot-check fast-final-floorplan-check \
+              fast-final-clock-report fast-final-scan-shift handoff-fast handoff-check-fast
+	$(call signoff_full,bayadere_fast)

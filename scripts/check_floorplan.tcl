@@ -36,6 +36,8 @@ foreach file [list $database $chain_file $flow_setup] {
 # TARGETS
 set utilization_target [setting UTILIZATION_TARGET 0.45]
 set utilization_tolerance 0.03                ;# of the free area, either way
+# A layout on an earlier revision's outline is held to a ceiling instead of the target band.
+set utilization_max [setting UTILIZATION_MAX ""]
 set aspect_target 1.4
 set aspect_tolerance 0.01
 set halo 15.0
@@ -159,11 +161,40 @@ if {$reference_def ne ""} {
   set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
   set macro_pattern "^\\s*- (\\S+) ($prior_master|$current_master) \\+ (?:FIXED|PLACED) \\( (-?\\d+) (-?\\d+) \\) (\\S+)"
   set reference_macros [dict create]
+  set reference_pins [dict create]
   set reference_die ""
+  set in_pins 0
+  set pin_name ""
+  set pin_rect ""
+  set supply 0
   set handle [open $reference_def]
   while {[gets $handle line] >= 0} {
     if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> rx1 ry1 rx2 ry2]} {
       set reference_die [list $rx1 $ry1 $rx2 $ry2]
+    } elseif {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      set in_pins 0
+    } elseif {$in_pins} {
+      # A pin's centre is its placed point plus the middle of its rectangle, for pins placed with orientation N.
+      if {[regexp {^\s*- (\S+) \+ NET} $line -> pin_name]} {
+        set pin_name [string map {\\ {}} $pin_name]
+        set pin_rect ""
+        set supply [regexp {\+ SPECIAL|\+ USE (POWER|GROUND)} $line]
+      }
+      if {$supply} {
+        continue
+      }
+      if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer px1 py1 px2 py2]} {
+        set pin_rect [list $layer [expr {($px1 + $px2) / 2}] [expr {($py1 + $py2) / 2}]]
+      }
+      if {[regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> px py orient]} {
+        if {$orient ne "N" || $pin_rect eq ""} {
+          stop "cannot read the place of pin $pin_name in $reference_def"
+        }
+        lassign $pin_rect layer dx dy
+        dict set reference_pins $pin_name [list $layer [expr {$px + $dx}] [expr {$py + $dy}]]
+      }
     } elseif {[regexp $macro_pattern $line -> name master x y orient]} {
       dict set reference_macros [string map {\\ {}} $name] [list $x $y [dict get $def_orients $orient]]
     }
@@ -192,6 +223,34 @@ if {$reference_def ne ""} {
     }
   }
   puts "reference     $matched of [dict size $reference_macros] macros compared with $reference_def"
+
+  # Every signal port stands where the reference puts it, on the same layer.
+  set pins_matched 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $reference_pins $name]} {
+      miss "port $name is not placed in the reference"
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+      miss "port $name has other than one pin shape"
+      continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set now [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$now ne [dict get $reference_pins $name]} {
+      miss "port $name stands at $now, the reference at [dict get $reference_pins $name]"
+    }
+    incr pins_matched
+  }
+  if {$pins_matched != [dict size $reference_pins]} {
+    miss "$pins_matched ports compared, the reference places [dict size $reference_pins]"
+  }
+  puts "reference     $pins_matched of [dict size $reference_pins] ports compared with $reference_def"
 }
 
 # OUTLINE
@@ -258,7 +317,11 @@ set utilization [expr {$cell_area / $free_area}]
 if {$unplaced > 0} {
   miss "$unplaced cells are not placed"
 }
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+if {$utilization_max ne ""} {
+  if {$utilization > $utilization_max} {
+    miss [format "utilization %.1f%% of the free area, ceiling %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+  }
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
   miss [format "utilization %.1f%% of the free area, target %.0f%% within %.0f points" \
     [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 }

@@ -19,6 +19,9 @@ set out_dir [file normalize [setting PATH_CLASSES_OUT build/path_classes]]
 set slow_corner [setting PATH_CLASSES_SLOW ss_100C_1v60]
 set fast_corner [setting PATH_CLASSES_FAST ff_n40C_1v95]
 set what_if_period [setting PATH_CLASSES_PERIOD 10.8]
+# A placed trial is read from its DEF with estimated wires and ideal clocks in place of a sign-off run's data.
+set trial_def [setting PATH_CLASSES_DEF ""]
+set trial_sdc [setting PATH_CLASSES_SDC ""]
 
 proc session_tag {mode corner period} {
   set tag ${mode}_$corner
@@ -115,6 +118,9 @@ lassign $::env(PATH_CLASSES_SESSION) mode corner session_side period
 set tag [session_tag $mode $corner $period]
 set session_dir $out_dir/$tag
 file mkdir $session_dir
+if {$trial_def ne ""} {
+  source [file join [file dirname $script_file] path_classes_trial.tcl]
+} else {
 set run_dir $signoff_dir/timing/$mode/$corner
 foreach file [list $run_dir/sta.tcl $run_dir/sta.tsv] {
   if {![file exists $file]} {
@@ -210,6 +216,7 @@ foreach side {max min} {
   }
   puts [format "worst %s slack %.6f ns, as in the sign-off run" $side $worst]
 }
+}
 
 # WHAT-IF PERIOD
 # Both clocks are scaled by the same factor, with setup uncertainty at 3% of
@@ -280,6 +287,10 @@ set rotator [registers u_word_rotator.*]
 set kernel [registers {u_cur_strip.kern_data[*]*}]
 set array [registers u_sad_array.*]
 set sums [registers {u_sad_array.row[*].u_row.sad[*]*}]
+set tracker [registers u_min_tracker.*]
+set median [registers u_vector_median.*]
+set warp [registers u_warp_blend.*]
+set sequencer [registers u_sequencer.*]
 set async_release [registers {u_core_reset.sync_last* u_axil_reset.sync_last*}]
 set sync_release [registers {u_core_reset.hold_last* u_axil_reset.hold_last*}]
 
@@ -297,6 +308,10 @@ set classes [list \
   [list "Kernel to array rows" session $in_shift [list -from $kernel -to $array]] \
   [list "Array internal" session $in_shift [list -from $array -to $array]] \
   [list "Array accumulate" session $in_shift [list -from $array -to $sums]] \
+  [list "Minimum tracker" session $in_shift [list -to $tracker]] \
+  [list "Vector median" session $in_shift [list -to $median]] \
+  [list "Warp and blend" session $in_shift [list -to $warp]] \
+  [list "Sequencer" session $in_shift [list -to $sequencer]] \
   [list "West inputs" session $in_shift [list -from [ports input {cur_t*}]]] \
   [list "West outputs" session $in_shift [list -to [ports output {cur_t*}]]] \
   [list "South inputs" session $in_shift [list -from [ports input {prior_t* blend_t*}]]] \
