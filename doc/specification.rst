@@ -953,24 +953,24 @@ one that issues c = 287 of the gap of (i, 15), as in the base revision.
 Port behaviour
 ~~~~~~~~~~~~~~
 
-==============================  ======================================  ======================================
-Case                            Base revision                           ECO revision
-==============================  ======================================  ======================================
-Frame start                     TREADY rises at g+4 and both bounds     The same. Both bounds are
-                                are ``min(43, N-1)``.                   ``min(43, N-1)``.
-Strip full at a tile row        TREADY falls after beat 15 of row       TREADY falls after beat 15 of row
-                                ``8i + 35`` and rises four cycles       ``8i + 35``, rises three cycles after the
-                                after the gap of (i, 15).               gap of (i, 8) for beats 0..7 of row
-                                                                        ``8i + 36``, falls after its beat 7
-                                                                        and rises four cycles after the gap of
-                                                                        (i, 15).
-The 16N-th beat                 TREADY falls after it until the frame   The same. Beat 16N-1 ends a burst.
-                                has ended.
-BYPASS                          Closed for the whole frame.             The same.
-Core reset (``rst_n``)          TREADY falls at once, at any beat.      The same, so a burst can be cut. The
-                                                                        DMA starts over with a whole frame.
-Register reset (``axil_rst_n``) No effect on the prior stream.          The same.
-==============================  ======================================  ======================================
+================================  ======================================  ======================================
+Case                              Base revision                           ECO revision
+================================  ======================================  ======================================
+Frame start                       TREADY rises at g+4 and both bounds     The same. Both bounds are
+                                  are ``min(43, N-1)``.                   ``min(43, N-1)``.
+Strip full at a tile row          TREADY falls after beat 15 of row       TREADY falls after beat 15 of row
+                                  ``8i + 35`` and rises four cycles       ``8i + 35``, rises three cycles after the
+                                  after the gap of (i, 15).               gap of (i, 8) for beats 0..7 of row
+                                                                          ``8i + 36``, falls after its beat 7
+                                                                          and rises four cycles after the gap of
+                                                                          (i, 15).
+The 16N-th beat                   TREADY falls after it until the frame   The same. Beat 16N-1 ends a burst.
+                                  has ended.
+BYPASS                            Closed for the whole frame.             The same.
+Core reset (``rst_n``)            TREADY falls at once, at any beat.      The same, so a burst can be cut. The
+                                                                          DMA starts over with a whole frame.
+Register reset (``axil_rst_n``)   No effect on the prior stream.          The same.
+================================  ======================================  ======================================
 
 Each tile row therefore takes beats 0..7 of one row about seven slots
 earlier than the base revision, and the stream pauses once in the middle of
@@ -986,3 +986,173 @@ a ten-bit comparison and minimum for the left bound, two ten-bit comparisons
 of the row count with it, the burst select and the port-1 enables of banks
 0..3, about 100 cells against the limit of 150. The new flip-flops join the prior strip's and the sequencer's
 existing clock leaves and the nearest scan chain.
+
+Fast revision: 100 MHz grade
+----------------------------
+
+The fast revision runs the ECO revision's function at 100 MHz for a higher
+frame rate. It is the same at the ports cycle for cycle, the 8-beat prior
+burst rule included, and it fits the outline, pins and macro places of the
+base revision, so that chip integration can swap the views. Its sources are
+the ECO revision's with the patches in ``fast/`` applied after those in
+``eco/``. No unit gains a cycle of latency, so the schedule above holds as
+it stands, and a 512-row frame still takes 303,628 cycles, 3.04 ms at
+100 MHz, or about 329 frames a second.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ==========  ==================  ====================
+Clock       Period      Setup uncertainty   Mode
+==========  ==========  ==================  ====================
+clk         10.0 ns     0.30 ns             func
+axil_clk    20.0 ns     0.60 ns             func
+both        40.0 ns     1.2 ns              shift
+==========  ==========  ==================  ====================
+
+``axil_clk`` stays half the core clock and in phase with it, and hold
+uncertainty stays 50 ps. The outside delays are those of the base
+revision, since the neighbours' delays do not shrink with this block's
+clock. The time left inside the block is the period less the outside delay
+and the setup uncertainty:
+
+=================================  ==============  ===========
+Ports                              Outside delay   Inside
+=================================  ==============  ===========
+``cur_*`` (west)                   4.8 ns          4.9 ns
+``prior_*``, ``blend_*`` (south)   6.0 ns          3.7 ns
+``s_axil_*``, ``irq`` (north)      10.8 ns         8.6 ns
+scan and test ports                6.0 ns          3.7 ns
+every port in shift                12.0 ns         26.8 ns
+=================================  ==============  ===========
+
+Paths that the port decides late are restructured without a cycle more:
+the register's next values for both port values are prepared a cycle
+ahead, and the port only selects between them, as prior TREADY already
+did in the base revision.
+
+RTL changes
+~~~~~~~~~~~
+
+Each change came from a placed path report at 10 ns (run T1 and the
+trials after it). Units not listed are unchanged.
+
+=================  ====================================================  =====================
+Unit               Change and the path it serves                         Registers
+=================  ====================================================  =====================
+``sad_row``        Partial sums: two carry-save stages and a 10-bit      kept
+                   parallel-prefix adder, where a ripple of six full
+                   adders set the array's margin. Accumulate: the four
+                   partial sums are reduced first and the accumulator
+                   enters the last carry-save stage, ahead of a 16-bit
+                   prefix adder. The prefix levels carry a keep
+                   attribute, since synthesis otherwise folds them back
+                   into ripple chains.
+``out_stream``     Every register that ``blend_tready`` steers has both  ``rows_sent`` becomes
+                   next values prepared. The row count is split into a   ``row_ended``,
+                   flag beside the port and a count with its increment   ``rows_counted`` and
+                   held ready.                                           its increment
+``prior_strip``    Both prior TREADY values are prepared and TVALID      kept
+                   drives the select. The output-row read selects with
+                   a NAND at each bank and a NAND of four at the
+                   register.
+``cur_strip``      The store decision and both TREADY values are         kept
+                   prepared, and the room comparisons are prefix trees.
+``warp_blend``     The tile weight is held as radix-4 Booth digits,      ``weight`` and
+                   recoded ahead of the 16:1 weight select, and the      ``frac_y`` replaced
+                   vertical fraction is held decoded. Both come in       by their coded
+                   copies by fan-out.                                    copies
+``vector_median``  The read row and column of the next step are          ``read_row`` and
+                   registered a step ahead.                              ``read_col`` added
+``sequencer``      The 32-bit counters use prefix incrementers, and the  kept
+                   START copy enable is prepared for both values of
+                   ``start_level``.
+=================  ====================================================  =====================
+
+Where every register is kept, its next state is the ECO revision's. The
+output stream, the warp and the vector median change registers, so the
+locked testbench, every run of it at 10 ns, shows the fast sources equal to
+the ECO revision's at the ports.
+
+Placement
+~~~~~~~~~
+
+The floorplan stage reads the die, rows, tracks, macros, gap blockages and
+pins from the base revision's floorplan instead of sizing them again. Three
+placement rules are added, each found by query:
+
+* A register whose data input comes straight from one bank's read pins is
+  held to a band of four rows beside those pins, at most 35% full, since the
+  read has half a cycle. This covers the port-1 captures of all eight prior
+  banks and both ports of the current banks, 384 registers in 12 bands.
+* A register that drives a south or west output port, directly or through
+  one buffer, is held to a band along the die edge beside its pins, three
+  times as wide as the pins. The outside budgets are fixed, and a register in
+  the middle band would spend them on a bank row crossing.
+* The 46 um north channel has a soft blockage, like the bank gaps, since the
+  placer filled it and global routing overflowed there. A net that reaches
+  the inputs of several banks gets a buffer beside each macro pin, so that
+  its long met4 wire ends at cells that the router's antenna repair can
+  reach.
+
+The output-row read register (``ord_rdata``) selects among the four banks
+of a row, and is left to the placer. Bands at the centre of each row's read
+pins were tried. The south band crowded the south channel, and the north
+band, in the north channel, left the farthest banks 0.78 ns short. Without a
+band, and with the NAND select above, the read met its half cycle.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the base revision's structure: the trunk from the northwest
+corner, taps by band and padding to the latest tap. In the base revision the
+trunk and ribs carry a rule of twice the width and spacing on met3 and met4,
+and the router treats a net with such a rule like a signal net, so 15% of
+their wire ran on met1 and met2, in runs of up to 479 um. At 10 ns the
+latest sinks, at the east end of the middle band, then came 0.27 ns over the
+insertion limit. The fast revision's tree stage takes the rule off the
+trunk and ribs once they are built, and they route on met3 and met4 at
+single width, with 2.4% of their wire on met1 and met2, almost all of it pin
+access. The wide rule is given up for this.
+
+SRAM read margin at 10 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ============  ============
+Item                                                   Capture (ns)  ord_rdata (ns)
+=====================================================  ============  ============
+Half period                                            5.00          5.00
+Setup uncertainty                                      -0.30         -0.30
+Data after the falling edge, with the 10% derate       -0.53         -0.53
+Select gates, NAND2 and NAND4 at the slow corner       0             -0.45
+Wire from the read pins to the register                -0.20         -1.50
+Capture flop setup at the slow corner                  -0.50         -0.50
+Skew between macro clock pin and flop, at limit        -0.60         -0.60
+Margin                                                 2.87          1.12
+=====================================================  ============  ============
+
+The wire of the output-row read runs from the farthest bank of a row to
+the register, about 1,000 um with repeaters at 0.15 ns per 100 um. Both
+margins are estimates, since the SRAMs have typical views only. The sign-off
+run's figures for every read port are in its run record.
+
+Area
+~~~~
+
+The outline is fixed, so the faster logic and its repair must fit under the
+specification's ceiling of 50% of the free area, 1.0635 mm2 of core less
+macros and halos. The base revision's final layout used 44.6%, which leaves
+0.057 mm2.
+
+=================================================  ===========
+Item                                               mm2
+=================================================  ===========
+Synthesis at 12 ns (ECO revision)                  0.303
+Synthesis at 10 ns, unchanged RTL                  0.309
+Synthesis at 10 ns, fast RTL                       0.327
+Ceiling, 50% of the free area                      0.532
+=================================================  ===========
+
+Scan, taps, the trees and repair grow the synthesized cells by 59% here
+(0.327 to 0.521 mm2 in run W2), against 57% in the base revision, so the
+final layout uses 49.0% of the free area, just under the ceiling.
