@@ -260,3 +260,74 @@ back-to-back frames, a shadow copy that lowers N at the frame start, no fall
 of TREADY inside a burst through the TUSER search and framing errors (random
 TVALID at 1% to 100%), the reorder area and port-0 priority, a core reset in
 mid-burst, and the size of about 90 cells before E1's fix.
+
+Review of the 100 MHz grade
+---------------------------
+
+The plan of the fast revision was read against the requirements by one
+reviewer who had no part in it, hunting budgets, modes and limits. Each
+finding's fix is in the plan and in the specification's section on the fast
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Port budgets scaled with the period (west 4.0 ns, south 5.0 ns) hand
+       0.8 to 1.0 ns to the neighbours, whose delays do not shrink with this
+       clock. With the fixed outside delays, S3's path from ``blend_tready``
+       to ``load_total`` (4.43 ns inside) would miss by 0.73 ns at 10 ns and
+       the west inputs by 0.13 ns.
+     - serious
+     - The limits keep 4.8, 6.0 and 10.8 ns. The paths that a port decides
+       late prepare both next values a cycle ahead and let the port select.
+     - Run T1's port classes and the port items of the fast revision's
+       sign-off runs (W1, W2).
+   * - F2
+     - The locked bench predicts TREADY releases to the cycle, and the slot
+       checker expects read addresses one cycle after issue. A stage added to
+       the warp, which already missed at 10.8 ns, fails the frames test by 24
+       cycles at N = 64.
+     - serious
+     - Timing is closed without added latency, and the trial lists the warp,
+       median, tracker, sequencer and accumulate classes. A latency change
+       would be listed and reported.
+     - The locked bench on the fast sources at 10 ns (``make fast-bench``,
+       twelve runs), the slot checker on them (``make fast-slot-check``) and
+       run T1's class table.
+   * - F3
+     - A floorplan stage that sizes the outline from the netlist grows the
+       die past the goal, and the base check's 45% band leaves room for
+       about 3,000 cells.
+     - moderate
+     - The outline, rows, macros and pins are read from the base
+       revision's floorplan, the floorplan check holds die, macros and every
+       port to it exactly, and utilization to at most 50%. The specification
+       gives the speed changes an area budget.
+     - ``make fast-final-floorplan-check`` on the fast layout.
+   * - F4
+     - "Every capture register beside its bank" cannot hold for
+       ``ord_rdata``, which selects among four banks 1,530 um apart.
+     - moderate
+     - Single-bank capture registers stand in bands beside their banks.
+       ``ord_rdata`` was to stand at the centre of its bank row; the layout
+       runs showed that band missing the read and crowding the channels, so
+       it is left to the placer with a NAND select, and has its own row in
+       the margin table.
+     - The SRAM read classes of the fast revision's sign-off run (W2), and
+       the layout runs in the L1 record.
+   * - F5
+     - Shift-mode models "for every revision" would change release 1.0's
+       hand-off and could fail its ``make signoff`` with no layout change.
+     - moderate
+     - Shift models of the base and ECO revisions are added views from the
+       unchanged release 1.0 layouts, marked as coming with release 1.1. A
+       miss would be listed against that revision.
+     - ``make handoff-check`` for each revision, func and shift models at
+       three corners, and ``make handoff-check-faults``.
