@@ -10,47 +10,96 @@ AXI4-Lite on the north edge. The function and the schedule are in the
 *Bayadere-MCP specification*, and the ports and registers in the
 *Bayadere-MCP interface*.
 
-The limits below are the specification's. Two revisions are handed off: the
-base revision, and the ECO revision, which is the base's routed layout with
+The limits below are the specification's. Three revisions are handed off:
+the base revision; the ECO revision, which is the base's routed layout with
 the 8-beat burst ECO written in (the specification, *ECO revision: 8-beat
-prior bursts*). Each is signed off on its own configuration, and each
-measured figure names its run; the section *Revisions* compares the two.
-Figures that rest on the SRAMs' typical view are estimates.
+prior bursts*); and the fast revision, the ECO revision's function at
+100 MHz on the same outline and pins (the specification, *Fast revision:
+100 MHz grade*). Each is signed off on its own configuration, and each
+measured figure names its run; the section *Revisions* compares them, and
+*Fast revision* gives what differs at 100 MHz. Figures that rest on the
+SRAMs' typical view are estimates.
 
 Revisions
 ---------
 
-Both revisions come from one commit: ``make signoff`` builds the base
-revision, then the ECO revision from the base's routed database, runs the
-project's own checks on both layouts and the sign-off command on both
-configurations. Runs S4 and E6 are that build from a clean checkout, and V2
-and V3 the release runs on the same layouts.
+All three revisions come from one commit: ``make signoff`` builds the base
+revision, then the ECO revision from the base's routed database, then the
+fast revision on the base's floorplan, runs the project's own checks on
+each layout and the sign-off command on each configuration. Runs S5, E7 and
+W2 are that build from a clean checkout (release 1.1); V2, V3 and V4 are the
+release runs.
 
-==================================  ========================  ========================
-Figure                              Base revision             ECO revision
-==================================  ========================  ========================
-Sign-off                            SIGNOFF PASS (S4)         SIGNOFF PASS (E6)
-Release run                         SIGNOFF PASS (V2)         SIGNOFF PASS (V3)
-Setup, func, ss_100C_1v60           +0.796 ns                 +0.792 ns
-Hold, func, ff_n40C_1v95            +0.096 ns                 +0.096 ns
-Setup / hold, shift                 +15.321 / +0.097 ns       +15.322 / +0.096 ns
-Static IR drop, worst rail          7.6 mV (0.42%), estimate  7.5 mV (0.42%), estimate
-Power, sustained workload           143.9 mW, estimate        143.9 mW, estimate
-Cells placed, without fill, taps    40,916                    41,023
-clk insertion / skew, ss            3.411 / 0.452 ns          3.412 / 0.452 ns
-Cells added / moved by the ECO                                137 / 36 (of 150 / 300)
-Prior TREADY                        falls after a row's last  falls after a burst's
-                                    beat                      eighth beat
-==================================  ========================  ========================
+================================  ===================  =======================  ===================
+Figure                            Base revision        ECO revision             Fast revision
+================================  ===================  =======================  ===================
+Clock, clk / axil_clk             12.0 / 24.0 ns       12.0 / 24.0 ns           10.0 / 20.0 ns
+Sign-off                          SIGNOFF PASS (S5)    SIGNOFF PASS (E7)        SIGNOFF PASS (W2)
+Release run                       SIGNOFF PASS (V2)    SIGNOFF PASS (V3)        SIGNOFF PASS (V4)
+Setup, func, ss_100C_1v60         +0.796 ns            +0.792 ns                +0.564 ns
+Hold, func, ff_n40C_1v95          +0.096 ns            +0.096 ns                +0.089 ns
+Setup / hold, shift               +15.321 / +0.097 ns  +15.322 / +0.096 ns      +15.248 / +0.089 ns
+Static IR drop, worst rail        7.6 mV (0.42%)       7.5 mV (0.42%)           9.1 mV (0.51%)
+Power, sustained workload         143.9 mW             143.9 mW                 181.5 mW
+Cells placed, without fill, taps  40,916               41,023                   46,231
+clk insertion / skew, ss          3.411 / 0.452 ns     3.412 / 0.452 ns         3.454 / 0.334 ns
+Cells added / moved by the ECO                         137 / 36 (of 150 / 300)
+Prior TREADY                      falls after a row's  falls after a burst's    as the ECO revision
+                                  last beat            eighth beat
+================================  ===================  =======================  ===================
+
+IR drop and power are estimates, since the SRAMs have no power views.
 
 Equivalence: the base revision's placed netlist is proved equal to its RTL
-(``make equivalence``), and the ECO revision's routed netlist to the patched
+(``make equivalence``), the ECO revision's routed netlist to the patched
 RTL resynthesized (``make eco-equivalence``, register by register, with scan
-held in functional mode). The sign-off command's equiv check passed on each
-configuration (6 of 6 items). The ECO keeps every macro, the clock tree, the pins and their
+held in functional mode), and the fast revision's placed netlist to its RTL
+(``make fast-equivalence``). The sign-off command's equiv check passed on
+each configuration (6 of 6 items). The fast RTL changes registers of the
+output stream, the warp and the vector median, so its equality with the ECO
+revision's RTL rests on the locked bench. The ECO keeps every macro, the clock tree, the pins and their
 order and the outline of the base revision; the command's frozen check
 compares them with the base's final layout, and the project's floorplan
 check compares the macros and the scan chains.
+
+Fast revision
+-------------
+
+The fast revision is a drop-in for the ECO revision at 100 MHz: the same
+ports, pins, pin order, outline and macro places, and the same function
+cycle for cycle. What differs for integration:
+
+* ``clk`` runs at 10.0 ns and ``axil_clk`` at 20.0 ns, still half the core
+  clock and in phase with it. Scan shift stays at 40 ns. Setup uncertainty
+  is 0.30 and 0.60 ns, hold uncertainty 50 ps.
+* The outside delays are unchanged, so the block keeps less inside:
+
+  =================================  ==============  ==========
+  Ports                              Outside, max    Inside
+  =================================  ==============  ==========
+  ``cur_*`` (west)                   4.8 ns          4.9 ns
+  ``prior_*``, ``blend_*`` (south)   6.0 ns          3.7 ns
+  ``s_axil_*``, ``irq`` (north)      10.8 ns         8.6 ns
+  test and scan ports                6.0 ns          3.7 ns
+  =================================  ==============  ==========
+
+* The reset release must reach the pin within the 6.0 ns budget and the
+  synchronizer within one 10 ns period.
+* Its own trees, measured on the routed block's extraction with all 20 SRAM
+  clock pins among the sinks (run W2; the same in L16):
+
+  ==============  =============  ========  ==================  =============
+  Corner          clk insertion  clk skew  axil_clk insertion  axil_clk skew
+  ==============  =============  ========  ==================  =============
+  ss_100C_1v60    3.454 ns       0.334 ns  3.102 ns            0.036 ns
+  tt_025C_1v80    1.962 ns       0.220 ns  1.706 ns            0.021 ns
+  ff_n40C_1v95    1.319 ns       0.155 ns  1.129 ns            0.014 ns
+  ==============  =============  ========  ==================  =============
+
+* The scan chains hold 245 flops (``axil_clk``) and 952 or 953 flops each
+  (``clk``), so a scan load takes 953 shift cycles.
+* Its views are in ``build/handoff/fast`` (``make handoff-fast``), with the
+  same files as the other revisions.
 
 Clocks
 ------
@@ -171,11 +220,11 @@ the rules (section *Floorplan and clocking*).
 Hand-off views
 --------------
 
-Both revisions, the base and the ECO, are handed off with the same set of
-views, each built from its own signed-off database. ``make handoff`` writes
-both: the base revision's views to ``build/handoff/base`` (``make
-handoff-base``) and the ECO revision's to ``build/handoff/eco`` (``make
-handoff-eco``).
+All three revisions are handed off with the same set of views, each built
+from its own signed-off database. ``make handoff`` writes them all: the base
+revision's views to ``build/handoff/base`` (``make handoff-base``), the ECO
+revision's to ``build/handoff/eco`` (``make handoff-eco``) and the fast
+revision's to ``build/handoff/fast`` (``make handoff-fast``).
 
 ==================  ===========================================================
 View                Content
@@ -183,8 +232,8 @@ View                Content
 GDS                 the block, with the SRAM layouts merged
 LEF                 abstract of the outline, pins and blockages, with every
                     met5 strap as a pin shape of its supply
-Liberty             timing model at ss_100C_1v60, tt_025C_1v80 and
-                    ff_n40C_1v95
+Liberty             timing model of each mode, ``func`` and ``shift``, at
+                    ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 Model SDC           the constraints of each model, one file per corner, naming
                     ports only
 Netlist             flat Verilog netlist with the scan chains
@@ -280,10 +329,39 @@ enable.
 views (runs E5 and E6): it passed at all three corners with the same
 largest differences as the base, -5.2, -3.5 and +2.5 ps, at the same ports.
 
-The check does not cover the shift mode, for which no model is written, nor
-the release paths that end at the test-mode bypass of each synchronizer,
-where case analysis leaves no timing check. Both timings read the same
-netlist and SPEF, so the extraction itself is not compared.
+Shift-mode models come with release 1.1, for the fast revision and, as
+views added from the unchanged release 1.0 layouts, for the base and ECO
+revisions. They time the block in scan shift at 25 MHz with ``test_mode``
+and ``scan_en`` held high: setup and hold of ``scan_in`` at the first flop
+of each chain, clock to output of ``scan_out``, the release of both resets,
+which in test mode bypass the synchronizers, and every other port under the
+shift budgets. Their constraints are the shift mode's, moved to the clock
+ports as for the functional models. ``scan_en`` and ``test_mode`` have no
+arcs, since case analysis holds them constant. The comparison holds slack
+rows to 25 ps, since 2% of a shift slack of 20 ns would pass almost
+anything, and ``make handoff-check-faults`` shows it failing on a shift
+model with the arcs of ``scan_in[3]`` scaled by 1.1 and on one with the
+arcs of ``scan_out[0]`` dropped.
+
+========  =====  ============  ============  ============
+Revision  Mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  =====  ============  ============  ============
+Base      func   -5.2 ps       -3.5 ps       +2.5 ps
+Base      shift  -5.2 ps       -3.5 ps       +2.7 ps
+ECO       func   -5.2 ps       -3.5 ps       +2.5 ps
+ECO       shift  -5.2 ps       -3.5 ps       +2.7 ps
+Fast      func   +5.1 ps       +2.6 ps       +3.9 ps
+Fast      shift  +5.1 ps       +2.6 ps       +3.9 ps
+========  =====  ============  ============  ============
+
+The largest difference of a model from flat timing, by revision, mode and
+corner, from the hand-off checks of runs S5, E7 and W2. In the base and ECO
+revisions the largest are at ``blend_tdata[62]`` (ss), ``cur_tready`` (tt)
+and ``scan_out[5]`` or the release of ``axil_rst_n`` (ff); in the fast
+revision at the late clock to output of ``s_axil_rresp[1]`` or ``s_axil_rdata[17]``. The release paths that end at the test-mode bypass of
+each synchronizer in the functional mode have no timing check, and both
+timings read the same netlist and SPEF, so the extraction itself is not
+compared.
 
 Power
 -----

@@ -100,3 +100,9 @@ pin access at the inverters. The wide rule that the plan asked for is given
 up for this; the clock report passes at all three corners. axil_clk's root is
 delayed to meet the core tree, which leaves its insertion 5 ps under the
 limit.
+
+The floorplan check's new comparisons were seen to fail: with one port of
+L14's placed database moved by 2.76 um it stopped with ``port
+blend_tdata[3] stands at met2 1123090 242, the reference at met2 1120330
+242``, and with a ceiling of 45% it stopped with ``utilization 47.2% of the
+free area, ceiling 45%``.

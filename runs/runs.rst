@@ -227,3 +227,93 @@ area without fill.
      - 0
      - 0.476
      - Release runs of both revisions
+   * - T1
+     - fast revision trial: ECO sources at 10 ns placed on the base outline
+     - -0.247
+     - -0.882
+     - 0.015
+     - n/a
+     - n/a
+     - 0.467
+     - Fast revision trial at 10 ns
+   * - L1
+     - fast revision, first full layout: -2.442 ns after the ECO stage at blend_tdata, antenna misses at two bank inputs
+     - -2.442
+     - n/a
+     - 0.088
+     - 0
+     - n/a
+     - n/a
+     - Fast revision layouts
+   * - L12
+     - fast revision with both patches, bands and buffered bank inputs: routed, clk insertion 3.769 ns over 3.5
+     - 0.147
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - 0.530
+     - Fast revision layouts
+   * - L14
+     - fast revision, trunk and ribs on the clock layers, no ord_rdata bands: clk insertion 3.454 ns
+     - 0.430
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - 0.521
+     - Fast revision layouts
+   * - W1
+     - first whole sign-off of the fast revision on L14, recorded: SIGNOFF FAIL, slew 0.559 ns at the axil_clk root (28 passed)
+     - 0.564
+     - 0
+     - 0.078
+     - 0
+     - 0
+     - 0.521
+     - First whole sign-off of the fast revision
+   * - L16
+     - fast revision, pad buffer sized in the ECO stage: electrical, slack and antenna pass (partial sign-off)
+     - 0.430
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 0.521
+     - First whole sign-off of the fast revision
+   * - S5
+     - make signoff from a clean checkout (release 1.1), base revision: SIGNOFF PASS (29 passed)
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.474
+     - Release 1.1 from a clean checkout
+   * - E7
+     - make signoff from a clean checkout (release 1.1), ECO revision: SIGNOFF PASS (30 passed), 137 cells added, 36 moved
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.476
+     - Release 1.1 from a clean checkout
+   * - W2
+     - make signoff from a clean checkout (release 1.1), fast revision: SIGNOFF PASS (29 passed)
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.521
+     - Release 1.1 from a clean checkout
+   * - V4
+     - release run of the fast revision on W2's layout: SIGNOFF PASS, nothing open
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.521
+     - Release 1.1 from a clean checkout

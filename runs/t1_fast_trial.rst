@@ -67,3 +67,12 @@ Each change passed the locked bench at 10 ns (``make fast-bench``, twelve
 runs) and the four-state reset check before it went into a layout. No unit
 gained latency. Synthesized cells rose from 27,685 to 30,759 (0.309 to
 0.327 mm2).
+
+The changes add no pipeline stage and change no unit's place in the
+schedule, so they had no architecture review of their own. The output
+stream, the warp and the vector median change registers (see the
+specification's table), so the equivalence checker cannot pair the fast RTL
+with the ECO revision's register by register, and the locked bench is the
+check. The fast netlists are proved against the fast RTL: the placed one by
+``make fast-equivalence`` in CI, the routed one by the sign-off command's
+equiv check.

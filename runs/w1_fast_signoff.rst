@@ -21,14 +21,14 @@ slew on extracted wires is over the flow's 0.4 ns target, on the routed
 database, and routes its nets again (L16). Up to the ECO stage L16 repeated
 L14 exactly.
 
-=====================================  ==========  ==========
-Figure                                 W1 (L14)    L16
-=====================================  ==========  ==========
-Slew at the axil_clk root (ns)         0.559       under 0.4
-axil_clk insertion, ss (ns)            3.495       3.102
-clk insertion / skew, ss (ns)          3.454/0.334 3.454/0.334
-Setup / hold, flow (ns)                0.430/0.074 0.430/0.085
-=====================================  ==========  ==========
+==============================  =============  =============
+Figure                          W1 (L14)       L16
+==============================  =============  =============
+Slew at the axil_clk root (ns)  0.559          under 0.4
+axil_clk insertion, ss (ns)     3.495          3.102
+clk insertion / skew, ss (ns)   3.454 / 0.334  3.454 / 0.334
+Setup / hold, flow (ns)         0.430 / 0.074  0.430 / 0.085
+==============================  =============  =============
 
 ``signoff run signoff/bayadere_fast.toml --only electrical,slack,antenna,routing``
 on L16 passed electrical (19 of 19), slack (45 of 45) and antenna.

@@ -6,82 +6,112 @@ frame (128 lines by up to 512 samples) and the previous blended frame with a
 SAD search over 153 candidates per 8x8 tile, refines it to quarter samples,
 takes a 3x3 vector median, warps the previous frame along it and blends the
 two with a weight chosen by the match quality. The block is flat in sky130hd
-with ten sky130 SRAMs and runs at 83.33 MHz at ss_100C_1v60.
+with ten sky130 SRAMs and runs at 83.33 MHz at ss_100C_1v60, and its fast
+revision at 100 MHz.
 
 ![Routed layout of the base revision](doc/images/layout.png)
 
 ## Status
 
-Release 1.0: both revisions are signed off and handed off, with figures from
-commit f20c5ff. `make signoff` in a clean checkout built the base revision
-and the ECO revision, ran the project's own checks on both layouts and the
-sign-off command on both configurations: SIGNOFF PASS for the base (run S4,
-29 checks) and for the ECO revision (run E6, 30 checks), each within 2% of
-its record. The checkout was of commit 72089aa; its make stopped at the ECO
-revision's clock report on a Makefile fault, which f20c5ff fixes, and the
-same build went on at f20c5ff without a layout input changing (run record
-*S4 and E6*). The release runs on the same layouts, `signoff
-run signoff/bayadere.toml --release` (run V2) and `signoff run
-signoff/bayadere_eco.toml --release` (run V3), both ended in SIGNOFF PASS
-with nothing open. The design is flat, so there is one sign-off level
-(`bayadere`), and flat timing across a hierarchy does not apply. The RTL is
-frozen (see *RTL freeze* in the specification), and the ECO revision is the
-base's routed layout with the 8-beat prior burst ECO (the specification,
-*ECO revision: 8-beat prior bursts*) written in by a scripted stage. The
+Release 1.1 adds the fast revision, the ECO revision's function at 100 MHz
+on the same outline, pins and macro places, and shift-mode timing models
+for all three revisions. Its figures come from commit 5ec884c. `make
+signoff` in a clean checkout of that commit built the base, ECO and fast
+revisions, ran the project's own checks on each layout and the sign-off
+command on each configuration: SIGNOFF PASS for the base (run S5, 29
+checks), the ECO revision (run E7, 30 checks) and the fast revision (run
+W2, 29 checks). The release run of the fast revision on that layout,
+`signoff run signoff/bayadere_fast.toml --release` (run V4), ended in
+SIGNOFF PASS with nothing open (run record *S5, E7, W2 and V4*). Release
+1.0's revisions rebuilt with its figures; its release runs are V2 and V3. The design is flat, so each
+revision has one sign-off level (`bayadere`, `bayadere_eco`,
+`bayadere_fast`), and flat timing across a hierarchy does not apply. The
 SRAMs have typical views only, so every slack that ends at a macro pin, the
-power and the IR drop are estimates.
+power and the IR drop are estimates. Open items are listed in `tb/pending`,
+which is empty.
 
-| Target | Limit | Base revision | ECO revision |
-|---|---|---|---|
-| Sign-off, whole run / release run | SIGNOFF PASS | PASS (S4) / PASS (V2) | PASS (E6) / PASS (V3) |
-| Setup, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns |
-| Hold, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns |
-| Setup and hold, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns |
-| Insertion delay, macro clock pins included, extracted, ss (own clock report) | <= 3.5 ns | clk 3.411 ns, axil_clk 3.078 ns | clk 3.412 ns, axil_clk 3.078 ns |
-| Skew, macro clock pins included, extracted, ss (own clock report) | <= 0.6 ns | clk 0.452 ns, axil_clk 0.025 ns | clk 0.452 ns, axil_clk 0.025 ns |
-| Static IR drop per rail | <= 2% | 0.42% (7.6 mV), estimate | 0.42% (7.5 mV), estimate |
-| Power, workload at 83.33 MHz | | 143.9 mW, estimate | 143.9 mW, estimate |
-| Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | 303,628 cycles |
-| Cells | about 37,000 | 26,360 synthesized, 40,916 placed | 26,585 synthesized, 41,023 placed |
-| ECO cells added / moved | <= 150 / 300 | | 137 / 36 (32 removed, 57 resized) |
-| Clock tree, macros, pins, pin order, outline | frozen in the ECO | | kept (frozen check; own floorplan check) |
-| Utilization of the free area (own floorplan check) | 45% | 44.6% | 44.7% |
-| Outline, frozen at RTL freeze | die <= 3,482,000 um2 | 2,207.08 x 1,577.60 um, 3,481,889 um2 | same |
-| Router and DRC violations, LVS, antennas | 0, match, 0 | 0, match, 0 | 0, match, 0 |
-| Equivalence | proved | placed netlist = RTL; equiv check | routed netlist = patched RTL resynthesized; equiv check |
-| Coverage, lines and branches | >= 90% | 100% / 99.6% | 100% / 99.6% |
-| Mutants, all and control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% |
-| Scan chains shifted (own scan shift) | 8 | 8 of 8 (245 and 7 x 940 or 941 flops) | 8 of 8 (chain 2 with 957 flops) |
-| Timing models against flat timing (own hand-off check) | <= 25 ps or 2% | 5.2 ps largest | 5.2 ps largest |
+| Target | Limit | Base revision | ECO revision | Fast revision |
+|---|---|---|---|---|
+| Clock, clk / axil_clk | | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns (limits of the fast grade) |
+| Sign-off, whole run / release run | SIGNOFF PASS | PASS (S5) / PASS (V2) | PASS (E7) / PASS (V3) | PASS (W2) / PASS (V4) |
+| Setup, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns |
+| Hold, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns |
+| Setup and hold, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns |
+| Insertion delay, macro clock pins included, extracted, ss (own clock report) | <= 3.5 ns | clk 3.411 ns, axil_clk 3.078 ns | clk 3.412 ns, axil_clk 3.078 ns | clk 3.454 ns, axil_clk 3.102 ns |
+| Skew, macro clock pins included, extracted, ss (own clock report) | <= 0.6 ns | clk 0.452 ns, axil_clk 0.025 ns | clk 0.452 ns, axil_clk 0.025 ns | clk 0.334 ns, axil_clk 0.036 ns |
+| Static IR drop per rail | <= 2% | 0.42% (7.6 mV), estimate | 0.42% (7.5 mV), estimate | 0.51% (9.1 mV), estimate |
+| Power, workload at the revision's clock | | 143.9 mW, estimate | 143.9 mW, estimate | 181.5 mW, estimate |
+| Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles (3.04 ms) |
+| Cells | synthesized <= 74,000 | 26,360 synthesized, 40,916 placed | 26,585 synthesized, 41,023 placed | 30,393 synthesized, 46,231 placed |
+| ECO cells added / moved | <= 150 / 300 | | 137 / 36 (32 removed, 57 resized) | |
+| Clock tree, macros, pins, pin order, outline | frozen in the ECO; outline and pins of release 1.0 for the fast grade | | kept (frozen check; own floorplan check) | die, 10 macros and 333 ports equal to the base's (own floorplan check) |
+| Utilization of the free area (own floorplan check) | 45%; at most 50% for the fast grade | 44.6% | 44.7% | 49.0% |
+| Outline | die <= 3,482,000 um2 | 2,207.08 x 1,577.60 um, 3,481,889 um2 | same | same |
+| Router and DRC violations, LVS, antennas | 0, match, 0 | 0, match, 0 | 0, match, 0 | 0, match, 0 |
+| Equivalence | proved | placed netlist = RTL; equiv check | routed netlist = patched RTL resynthesized; equiv check | placed netlist = fast RTL; equiv check; fast RTL = ECO RTL by the locked bench |
+| Coverage, lines and branches | >= 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% |
+| Mutants, all and control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 93.3% / 95.0% |
+| Scan chains shifted (own scan shift) | 8 | 8 of 8 (245 and 7 x 940 or 941 flops) | 8 of 8 (chain 2 with 957 flops) | 8 of 8 (245 and 7 x 952 or 953 flops) |
+| Timing models against flat timing, func and shift (own hand-off check) | <= 25 ps, or 2% of a delay | 5.2 ps largest | 5.2 ps largest | 5.1 ps largest |
+
+The shift-mode timing models of the base and ECO revisions come with release
+1.1, written from their unchanged release 1.0 layouts; a miss of one would be
+listed against that revision.
+
+![Routed layout of the fast revision](doc/images/fast_layout.png)
+
+The fast revision (the specification, *Fast revision: 100 MHz grade*, picture
+from run W2's layout) keeps the base revision's floorplan. Its single-bank SRAM capture registers stand
+in bands beside their banks' read pins, its south and west output registers
+in bands along the die edge beside their pins, and its clock trunk and ribs
+route on met3 and met4.
 
 The ECO added 137 cells (17 flip-flops on existing clock leaves and chain 2,
 the cones of the changed registers, repair buffers and antenna cells) and
 moved 36, in the west half of the block around the prior strip's write
-control and the port-1 enables of banks 0 to 3. The picture below shows the part of the ECO revision's layout around
-them, with wires and the unchanged cells left out: added cells in green,
-moved cells in yellow and resized cells in cyan. It is made by `make
-eco-picture` (run E6's layout) and copied to `doc/images`.
+control and the port-1 enables of banks 0 to 3. The picture below shows the
+part of the ECO revision's layout around them, with wires and the unchanged
+cells left out: added cells in green, moved cells in yellow and resized
+cells in cyan. It is made by `make eco-picture` (run E6's layout) and copied
+to `doc/images`.
 
 ![ECO revision around its changed cells](doc/images/eco_layout.png)
 
 ## Open items and known weaknesses
 
-* One mutant survives in both revisions: the lost reset of the sequencer's
-  restart flag. The flag clears itself in the first cycle of any legal
-  reset, so no test within the interface's reset rules can show it.
+* The fast revision's trunk and ribs route at single width. With the plan's
+  rule of twice the width and spacing the router took 15% of their wire
+  down to met1 and met2, and the clock insertion came to 3.769 ns (run L12);
+  without it they keep to met3 and met4 (2.4% on met1 and met2) and the
+  insertion is 3.454 ns, 46 ps under the limit. The base and ECO revisions
+  keep the rule and its met1 and met2 runs (run R8).
+* The fast revision's output-row read register (`ord_rdata`) is left to the
+  placer, not held at the centre of its bank row: bands there missed the
+  read by up to 2.0 ns and overflowed the channels (record L1 to L14).
+* The fast revision's utilization is 49.0% against its ceiling of 50%,
+  which leaves little room for a later change on this outline.
+* Three mutants survive in the fast revision, two of them in its new
+  prepared TREADY logic: bit 0 of `fifo_count + 1` in the current strip's
+  `ready_if_store`, and `rst_n` stuck at 1 in the prior strip's
+  `tready_if_valid`, whose port flop is reset on its own. The third, like one
+  in each release 1.0 revision, is the lost reset of the sequencer's restart
+  flag, which clears itself in the first cycle of any legal reset. The
+  testbench is locked, so no test was added.
+* The fast revision's RTL changes registers of the output stream, the warp
+  and the vector median, so its equality with the ECO revision's RTL rests on
+  the locked bench (twelve runs at 10 ns), not on a proof.
 * The strip slot checker (design review O1 and O2) reaches inside the design,
   which the sign-off bench may not, so it runs in its own build (`make
-  slot-check` and `make eco-slot-check`, in CI and in `make signoff`) and not
-  in the sign-off command's bench, gate simulation or mutants.
-* The clock insertion margin is 0.09 ns on the flow's own extraction, which
-  reads clock wires up to 11% higher than sign-off's. Part of the trunk's
-  ribs still run on met1 and met2 (run R8).
-* The capture registers of prior banks 0 and 1 and of the current banks lie
-  770 to 1,200 um from their read pins, so those SRAM reads keep 2.2 to
-  3.1 ns of the 3.81 ns that the specification derives (run S3, estimates).
-* The timing models do not cover the shift mode, and the reset release paths
-  that end at the synchronizers' test-mode bypass have no timing check in
-  them.
+  slot-check`, `make eco-slot-check` and `make fast-slot-check`, in CI and in
+  `make signoff`) and not in the sign-off command's bench, gate simulation or
+  mutants.
+* The base and ECO revisions' clock insertion margin is 0.09 ns on the
+  flow's own extraction, which reads clock wires up to 11% higher than
+  sign-off's. The capture registers of their prior banks 0 and 1 and current
+  banks lie 770 to 1,200 um from the read pins (run S3); the fast revision
+  holds them beside the pins.
+* The reset release paths that end at the synchronizers' test-mode bypass
+  have no timing check in the functional models.
 * The IR drop is fed at both ends of every met5 strap, with ideal supplies.
 * The ECO's new flops all join chain 2, the nearest, so the ECO revision's
   longest chain is 16 flops longer than the base's and a scan load takes
@@ -89,10 +119,9 @@ eco-picture` (run E6's layout) and copied to `doc/images`.
   balance on the base's flops and lists the added ones.
 * The router's antenna cells varied by a few cells between ECO runs on the
   same inputs (run E4), so the ECO's added count can move by a few cells
-  against its limit of 150.
-* The locked limits set cells = 74,000, twice the planned 37,000 of the
-  requirements. Both revisions meet either figure, so no pending row was
-  possible; the limit still misstates the planned size.
+  against its limit of 150. The ECO stage's own report counts 139 added
+  cells, the comparison and the sign-off command 137; the two are antenna
+  diodes that the router placed (record *S4 and E6*).
 
 ## Documents
 
@@ -119,24 +148,29 @@ through placement, the floorplan and scan target check, the scan shift
 simulation through all eight chains, the equivalence proof of the placed
 netlist and the early sign-off of the placed design, the bench with the strip
 slot checker, and the ECO revision's bench runs with its burst test failing on
-the base RTL, its reset check and its slot checker runs. `.ci/run` calls it
-from a clean clone.
+the base RTL, its reset check and its slot checker runs. For the fast
+revision it runs the locked bench at 10 ns, its reset check and slot
+checker, its layout flow through placement, its floorplan check against the
+base's outline, macros and pins, its scan shift, the equivalence proof of
+its placed netlist and its early sign-off. `.ci/run` calls it from a clean
+clone in about 10 minutes. CI leaves out the tree, routing, the ECO stage,
+the hand-off views and every whole sign-off run, which `make signoff` runs.
 
-`make finish` builds the base revision's layout to GDS and `make eco-layout`
-the ECO revision's from it. `make signoff` builds both and judges them in
-turn: for the base revision the own checks (reset, slot checker, floorplan,
-clock insertion on extracted wires, scan shift, hand-off views and their
-comparison with flat timing) and the whole sign-off run of
-`signoff/bayadere.toml`; for the ECO revision the same own checks on the
-patched RTL and the ECO layout (the floorplan check also against the base's
-macros and chains), its equivalence proof, the picture of its changed cells,
-its hand-off views and the whole sign-off run of `signoff/bayadere_eco.toml`.
-`make handoff` writes the views of both revisions for chip integration to
-`build/handoff/base` and `build/handoff/eco`, and `make handoff-check`
-compares each revision's timing models with its flat timing. The ECO
-revision's sources are made by `make eco-sources`, its bench runs by `make
-eco-bench` and `make eco-bench-base`. Each stage saves a database under
-`build/` and reruns only when the content of its inputs changes.
+`make finish` builds the base revision's layout to GDS, `make eco-layout`
+the ECO revision's from it and `make fast-layout` the fast revision's on
+the base's floorplan. `make signoff` builds all three and judges them in
+turn (`make signoff-base`, `signoff-eco` and `signoff-fast`): for each
+revision the own checks (reset, slot checker, floorplan, clock insertion on
+extracted wires, scan shift, hand-off views of both modes and their
+comparison with flat timing) and the whole sign-off run of its
+configuration in `signoff/`; for the ECO revision also its equivalence
+proof and the picture of its changed cells. `make handoff` writes the views
+of all three revisions for chip integration to `build/handoff/base`,
+`build/handoff/eco` and `build/handoff/fast`, and `make handoff-check`
+compares each revision's timing models with its flat timing. The ECO and
+fast revisions' sources are made by `make eco-sources` and `make
+fast-sources`. Each stage saves a database under `build/` and reruns only
+when the content of its inputs changes.
 
 The project needs the PDK in `$PDK_ROOT` (sky130A with sky130_fd_sc_hd and
 sky130_sram_macros), OpenROAD and KLayout for pictures and the GDS merge,
