@@ -486,7 +486,7 @@ $(eval $(call fast_layout_stage,fast-pdn,flow/pdn.tcl,$(FAST_BUILD)/2_pdn.odb,$(
 $(eval $(call fast_layout_stage,fast-scan,flow/fast/scan_replace.tcl,$(FAST_BUILD)/3_scan.odb,$(FAST_BUILD)/2_pdn.odb flow/scan_replace.tcl flow/fast/bands.tcl))
 $(eval $(call fast_layout_stage,fast-place,flow/fast/place.tcl,$(addprefix $(FAST_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt),$(FAST_BUILD)/3_scan.odb flow/place.tcl))
 $(eval $(call fast_layout_stage,fast-cts,flow/fast/cts.tcl,$(addprefix $(FAST_BUILD)/,5_cts.odb 5_cts.def),$(FAST_BUILD)/4_place.odb flow/cts.tcl))
-$(eval $(call fast_layout_stage,fast-route,flow/fast/route.tcl,$(FAST_BUILD)/6_route.odb,$(FAST_BUILD)/5_cts.odb))
+$(eval $(call fast_layout_stage,fast-route,flow/route.tcl,$(FAST_BUILD)/6_route.odb,$(FAST_BUILD)/5_cts.odb))
 $(eval $(call fast_layout_stage,fast-eco,flow/fast/eco.tcl,$(FAST_BUILD)/7_eco.odb,$(FAST_BUILD)/6_route.odb flow/eco.tcl))
 $(eval $(call fast_layout_stage,fast-finish,flow/finish.tcl,$(addprefix $(FAST_BUILD)/,final.odb final.def final.v final.gds final.png),$(FAST_BUILD)/7_eco.odb scripts/stream_gds.py))
 $(eval $(call fast_layout_stage,fast-extract,flow/extract.tcl,$(FAST_SPEF),$(FAST_BUILD)/final.odb $(EXTRACTION_RULES)))

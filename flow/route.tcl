@@ -114,7 +114,12 @@ proc slow_nets {} {
   set nets {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
-      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      # A violator can be a port, whose net the router widens like any other.
+      set objects [get_pins -quiet $pin]
+      if {[llength $objects] == 0} {
+        set objects [get_ports $pin]
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
       if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
         lappend nets $net
       }
