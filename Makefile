@@ -532,3 +532,84 @@ fast-equivalence: $(FAST_BUILD)/4_place.v $(FAST_SYNTH_OUTPUTS)
 signoff-fast: $(FAST_LAYOUT_OUTPUTS) fast-reset-check fast-slot-check fast-final-floorplan-check \
               fast-final-clock-report fast-final-scan-shift handoff-fast handoff-check-fast
 	$(call signoff_full,bayadere_fast)
+
+# METAL REVISION
+# The metal revision is the ECO revision's function with CTRL bit 4 (MOTION_OFF). Its sources are a copy of rtl/,
+# tb/ and design.json with eco/*.patch and then metal/*.patch applied in name order, every hunk without fuzz.
+# The copied design.json names the files from the repository root, as the ECO revision's does.
+METAL_ROOT := $(BUILD)/metal
+METAL_SOURCES := $(METAL_ROOT)/src
+METAL_SYNTH_BUILD := $(METAL_ROOT)/syn
+METAL_PATCHES := $(sort $(wildcard metal/*.patch))
+METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_SOURCES)/rtl/%,$(RTL_FILES))
+METAL_SDC_FUNC := constraints/func.sdc
+METAL_SYNTH_OUTPUTS := $(METAL_SYNTH_BUILD)/bayadere.v $(METAL_SYNTH_BUILD)/cells.rpt
+
+.PHONY: metal-sources metal-synth metal-bench-locked metal-reset-check metal-slot-check
+
+metal-sources: $(METAL_SOURCES)/design.json
+
+$(METAL_SOURCES)/design.json $(METAL_RTL_FILES) &: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES) \
+                                                    $(METAL_PATCHES) design.json
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -r rtl tb design.json $(METAL_SOURCES)/
+	$(foreach patch,$(ECO_PATCHES) $(METAL_PATCHES),patch -p1 -F 0 -d $(METAL_SOURCES) --no-backup-if-mismatch < $(patch) &&) true
+	sed -i 's#"\(rtl\|tb\)/#"$(METAL_SOURCES)/\1/#' $(METAL_SOURCES)/design.json
+
+metal_field = $(shell python3 -c 'import json; d = json.load(open("$(METAL_SOURCES)/design.json")); print(" ".join($(1)))')
+METAL_BENCH_RTL = $(call metal_field,d["files"])
+METAL_BENCH_FILES = $(call metal_field,d["bench"]["files"])
+
+# The locked bench with the burst patch, every run of it, on the metal RTL. It checks CTRL bits 3:0 alone, so it
+# must pass unchanged.
+METAL_LOCKED_LOGS := $(METAL_ROOT)/bench_locked
+
+metal-bench-locked: eco-sources metal-sources
+	$(call run_bench,$(METAL_BENCH_RTL),$(ECO_BENCH_FILES),$(METAL_LOCKED_LOGS),$(ECO_BENCH_RUNS))
+	$(call bench_verdict,$(METAL_LOCKED_LOGS),$(ECO_BENCH_RUNS))
+
+metal-reset-check: metal-sources
+	$(call reset_check,$(METAL_RTL_FILES),$(METAL_SOURCES)/tb/reset_check_tb.sv,$(METAL_ROOT)/reset_check)
+
+metal-slot-check: metal-sources
+	$(call slot_check,$(METAL_BENCH_RTL) $(METAL_BENCH_FILES) $(METAL_SOURCES)/tb/strip_checker.sv,$(METAL_ROOT)/slot_check,$(METAL_SOURCES)/design.json)
+
+# SYNTHESIS
+metal-synth: $(METAL_SYNTH_OUTPUTS)
+
+$(STAMPS)/metal-synth: FORCE | $(VIEW_FILES) $(METAL_SOURCES)/design.json
+	$(call stamp,$(METAL_RTL_FILES) tools/synth.tcl $(METAL_SDC_FUNC) $(SDC_HELPER) $(VIEW_FILES) \
+	  $(CELL_LIBERTY) $(PLATFORM_FILES),$(synthesis_version))
+
+$(METAL_SYNTH_OUTPUTS) &: $(STAMPS)/metal-synth
+	$(call synthesize_revision,$(METAL_SYNTH_BUILD),$(METAL_RTL_FILES),$(METAL_SDC_FUNC))
+
+# METAL DIRECTED TEST
+# The directed test of MOTION_OFF is the last part of the metal bench's bypass run, because the bench already has
+# the twelve runs that sign-off allows. It must pass on the metal RTL, and it must fail on the spare revision's RTL,
+# which is the ECO revision's, first at the read-back of the new bit. A pass also needs the test's closing line, so
+# that a bench without the test cannot pass for it.
+METAL_TEST_ROOT := $(BUILD)/metal_test
+METAL_TEST_RUN := +test=bypass
+METAL_TEST_LOG := $(call bench_log,$(METAL_TEST_ROOT)/run,$(METAL_TEST_RUN))
+METAL_SPARE_LOG := $(call bench_log,$(METAL_TEST_ROOT)/spare,$(METAL_TEST_RUN))
+METAL_TEST_END := motion off: 12 frames judged
+METAL_SPARE_FAIL := motion off: CTRL after writing MOTION_OFF alone: register 004 reads 00000000, expected 00000010 under mask ffffffff
+
+.PHONY: metal-test metal-test-spare
+
+metal-test: metal-sources
+	$(call run_bench,$(METAL_BENCH_RTL),$(METAL_BENCH_FILES),$(METAL_TEST_ROOT)/run,$(METAL_TEST_RUN))
+	$(call bench_verdict,$(METAL_TEST_ROOT)/run,$(METAL_TEST_RUN))
+	@grep -qx 'INFO \[cycle [0-9]*\] $(METAL_TEST_END)' $(METAL_TEST_LOG) || \
+	  { echo "metal-test: the log of $(METAL_TEST_RUN) has no line '$(METAL_TEST_END)'"; exit 1; }
+
+metal-test-spare: eco-sources metal-sources
+	$(call run_bench,$(ECO_BENCH_RTL),$(METAL_BENCH_FILES),$(METAL_TEST_ROOT)/spare,$(METAL_TEST_RUN))
+	@if grep '^BENCH' $(METAL_SPARE_LOG) | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	  echo "metal-test-spare: $(METAL_TEST_RUN) passes on the spare RTL"; exit 1; fi
+	@first=$$(grep -m 1 '^BENCH FAIL' $(METAL_SPARE_LOG) || true); echo "$$first"; \
+	  echo "$$first" | grep -qx 'BENCH FAIL \[cycle [0-9]*\] $(METAL_SPARE_FAIL)' || \
+	  { echo "metal-test-spare: the first failing line is not the read-back of MOTION_OFF"; exit 1; }
+	@grep '^BENCH FAIL \[cycle [0-9]*\] motion off: .* does not match its reference$$' $(METAL_SPARE_LOG) || true

@@ -70,7 +70,8 @@ Offset   Register          Type  Reset         Fields
 =======  ================  ====  ============  ==============================================
 0x000    ID                RO    0x42415901    block identifier
 0x004    CTRL              RW    0             0 START (write 1 to set), 1 APPLY (write 1,
-                                               reads 0), 2 CONTINUOUS, 3 BYPASS (shadow)
+                                               reads 0), 2 CONTINUOUS, 3 BYPASS (shadow),
+                                               4 MOTION_OFF (shadow, metal revision only)
 0x008    STATUS            mix   0             0 BUSY (RO), 1 DONE (W1C), 2 FRAMING_ERR
                                                (W1C), 3 CONFIG_ERR (W1C), 4 CORE_IN_RESET
                                                (RO), 5 APPLY_PENDING (RO)
@@ -114,10 +115,23 @@ Access rules
   therefore queues one frame. A START written while START still reads 1 adds
   nothing.
 * APPLY sets APPLY_PENDING. The shadow set (FRAME_ROWS, SAD_SHIFT, BYPASS,
-  WEIGHT0..3) is copied into the core at the next frame start if
+  MOTION_OFF, WEIGHT0..3) is copied into the core at the next frame start if
   APPLY_PENDING is set, or at the first frame after a core reset, and
   APPLY_PENDING then clears. An APPLY or START write that lands in the
   axil_clk cycle of the clear keeps APPLY_PENDING set.
+* CONTINUOUS, BYPASS and MOTION_OFF are written by every CTRL write whose
+  byte strobe 0 is set and that is not refused.
+* MOTION_OFF exists in the metal revision (``bayadere_metal``) alone. In the
+  other revisions bit 4 of CTRL is not stored and reads 0. While the core's
+  copy is 1, the median vector of every tile is zero, both for the warp and
+  for the prior rows that it reads, so the prior frame is blended unwarped.
+  The motion search, the median and the weight lookup by minimum SAD run as
+  before. Like the rest of the shadow set, a write takes effect when the set
+  is next copied at a frame start, so an APPLY in mid-frame never changes the
+  running frame. A core reset clears the core's copy and leaves the register
+  bit, which the first frame after it copies again. An AXI4-Lite reset clears
+  the register bit, so the next copy takes 0. BYPASS set together with
+  MOTION_OFF gives the current frame, as BYPASS alone does.
 * With CONTINUOUS set, a frame that ends starts the next one at once. A START
   pending at that moment is taken by the same frame and acknowledged, so it
   adds no further frame.

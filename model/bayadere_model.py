@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 import argparse
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -18,6 +18,7 @@ class Config:
     sad_shift: int = 8
     bypass: bool = False
     weights: tuple = (128,) * 16
+    motion_off: bool = False
 
 
 @dataclass
@@ -175,12 +176,107 @@ def run_frame(cur, prior, config):
     sads = sad_volume(cur, prior)
     vx, vy, minimum, index = tile_vector(sads, config.sad_shift)
     mvx, mvy = median_vectors(vx, vy)
+
+    # MOTION_OFF holds the median registers at zero, so the warp and the prior
+    # rows that it reads see a zero vector in every tile
+    if config.motion_off:
+        mvx, mvy = np.zeros_like(mvx), np.zeros_like(mvy)
     warped = warp_frame(prior, mvx, mvy)
     weights = np.asarray(config.weights, np.int64)
     alpha = np.repeat(np.repeat(weights[index], TILE, axis=0), TILE, axis=1)
     out = blend(warped, cur, alpha).astype(np.uint8)
     return FrameResult(out=out, vx=vx, vy=vy, min_sad=minimum, index=index,
                        median_vx=mvx, median_vy=mvy, sads=sads)
+
+
+# REGISTERS
+CTRL = 0x004
+FRAME_ROWS = 0x010
+SAD_SHIFT = 0x014
+WEIGHT0 = 0x018
+OKAY, SLVERR = 0, 2
+
+
+class Block:
+    """Shadow set, core copy and frame starts, as seen through CTRL and the shadow registers.
+
+    MOTION_OFF (CTRL bit 4) exists in the metal revision alone. With metal=False
+    the bit is not stored and reads 0, as in the other revisions.
+    """
+
+    def __init__(self, metal=True):
+        self.metal = metal
+        self.axil_reset()
+        self.core_reset()
+
+    def axil_reset(self):
+        self.shadow = Config(rows=512)
+        self.start = False
+        self.continuous = False
+        self.apply_pending = False
+
+    def core_reset(self):
+        self.active = Config(rows=512)
+        self.first_frame = True
+        self.start = False
+
+    def write(self, offset, value, strobe=0xF):
+        if offset == CTRL:
+            if not strobe & 1:
+                return OKAY
+            self.start = self.start or bool(value & 1)
+            self.apply_pending = self.apply_pending or bool(value & 3)
+            self.continuous = bool(value & 4)
+            self.shadow = replace(self.shadow, bypass=bool(value & 8),
+                                  motion_off=self.metal and bool(value & 16))
+            return OKAY
+        if offset == FRAME_ROWS:
+            # The whole word after the byte strobes is checked
+            merged = 0
+            for b in range(4):
+                source = value if strobe >> b & 1 else self.shadow.rows
+                merged |= source & 0xFF << 8 * b
+            if merged % TILE or not 16 <= merged <= 512:
+                return SLVERR
+            self.shadow = replace(self.shadow, rows=merged)
+            return OKAY
+        if offset == SAD_SHIFT:
+            if strobe & 1:
+                self.shadow = replace(self.shadow, sad_shift=value & 0xF)
+            return OKAY
+        if WEIGHT0 <= offset < WEIGHT0 + 16 and offset % 4 == 0:
+            weights = list(self.shadow.weights)
+            base = 4 * ((offset - WEIGHT0) // 4)
+            for b in range(4):
+                if strobe >> b & 1:
+                    weights[base + b] = (value >> 8 * b) & 0xFF
+            self.shadow = replace(self.shadow, weights=tuple(weights))
+            return OKAY
+        raise NotImplementedError(f"register 0x{offset:03x} is not modelled")
+
+    def read(self, offset):
+        if offset == CTRL:
+            return (int(self.shadow.motion_off) << 4 | int(self.shadow.bypass) << 3
+                    | int(self.continuous) << 2 | int(self.start))
+        if offset == FRAME_ROWS:
+            return self.shadow.rows
+        if offset == SAD_SHIFT:
+            return self.shadow.sad_shift
+        if WEIGHT0 <= offset < WEIGHT0 + 16 and offset % 4 == 0:
+            return words_from_weights(self.shadow.weights)[(offset - WEIGHT0) // 4]
+        raise NotImplementedError(f"register 0x{offset:03x} is not modelled")
+
+    def frame_start(self):
+        """Start a frame: the shadow set is copied if APPLY is pending or after a core reset."""
+        if self.apply_pending or self.first_frame:
+            self.active = self.shadow
+            self.apply_pending = False
+            self.first_frame = False
+        self.start = False
+        return self.active
+
+    def run_frame(self, cur, prior):
+        return run_frame(cur, prior, self.frame_start())
 
 
 # FILE FORMATS
@@ -194,14 +290,15 @@ def words_from_weights(weights):
 
 
 def config_words(config):
-    return [config.rows, config.sad_shift, int(config.bypass)] + words_from_weights(config.weights)
+    flags = int(config.bypass) | int(config.motion_off) << 1
+    return [config.rows, config.sad_shift, flags] + words_from_weights(config.weights)
 
 
 def config_from_words(words):
     if len(words) != 7:
         raise ValueError(f"configuration has {len(words)} words, expected 7")
     return Config(rows=words[0], sad_shift=words[1] & 0xF, bypass=bool(words[2] & 1),
-                  weights=weights_from_words(words[3:7]))
+                  weights=weights_from_words(words[3:7]), motion_off=bool(words[2] & 2))
 
 
 def frame_beats(frame):

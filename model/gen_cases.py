@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -139,6 +140,16 @@ def case_bypass():
     return model.Config(rows=rows, sad_shift=8, bypass=True, weights=PERMUTED_WEIGHTS), prior, cur
 
 
+def case_motion_off():
+    rng = np.random.default_rng(1012)
+    rows, margin = 64, 16
+    field = speckle(rng, rows + 2 * margin, LINES + 2 * margin)
+    prior = field[margin:margin + rows, margin:margin + LINES]
+    cur = moved(field, rows, vx4=-10, vy4=13, offset=margin)    # -2.5, +3.25 samples
+    config = model.Config(rows=rows, sad_shift=10, weights=FALLING_WEIGHTS, motion_off=True)
+    return config, prior, cur
+
+
 def tiled(tile, rows, columns=LINES):
     """Frame that repeats a 16x16 tile, so that every kernel inside it sees the same SADs."""
     return np.tile(tile, (rows // 16 + 1, columns // 16 + 1))[:rows, :columns].astype(np.uint8)
@@ -238,6 +249,7 @@ CASES = {
     "rows16": case_rows16,
     "axial_rounding": case_axial_rounding,
     "axial_tie": case_axial_tie,
+    "motion_off": case_motion_off,
 }
 
 
@@ -256,7 +268,7 @@ def unforced_fractions(result):
     return dx, dy, qx, qy
 
 
-def check_purpose(name, config, result):
+def check_purpose(name, config, result, prior, cur):
     """Raise when a case no longer exercises what tests/cases/README.rst says it does."""
     def require(condition, text):
         if not condition:
@@ -265,6 +277,17 @@ def check_purpose(name, config, result):
     if config.bypass:
         require(name == "bypass", "BYPASS set")
         return
+    require(config.motion_off == (name == "motion_off"), "MOTION_OFF set in its own case alone")
+    if name == "motion_off":
+        warped = model.run_frame(cur, prior, replace(config, motion_off=False))
+        inner_x, inner_y = warped.median_vx[1:-1, 1:-1], warped.median_vy[1:-1, 1:-1]
+        require(np.all(np.abs(inner_x + 10) <= 1) and np.all(np.abs(inner_y - 13) <= 1),
+                "inner medians within a quarter sample of the built motion without MOTION_OFF")
+        require(np.all(result.median_vx == 0) and np.all(result.median_vy == 0), "zero median vectors")
+        require(np.array_equal(result.index, warped.index), "weight indices as without MOTION_OFF")
+        alpha = np.repeat(np.repeat(np.asarray(config.weights)[result.index], 8, axis=0), 8, axis=1)
+        require(np.array_equal(result.out, model.blend(prior, cur, alpha)), "unwarped blend of the prior frame")
+        require(np.mean(result.out != warped.out) > 0.5, "output differs from the warped blend in half the samples")
     sads = result.sads
     if name == "speckle_motion":
         require(np.mean(result.vx % 4 != 0) > 0.25 and np.mean(result.vy % 4 != 0) > 0.25,
@@ -341,7 +364,7 @@ def generate(directory):
     for name, build in CASES.items():
         config, prior, cur = build()
         result = model.run_frame(cur, prior, config)
-        check_purpose(name, config, result)
+        check_purpose(name, config, result, prior, cur)
 
         files = {
             f"{name}_cfg.hex": (model.config_words(config), 8),

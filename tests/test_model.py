@@ -316,6 +316,127 @@ def test_bypass():
     assert np.array_equal(model.run_frame(cur, None, config).out, cur)
 
 
+# MOTION_OFF
+
+def motion_frames(rows=32, seed=12):
+    """Speckle moved by (+1.5, -2.25) samples, with new speckle entering at the edges."""
+    rng = np.random.default_rng(seed)
+    field = gen_cases.speckle(rng, rows + 32, 128 + 32)
+    prior = field[16:16 + rows, 16:16 + 128]
+    cur = gen_cases.moved(field, rows, vx4=6, vy4=-9, offset=16)
+    return prior, cur
+
+
+def test_motion_off_reset_and_read_back():
+    block = model.Block()
+    assert block.read(model.CTRL) == 0
+    assert not block.frame_start().motion_off
+    block.write(model.CTRL, 0x10)
+    assert block.read(model.CTRL) == 0x10
+    block.write(model.CTRL, 0x1C)
+    assert block.read(model.CTRL) == 0x1C
+    block.write(model.CTRL, 0x10, strobe=0xE)
+    assert block.read(model.CTRL) == 0x1C
+    block.write(model.CTRL, 0x08)
+    assert block.read(model.CTRL) == 0x08
+    block.write(model.CTRL, 0x10)
+    block.core_reset()
+    assert block.read(model.CTRL) == 0x10
+    block.axil_reset()
+    assert block.read(model.CTRL) == 0
+    other = model.Block(metal=False)
+    other.write(model.CTRL, 0x1E)
+    assert other.read(model.CTRL) == 0x0C
+    assert not other.frame_start().motion_off
+
+
+def test_motion_off_takes_effect_at_next_frame_start():
+    prior, cur = motion_frames()
+    block = model.Block()
+    block.write(model.FRAME_ROWS, 32)
+    first = block.run_frame(cur, prior)
+    assert np.any(first.median_vx != 0) and np.any(first.median_vy != 0)
+
+    # Without APPLY the shadow bit waits, with APPLY it is taken at the next start
+    block.write(model.CTRL, 0x10)
+    assert block.active.motion_off is False
+    held = block.run_frame(cur, prior)
+    assert np.array_equal(held.out, first.out)
+    block.write(model.CTRL, 0x12)
+    assert block.active.motion_off is False
+    off = block.run_frame(cur, prior)
+    assert np.all(off.median_vx == 0) and np.all(off.median_vy == 0)
+    assert not np.array_equal(off.out, first.out)
+
+    # A core reset clears the copy and the first frame after it copies again
+    block.core_reset()
+    assert block.active.motion_off is False
+    assert np.array_equal(block.run_frame(cur, prior).out, off.out)
+
+    # An AXI4-Lite reset leaves the copy and clears the shadow bit
+    block.axil_reset()
+    assert block.active.motion_off is True
+    block.write(model.FRAME_ROWS, 32)
+    block.write(model.CTRL, 0x01)
+    assert np.array_equal(block.run_frame(cur, prior).out, first.out)
+
+
+def test_motion_off_is_unwarped_blend():
+    prior, cur = motion_frames()
+    weights = gen_cases.PERMUTED_WEIGHTS
+    config = model.Config(rows=32, sad_shift=10, weights=weights)
+    warped = model.run_frame(cur, prior, config)
+    off = model.run_frame(cur, prior, model.Config(rows=32, sad_shift=10, weights=weights, motion_off=True))
+    assert np.array_equal(off.index, warped.index)
+    assert np.array_equal(off.vx, warped.vx) and np.array_equal(off.vy, warped.vy)
+    assert np.array_equal(off.min_sad, warped.min_sad)
+    assert np.all(off.median_vx == 0) and np.all(off.median_vy == 0)
+    alpha = np.repeat(np.repeat(np.asarray(weights)[off.index], 8, axis=0), 8, axis=1)
+    assert np.array_equal(off.out, model.blend(prior, cur, alpha))
+    assert np.mean(off.out != warped.out) > 0.5
+
+
+def test_motion_off_with_bypass():
+    prior, cur = motion_frames()
+    block = model.Block()
+    block.write(model.FRAME_ROWS, 32)
+    block.write(model.CTRL, 0x1A)
+    assert block.read(model.CTRL) == 0x18
+    result = block.run_frame(cur, None)
+    assert block.active.bypass and block.active.motion_off
+    assert np.array_equal(result.out, cur)
+    assert np.array_equal(model.run_frame(cur, prior, block.active).out, cur)
+
+    # Clearing BYPASS alone gives the unwarped blend
+    block.write(model.CTRL, 0x12)
+    result = block.run_frame(cur, prior)
+    alpha = np.repeat(np.repeat(np.asarray(block.active.weights)[result.index], 8, axis=0), 8, axis=1)
+    assert np.array_equal(result.out, model.blend(prior, cur, alpha))
+
+
+def test_motion_off_config_word():
+    config = model.Config(rows=64, sad_shift=10, bypass=False, weights=tuple(range(16)), motion_off=True)
+    words = model.config_words(config)
+    assert words[2] == 2
+    assert model.config_from_words(words) == config
+    assert model.config_words(model.Config(rows=64, bypass=True, motion_off=True))[2] == 3
+
+
+def test_shadow_registers_copied_together():
+    block = model.Block()
+    block.write(model.FRAME_ROWS, 0x40)
+    block.write(model.SAD_SHIFT, 10)
+    block.write(model.WEIGHT0 + 4, 0x11223344, strobe=0x5)
+    assert block.write(model.FRAME_ROWS, 0x44) == model.SLVERR
+    assert block.write(model.FRAME_ROWS, 0x0200_0000 | 0x20, strobe=0x1) == model.OKAY
+    assert block.read(model.FRAME_ROWS) == 0x20
+    assert block.read(model.WEIGHT0 + 4) == 0x80228044
+    block.write(model.CTRL, 0x10)
+    active = block.frame_start()
+    assert (active.rows, active.sad_shift, active.motion_off) == (0x20, 10, True)
+    assert active.weights[4:8] == (0x44, 0x80, 0x22, 0x80)
+
+
 # FILE FORMATS
 
 def test_beat_layout():
