@@ -522,6 +522,13 @@ fast-scan-shift: $(FAST_BUILD)/4_place.v
 fast-final-scan-shift: $(FAST_BUILD)/final.v
 	$(call scan_shift,$(FAST_BUILD)/final.v,$(FAST_BUILD)/chains.txt,$(FAST_ROOT)/scan_shift_final)
 
+# The RMS current of every segment of the trunk and rib nets on extracted wires, against the technology LEF's
+# limits for its layer. The report is written beside the layout.
+.PHONY: fast-clock-current
+
+fast-clock-current: $(FAST_BUILD)/final.odb $(FAST_SPEF)
+	$(call check_run,scripts/clock_current.tcl,clock_current,$(FAST_BUILD),$(fast_env) CLOCK_CURRENT_DB=$(FAST_BUILD)/final.odb)
+
 # The placed netlist against the fast RTL. The fast RTL changes registers of the output stream, the vector median
 # and the warp, so the locked bench, not an equivalence proof, shows it equal to the ECO revision's RTL.
 fast-equivalence: $(FAST_BUILD)/4_place.v $(FAST_SYNTH_OUTPUTS)

@@ -1115,6 +1115,79 @@ trunk and ribs once they are built, and they route on met3 and met4 at
 single width, with 2.4% of their wire on met1 and met2, almost all of it pin
 access. The wide rule is given up for this.
 
+Current in the trunk and ribs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk and ribs run at single width, 0.30 um on met3 and met4, and each
+stage reaches them through met1 and met2 at 0.14 um at its pins. The
+technology LEF limits the RMS current density at a junction temperature of
+90 C to 6.1 mA/um on met1 and met2 and to 14.9 mA/um on met3 and met4. The
+sign-off does not judge current density, so ``make fast-clock-current``
+computes it for every wire segment of the trunk and rib nets and fails if
+any segment is over its limit.
+
+Each edge of the clock moves the charge C V through a segment, where C is
+the wire and pin capacitance behind the segment. At the driver this is the
+whole net. We take each edge as a constant current C V / t over the
+driver's 20-80% slew t, so the mean square over one period 1/f is
+f (C V)^2 (1/t_rise + 1/t_fall), and::
+
+    I_rms = C V sqrt(f (1/t_rise + 1/t_fall)) = C V sqrt(2 f / t)   for t_rise = t_fall = t
+
+The check uses these values:
+
+* C from the extraction at maximum capacitance at every corner, because
+  the charge grows with it, with the pins' Liberty capacitance at each
+  corner. The wire capacitance of a net is shared among its segments in
+  proportion to their capacitance by the technology LEF.
+* t is the timer's slew at the driver pin on those wires. This is the
+  shortest edge on the net, and a ramp's full edge is about 1/0.6 of its
+  20-80% slew, so the pulse is taken short and the current high.
+* V is 1.60 V at ss_100C_1v60, 1.80 V at tt_025C_1v80 and 1.95 V at
+  ff_n40C_1v95 and ff_100C_1v95, and f is the constraints' 100 MHz. The
+  fast corner is also taken at 100 C, nearest the limit's 90 C, because a
+  large load rises faster there than at -40 C.
+
+To check the pulse, the worst stages were simulated at transistor level
+with the kit's models (``scripts/clock_current_spice.py`` on the same
+layout), each clkinv_16 driving its extracted net and its sinks from the
+timer's input slews. For ``clock_rib_81_b`` at ff_n40C_1v95 the driver's
+current peaks at 3.3 mA on the rising and 4.1 mA on the falling edge,
+against C V / t of 3.9 and 4.2 mA, so the charge does flow over about one
+slew. The simulated RMS current is 0.58 mA against 0.75 mA from the
+formula. For this stage and ``clock_trunk_0_b``, at ss_100C_1v60 and
+ff_n40C_1v95, the formula is 17% to 29% above the simulation, so the
+margins below are lower bounds.
+
+The worst segments are the 0.14 um pin access at the clkinv_16 outputs.
+The figures below are from the fast layout of run W2 (commit 5ec884c) in
+build/fast/pnr, with ss for ss_100C_1v60 and ff for ff_n40C_1v95. The
+margin is the share of the limit that is left.
+
+=====  ======  =====================  ==========  ======  =============  =====  ========  =======
+Kind   Corner  Net                    Layer (um)  C (pF)  Slew r/f (ns)  I_rms  Density   Margin
+                                                                         (mA)   (mA/um)
+=====  ======  =====================  ==========  ======  =============  =====  ========  =======
+Trunk  ss      ``clock_trunk_0_net``  met2, 0.14  0.318   0.313 / 0.326  0.402  2.87      53%
+Trunk  ff      ``clock_trunk_0_net``  met2, 0.14  0.317   0.161 / 0.145  0.707  5.05      17%
+Rib    ss      ``clock_rib_81_net``   met2, 0.14  0.362   0.358 / 0.388  0.425  3.04      50%
+Rib    ff      ``clock_rib_81_net``   met2, 0.14  0.362   0.181 / 0.170  0.753  5.38      12%
+=====  ======  =====================  ==========  ======  =============  =====  ========  =======
+
+At ff_100C_1v95 the rib rises faster and falls slower, and its pin access
+keeps 13%. On met3 and met4 the worst segment is on the same rib, 0.75 mA
+at ff in 0.30 um of met3 (2.51 mA/um), which leaves 83% of the limit. At
+the simulated current the rib's pin access at ff keeps about 32%.
+
+The LEF gives the vias an average limit only. Held to it with the
+rectified average 2 C V f, without credit for the current's reversal, a
+cut carries at most 0.14 mA, which leaves 51% of the via1 limit of
+0.29 mA.
+
+The check does not cover the cells' own li1 and the pin shapes inside
+them, the axil_clk tree, the trees below the taps, or the shift mode,
+whose 25 MHz gives half the RMS current of the functional mode.
+
 SRAM read margin at 10 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
