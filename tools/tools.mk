@@ -85,6 +85,8 @@ endef
 # with every input one folder below. Scan is compared in functional mode: scan_en is held low and the
 # chain outputs are taken off both designs. Only exit code 0 is a pass.
 EQ_LIBERTY := $(CELL_LIBERTY) $(filter %.lib,$(VIEW_FILES))
+# The checker's threads can be set apart from the layout's, whose count is pinned
+EQ_THREADS ?= $(NUM_THREADS)
 comma := ,
 space := $(subst x, ,x)
 
@@ -109,7 +111,7 @@ define equivalence
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(NUM_THREADS)"; \
+	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_BUILD)/job.yaml
@@ -145,7 +147,7 @@ equivalence_job = { echo "input_paths:"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "$(6)"; \
-	  echo "threads: $(NUM_THREADS)"; \
+	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; }
@@ -302,7 +304,7 @@ define eco_equivalence
 	  echo "clock: ['clk', 'axil_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(NUM_THREADS)"; \
+	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(ECO_EQ_BUILD)/job.yaml
