@@ -391,7 +391,7 @@ slot-check:
 # Sources, then the flow through placement with its own checks, for the base revision and then for the fast one.
 # Each target fails the run on a miss.
 CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early \
-            fast-bench fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early
+            fast-bench fast-mutant-test fast-mutant-faults fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -535,8 +535,69 @@ fast-equivalence: $(FAST_BUILD)/4_place.v $(FAST_SYNTH_OUTPUTS)
 	$(call revision_equivalence,$(FAST_BUILD)/4_place.v,$(FAST_SYNTH_BUILD),$(FAST_RTL_FILES),$(FAST_ROOT)/eq)
 
 
+# FAST REVISION TESTS
+# Directed tests of the fast revision's port timing are a bench patch in fast/tests, applied to a copy of the fast
+# sources' bench, so that the locked bench and the fast sources stay as they are. Sign-off runs the patched bench
+# as an extra bench, for coverage and mutants.
+FAST_TEST_ROOT := $(FAST_ROOT)/tests
+FAST_TEST_PATCHES := $(sort $(wildcard fast/tests/*.patch))
+FAST_TEST_BENCH := $(FAST_TEST_ROOT)/tb/bayadere_tb.sv
+FAST_TEST_FILES = $(filter-out %/bayadere_tb.sv,$(FAST_BENCH_FILES)) $(FAST_TEST_BENCH)
+FAST_TEST_RUNS := +test=current_ready@+period_ns=$(FAST_PERIOD) +test=reset_glitch@+period_ns=$(FAST_PERIOD)
+FAST_TEST_LOGS := $(FAST_TEST_ROOT)/bench_run
+
+.PHONY: fast-extra-bench-sources fast-mutant-test fast-mutant-faults
+
+fast-extra-bench-sources: $(FAST_TEST_BENCH)
+
+$(FAST_TEST_BENCH): $(FAST_SOURCES)/design.json $(FAST_TEST_PATCHES)
+	rm -rf $(FAST_TEST_ROOT)/tb
+	mkdir -p $(FAST_TEST_ROOT)/tb
+	cp $(FAST_SOURCES)/tb/bayadere_tb.sv $(FAST_TEST_ROOT)/tb/
+	$(foreach patch,$(FAST_TEST_PATCHES),patch -p1 -F 0 -d $(FAST_TEST_ROOT) --no-backup-if-mismatch < $(patch) &&) true
+
+fast-mutant-test: fast-extra-bench-sources
+	$(call run_bench,$(FAST_BENCH_RTL),$(FAST_TEST_FILES),$(FAST_TEST_LOGS),$(FAST_TEST_RUNS))
+	$(call bench_verdict,$(FAST_TEST_LOGS),$(FAST_TEST_RUNS))
+
+# CHANGED COPIES
+# A copy of the fast RTL with one line changed by a sed expression, which must change exactly one line.
+# $(1): the copy's folder, $(2): the file under rtl/, $(3): the expression
+define fast_changed_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(FAST_SOURCES)/rtl $(1)/
+	sed -i "$(3)" $(1)/rtl/$(2)
+	test "$$(diff $(FAST_SOURCES)/rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" = 1
+endef
+
+fast_copy_rtl = $(patsubst $(FAST_SOURCES)/rtl/%,$(1)/rtl/%,$(FAST_RTL_FILES))
+
+# The changes that the directed tests are written against
+FAST_FIFO_ROOM_FAULT := s/(3'(fifo_count) + 3'd1 - 3'(fifo_pop))/(((3'(fifo_count) + 3'd1) ^ 3'd1) - 3'(fifo_pop))/
+FAST_TREADY_RESET_FAULT := s/tready_if_valid = rst_n /tready_if_valid = 1'b1 /
+
+# FAULTS
+# Each directed run must fail on a copy of the fast RTL with the change that it is written against, with the
+# expected first failing line. The copies are in FAST_FAULT_ROOT.
+FAST_FAULT_ROOT := $(FAST_ROOT)/faults
+
+# $(1): case, $(2): file under rtl/, $(3): sed expression, $(4): run, $(5): start of the first failing message
+define fast_test_fault
+	$(call fast_changed_copy,$(FAST_FAULT_ROOT)/$(1),$(2),$(3))
+	$(call run_bench,$(call fast_copy_rtl,$(FAST_FAULT_ROOT)/$(1)),$(FAST_TEST_FILES),$(FAST_FAULT_ROOT)/$(1)/bench_run,$(4))
+	@if grep -qx 'BENCH PASS' $(call bench_log,$(FAST_FAULT_ROOT)/$(1)/bench_run,$(4)); then \
+	  echo "fast-mutant-faults: $(subst @, ,$(4)) passes on $(1)"; exit 1; fi
+	grep -m 1 '^BENCH FAIL \[cycle [0-9]*\] $(5)' $(call bench_log,$(FAST_FAULT_ROOT)/$(1)/bench_run,$(4))
+endef
+
+fast-mutant-faults: fast-extra-bench-sources
+	$(call fast_test_fault,fifo_room,cur_strip.sv,$(FAST_FIFO_ROOM_FAULT),$(firstword $(FAST_TEST_RUNS)),current stream waited at frame beat 2 with room)
+	$(call fast_test_fault,tready_reset,prior_strip.sv,$(FAST_TREADY_RESET_FAULT),$(lastword $(FAST_TEST_RUNS)),prior stream took a beat at edge 4 after)
+	@echo "fast-mutant-faults: both directed runs failed on their changed copies"
+
 # SIGN-OFF
-signoff-fast: $(FAST_LAYOUT_OUTPUTS) fast-reset-check fast-slot-check fast-final-floorplan-check \
+signoff-fast: $(FAST_LAYOUT_OUTPUTS) fast-extra-bench-sources fast-reset-check fast-slot-check fast-final-floorplan-check \
               fast-final-clock-report fast-final-scan-shift handoff-fast handoff-check-fast
 	$(call signoff_full,bayadere_fast)
 

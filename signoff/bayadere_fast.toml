@@ -95,3 +95,12 @@ sources.VSS = [
   ["met5", 1.60, 1358.64], ["met5", 2205.48, 1358.64], ["met5", 1.60, 1413.04], ["met5", 2205.48, 1413.04],
   ["met5", 1.60, 1467.44], ["met5", 2205.48, 1467.44], ["met5", 1.60, 1521.84], ["met5", 2205.48, 1521.84],
 ]
+
+# EXTRA BENCH
+# The directed tests of the fast revision's port timing, a patch of the bench copy built by make fast-extra-bench-sources
+[[extra_bench]]
+top = "bayadere_tb"
+files = ["build/fast/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+         "build/fast/src/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+         "build/fast/tests/tb/bayadere_tb.sv"]
+plusargs = ["+test=current_ready +period_ns=10.0", "+test=reset_glitch +period_ns=10.0"]
