@@ -310,3 +310,62 @@ define eco_equivalence
 	  echo "log_file: eqcheck.log"; } > $(ECO_EQ_BUILD)/job.yaml
 	cd $$(realpath $(ECO_EQ_BUILD)) && eqcheck --config job.yaml
 endef
+
+# METAL CHANGE LOGIC
+# The change's logic is mapped for area onto the island cells alone. Every other cell of the library is barred,
+# so the list is taken from the library itself. $(1): the logic's source, $(2): the mapped netlist, $(3): the
+# allowed cells
+metal_library_cells = $(shell sed -n 's/^ *cell *( *"\(sky130_fd_sc_hd__[^"]*\)").*/\1/p' $(CELL_LIBERTY))
+
+define metal_logic_synthesis
+	mkdir -p $(dir $(2))
+	gatesyn --top eco_logic --lib $(CELL_LIBERTY) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --goal area \
+	  --threads $(METAL_LOGIC_THREADS) $(addprefix --dont-use ,$(filter-out $(3),$(metal_library_cells))) \
+	  --stat $(basename $(2)).stat -o $(2) $(1) > $(basename $(2)).log 2>&1 || { cat $(basename $(2)).log; exit 1; }
+	grep 'FLOW-040' $(basename $(2)).log
+endef
+
+# METAL CHANGE EQUIVALENCE
+# The patched spare netlist against the resynthesized metal RTL's netlist, register by register, as for the ECO
+# revision. Unused spare flops are left out of the patched copy first, since no register of the golden pairs
+# with them. $(1): the patched netlist, $(2): the working folder
+define metal_equivalence_job
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cp $(EQ_LIBERTY) $(2)/in/
+	python3 scripts/drop_ports.py $(METAL_SYNTH_BUILD)/bayadere.v $(2)/in/golden.v --top bayadere scan_out
+	python3 scripts/metal_eco.py proof-copy --netlist $(1) --liberty $(EQ_LIBERTY) --out $(2)/proof.v
+	python3 scripts/drop_ports.py $(2)/proof.v $(2)/in/netlist.v --top bayadere scan_out
+	{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/netlist.v'"; \
+	  echo "verilog_design1_top: 'bayadere'"; \
+	  echo "verilog_design2_top: 'bayadere'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'in/%',$(notdir $(EQ_LIBERTY))))]"; \
+	  echo "mode: strict"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: ['clk', 'axil_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(METAL_LOGIC_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(2)/job.yaml
+endef
+
+define metal_edits_equivalence
+	$(call metal_equivalence_job,$(1),$(2))
+	cd $$(realpath $(2)) && eqcheck --config job.yaml
+endef
+
+# The same proof on a spoiled netlist must fail, and its report must name the spoiled register's data input
+# among the points that differ. $(1): the spoiled netlist, $(2): the working folder, $(3): the register
+define metal_edits_equivalence_fault
+	$(call metal_equivalence_job,$(1),$(2))
+	if (cd $$(realpath $(2)) && eqcheck --config job.yaml) > $(2)/run.log 2>&1; then \
+	  echo "metal-edits-equivalence-fault: the spoiled netlist was proved equal"; exit 1; fi
+	grep 'Verdict:' $(2)/run.log
+	python3 -c 'import json, sys; failing = json.load(open("$(2)/report.json"))["diagnosis"]["failing"]; \
+	  names = [point["candidate"] for point in failing]; print("points that differ:", " ".join(names)); \
+	  sys.exit(0 if any(name.startswith("$(3)$$") for name in names) else 1)'
+endef
