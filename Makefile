@@ -157,9 +157,10 @@ function:
 
 # SIGN-OFF
 # The own checks on each revision's final layout, then the whole sign-off run of each configuration. make signoff
-# builds and judges the base revision first, the ECO revision, made from the base's final layout, after it, and
-# the fast revision, on the base's floorplan, last.
-signoff: signoff-base signoff-eco signoff-fast
+# builds and judges the base revision first, the ECO revision, made from the base's final layout, after it, the
+# fast revision, on the base's floorplan, then the spare revision and last the metal revision, made from the
+# spare revision's final layout.
+signoff: signoff-base signoff-eco signoff-fast signoff-spare signoff-metal
 
 final-floorplan-check: export CHECK_DB := $(FLOW_BUILD)/final.odb
 final-floorplan-check: $(FLOW_BUILD)/final.odb
@@ -231,8 +232,8 @@ HANDOFF_FAST_MODEL := constraints/fast/model.sdc
 
 .PHONY: handoff-fast handoff-check-fast
 
-# make handoff writes the views of all three revisions, make handoff-base, handoff-eco and handoff-fast those of one.
-handoff: handoff-base handoff-eco handoff-fast
+# make handoff writes the views of all five revisions, make handoff-base, handoff-eco and the others those of one.
+handoff: handoff-base handoff-eco handoff-fast handoff-spare handoff-metal
 
 handoff-base: $(FLOW_BUILD)/final.odb $(FINAL_SPEF)
 	$(call handoff_views,$(FLOW_BUILD),$(HANDOFF_BUILD),$(SDC_FUNC),$(SDC_MODEL))
@@ -248,7 +249,7 @@ $(ECO_SPEF) &: $(ECO_BUILD)/final.odb $(EXTRACTION_RULES) flow/extract.tcl
 	$(call eco_layout_run,flow/extract.tcl,extract)
 
 # Each timing model against flat timing of its revision in its mode at its corner, on the views as they stand.
-handoff-check: handoff-check-base handoff-check-eco handoff-check-fast
+handoff-check: handoff-check-base handoff-check-eco handoff-check-fast handoff-check-spare handoff-check-metal
 
 handoff-check-base:
 	$(call handoff_check,$(HANDOFF_BUILD),$(SDC_FUNC),$(SDC_MODEL))
@@ -391,7 +392,8 @@ slot-check:
 # Sources, then the flow through placement with its own checks, for the base revision and then for the fast one.
 # Each target fails the run on a miss.
 CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early \
-            fast-bench fast-mutant-test fast-mutant-faults fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early
+            fast-bench fast-mutant-test fast-mutant-faults fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early \
+            spare-place spare-floorplan-check spare-equivalence spare-early metal-bench-locked metal-test metal-test-spare
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -601,6 +603,65 @@ signoff-fast: $(FAST_LAYOUT_OUTPUTS) fast-extra-bench-sources fast-reset-check f
               fast-final-clock-report fast-final-scan-shift handoff-fast handoff-check-fast
 	$(call signoff_full,bayadere_fast)
 
+# SPARE REVISION
+# The product revision keeps the ECO revision's function and netlist, laid out afresh on the base revision's
+# outline, macros, pins and grid with islands of spare cells, so that a later fix can be made in the metal layers
+# alone. The base flow on this netlist strung repair buffers along nets that detoured through the outer bank gaps
+# (run A1 and A2), so the stages before the tree are the fast revision's, which place this netlist's port and
+# capture registers in bands and route it clean. The placement adds the islands to the legal placement. The tree
+# is the base revision's trunk and ribs without the wide rule, as in the fast revision, since with the rule the
+# router takes them down to met1 and met2 and clk insertion came to 3.556 ns (run A4). Routing and finish are the
+# base revision's, with the fast revision's pad sizing in the ECO stage.
+SPARE_ROOT := $(BUILD)/spare
+SPARE_BUILD := $(SPARE_ROOT)/pnr
+SPARE_NETLIST := $(ECO_SYNTH_BUILD)/bayadere.v
+SPARE_SPEF := $(addprefix $(SPARE_BUILD)/,final_max.spef final_min.spef final_nom.spef)
+SPARE_LAYOUT_OUTPUTS := $(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds chains.txt)
+SPARE_LAYOUT_INPUTS := $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER) $(VIEW_FILES) \
+                       $(CELL_LIBERTY) $(FAST_LIBERTY) $(PLATFORM_FILES)
+
+.PHONY: spare-place spare-layout spare-floorplan-check spare-final-floorplan-check spare-clock-report \
+        spare-final-clock-report spare-scan-shift spare-final-scan-shift spare-equivalence spare-early signoff-spare \
+        spare-picture
+
+# $(1): target, $(2): stage script, $(3): outputs, $(4): input files
+define spare_layout_stage
+$(1): $(firstword $(3))
+
+$(STAMPS)/$(1): FORCE | $(4) $(VIEW_FILES)
+	@test '$(NUM_THREADS)' = 8 || { echo "$(1): the spare layout is made at 8 threads, not $(NUM_THREADS)"; exit 1; }
+	$$(call stamp,$(2) $(4) $(SPARE_LAYOUT_INPUTS),$$(layout_version) threads $(NUM_THREADS))
+
+$(3) &: $(STAMPS)/$(1)
+	$$(call revision_layout_run,$(2),$(basename $(notdir $(2))),$(SPARE_BUILD),$(SPARE_NETLIST),$(SDC_FUNC),$(SDC_SHIFT))
+endef
+
+$(eval $(call spare_layout_stage,spare-outline,flow/fast/outline.tcl,$(SPARE_BUILD)/outline.def,$(FLOW_BUILD)/1_floorplan.odb))
+$(eval $(call spare_layout_stage,spare-floorplan,flow/fast/floorplan.tcl,$(SPARE_BUILD)/1_floorplan.odb,$(SPARE_BUILD)/outline.def $(SPARE_NETLIST)))
+$(eval $(call spare_layout_stage,spare-pdn,flow/pdn.tcl,$(SPARE_BUILD)/2_pdn.odb,$(SPARE_BUILD)/1_floorplan.odb))
+$(eval $(call spare_layout_stage,spare-scan,flow/fast/scan_replace.tcl,$(SPARE_BUILD)/3_scan.odb,$(SPARE_BUILD)/2_pdn.odb flow/scan_replace.tcl flow/fast/bands.tcl))
+$(eval $(call spare_layout_stage,spare-place,flow/spare/place.tcl,$(addprefix $(SPARE_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt islands.txt),$(SPARE_BUILD)/3_scan.odb flow/fast/place.tcl flow/place.tcl flow/spare/islands.tcl scripts/spare_islands.py))
+$(eval $(call spare_layout_stage,spare-cts,flow/fast/cts.tcl,$(addprefix $(SPARE_BUILD)/,5_cts.odb 5_cts.def),$(SPARE_BUILD)/4_place.odb flow/cts.tcl))
+$(eval $(call spare_layout_stage,spare-route,flow/route.tcl,$(SPARE_BUILD)/6_route.odb,$(SPARE_BUILD)/5_cts.odb))
+$(eval $(call spare_layout_stage,spare-eco,flow/fast/eco.tcl,$(SPARE_BUILD)/7_eco.odb,$(SPARE_BUILD)/6_route.odb flow/eco.tcl))
+$(eval $(call spare_layout_stage,spare-finish,flow/finish.tcl,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.png),$(SPARE_BUILD)/7_eco.odb scripts/stream_gds.py))
+$(eval $(call spare_layout_stage,spare-extract,flow/extract.tcl,$(SPARE_SPEF),$(SPARE_BUILD)/final.odb $(EXTRACTION_RULES)))
+
+spare-layout: $(SPARE_LAYOUT_OUTPUTS) $(SPARE_SPEF)
+
+spare-early: $(SPARE_BUILD)/4_place.def
+	signoff run signoff/bayadere_spare.toml --early $(SPARE_BUILD)/4_place.def --out $(BUILD)/signoff/bayadere_spare.early -j $(NUM_THREADS)
+
+spare-scan-shift: $(SPARE_BUILD)/4_place.v
+	$(call scan_shift,$(SPARE_BUILD)/4_place.v,$(SPARE_BUILD)/chains.txt,$(SPARE_ROOT)/scan_shift)
+
+spare-final-scan-shift: $(SPARE_BUILD)/final.v
+	$(call scan_shift,$(SPARE_BUILD)/final.v,$(SPARE_BUILD)/chains.txt,$(SPARE_ROOT)/scan_shift_final)
+
+# The placed netlist, spares included, against the ECO revision's RTL
+spare-equivalence: $(SPARE_BUILD)/4_place.v $(ECO_SYNTH_OUTPUTS)
+	$(call revision_equivalence,$(SPARE_BUILD)/4_place.v,$(ECO_SYNTH_BUILD),$(ECO_RTL_FILES),$(SPARE_ROOT)/eq)
+
 # METAL REVISION
 # The metal revision is the ECO revision's function with CTRL bit 4 (MOTION_OFF). Its sources are a copy of rtl/,
 # tb/ and design.json with eco/*.patch and then metal/*.patch applied in name order, every hunk without fuzz.
@@ -681,3 +742,268 @@ metal-test-spare: eco-sources metal-sources
 	  echo "$$first" | grep -qx 'BENCH FAIL \[cycle [0-9]*\] $(METAL_SPARE_FAIL)' || \
 	  { echo "metal-test-spare: the first failing line is not the read-back of MOTION_OFF"; exit 1; }
 	@grep '^BENCH FAIL \[cycle [0-9]*\] motion off: .* does not match its reference$$' $(METAL_SPARE_LOG) || true
+
+# SPARE REVISION CHECKS
+# The own checks on the spare revision's placed and final layouts. The floorplan check holds the die, the macros and
+# every port to the base revision's placed layout, utilization to a ceiling of half the free area, and the islands to
+# the spare rules. The clock report holds insertion and skew at every corner, with the spare flops among the sinks.
+SPARE_UTILIZATION_MAX := 0.50
+SPARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+spare_check_env = CHAINS=$(SPARE_BUILD)/chains.txt SPARE_ISLANDS=$(SPARE_BUILD)/islands.txt \
+  REFERENCE_DEF=$(FLOW_BUILD)/4_place.def UTILIZATION_MAX=$(SPARE_UTILIZATION_MAX)
+spare_clock_env = SPARE_ISLANDS=$(SPARE_BUILD)/islands.txt CLOCK_CORNERS='$(SPARE_CORNERS)' LIMIT_CORNERS='$(SPARE_CORNERS)'
+
+.PHONY: spare-floorplan-check spare-final-floorplan-check spare-floorplan-check-faults spare-clock-report \
+        spare-final-clock-report
+
+spare-floorplan-check: $(addprefix $(SPARE_BUILD)/,4_place.odb chains.txt islands.txt) $(FLOW_BUILD)/4_place.def
+	$(call check_run,scripts/check_floorplan.tcl,check_floorplan,$(SPARE_BUILD),$(spare_check_env) CHECK_DB=$(SPARE_BUILD)/4_place.odb)
+
+spare-final-floorplan-check: $(addprefix $(SPARE_BUILD)/,final.odb chains.txt islands.txt) $(FLOW_BUILD)/4_place.def
+	$(call check_run,scripts/check_floorplan.tcl,check_floorplan_final,$(SPARE_BUILD),$(spare_check_env) CHECK_DB=$(SPARE_BUILD)/final.odb)
+
+spare-clock-report: $(addprefix $(SPARE_BUILD)/,5_cts.odb islands.txt)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion,$(SPARE_BUILD),$(spare_clock_env) CLOCK_DB=$(SPARE_BUILD)/5_cts.odb CLOCK_PARASITICS=estimated)
+
+spare-final-clock-report: $(addprefix $(SPARE_BUILD)/,final.odb islands.txt) $(SPARE_SPEF)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_final,$(SPARE_BUILD),$(spare_clock_env) CLOCK_DB=$(SPARE_BUILD)/final.odb CLOCK_PARASITICS=extracted)
+
+# SPOILED SPARE LAYOUTS
+# The floorplan check must fail on a bad spare layout. Each case writes a spoiled copy of the placed layout, its chain
+# list and its island list into a folder of its own, and passes only when the check run on that copy reports the
+# case's misses and any that the spoiling script expects from the copy it made. The check's exit status is ignored
+# there and its log is read instead, so that a pass or a crash still fails the case.
+SPARE_FAULTS := $(SPARE_ROOT)/floorplan_faults
+SPARE_FAULT_CASES := removed moved chain island clock
+spare_spoil_env = SPOIL_DB=$(SPARE_BUILD)/4_place.odb SPOIL_CHAINS=$(SPARE_BUILD)/chains.txt \
+  SPOIL_ISLANDS=$(SPARE_BUILD)/islands.txt
+
+# Each case's misses, as extended regular expressions
+spare_misses_removed := '[0-9]+ (control|other) registers lie farther than 1[05]0 um from every island'
+spare_misses_moved := 'island [0-9]+ stands at .* 200\.0 um apart$$'
+spare_misses_chain := 'chain [0-9]+ ends on spare flop spare_[0-9]+_[0-9]+$$'
+spare_misses_island := 'island [0-9]+ holds 0 mux2_2, not 1$$' 'spare spare_[0-9_]+ \(nand2_2\) is not dont_touch$$' \
+  'spare spare_[0-9_]+ has input A off the tie net$$'
+spare_misses_clock := 'spare flop spare_[0-9_]+ is clocked from .axil_clk., the list gives .clk.$$' \
+  'spare flop spare_[0-9_]+ is clocked from .axil_clk., but island [0-9]+ serves no register of it within 1[05]0 um$$'
+
+spare-floorplan-check-faults: $(addprefix spare-floorplan-fault-,$(SPARE_FAULT_CASES))
+	@echo "spare-floorplan-check-faults: the floorplan check failed on all $(words $(SPARE_FAULT_CASES)) spoiled spare layouts"
+
+spare-floorplan-fault-%: $(addprefix $(SPARE_BUILD)/,4_place.odb chains.txt islands.txt) $(FLOW_BUILD)/4_place.def
+	rm -rf $(SPARE_FAULTS)/$*
+	$(call check_run,scripts/spoil_spares.tcl,spoil,$(SPARE_FAULTS)/$*,SPOIL_CASE=$* $(spare_spoil_env))
+	-$(call check_run,scripts/check_floorplan.tcl,check_floorplan,$(SPARE_FAULTS)/$*,$(spare_check_env) \
+	  CHECK_DB=$(SPARE_FAULTS)/$*/4_place.odb CHAINS=$(SPARE_FAULTS)/$*/chains.txt SPARE_ISLANDS=$(SPARE_FAULTS)/$*/islands.txt)
+	! grep -q '^check_floorplan: PASS' $(SPARE_FAULTS)/$*/logs/check_floorplan.log
+	for miss in $(spare_misses_$*); do grep -E "^check_floorplan: FAIL: $$miss" $(SPARE_FAULTS)/$*/logs/check_floorplan.log; done
+	if [ -f $(SPARE_FAULTS)/$*/expected_misses.txt ]; then while read -r miss; do \
+	  grep -E "^check_floorplan: FAIL: $$miss" $(SPARE_FAULTS)/$*/logs/check_floorplan.log; \
+	done < $(SPARE_FAULTS)/$*/expected_misses.txt; fi
+
+# The spare cells over the whole die, highlighted with wires and the other cells left out
+spare-picture: $(SPARE_BUILD)/final.def
+	grep -oE '^ *- spare_[0-9]+_[0-9]+ ' $(SPARE_BUILD)/final.def | awk '{print "spare", $$2}' > $(SPARE_BUILD)/spare_cells.txt
+	PICTURE_DEF=$(SPARE_BUILD)/final.def PICTURE_MARKS=$(SPARE_BUILD)/spare_cells.txt PICTURE_WIDTH=1600 \
+	  PICTURE_PNG=$(SPARE_BUILD)/spare_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl \
+	  > $(SPARE_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(SPARE_BUILD)/logs/picture.log; exit 1; }
+	test -s $(SPARE_BUILD)/spare_cells.png
+
+# METAL CHANGE
+# The metal revision's new logic is mapped onto the island cells and written as an edit list for the spare
+# revision's routed design: which spares are used, which nets they join and which registers are renamed. The
+# edit list is proved by writing it into a copy of the spare netlist, which must equal the metal RTL's netlist.
+METAL_ECO_BUILD := $(METAL_ROOT)/eco
+METAL_LOGIC := $(METAL_ECO_BUILD)/logic.v
+METAL_EDIT_LIST := $(METAL_ECO_BUILD)/edits.json
+METAL_SPARE_REPORT := $(METAL_ECO_BUILD)/spares.rpt
+METAL_TRIAL_BUILD := $(METAL_ECO_BUILD)/trial
+METAL_LOGIC_THREADS := 4
+METAL_ISLAND_CELLS := $(addprefix sky130_fd_sc_hd__,nand2_2 nor2_2 and2_2 or2_2 nor2b_2 and2b_2 inv_2 mux2_2 xor2_2 \
+                        a21oi_2 o21ai_2 a22o_2 buf_4)
+
+.PHONY: metal-eco-logic metal-eco-logic-fault metal-edits metal-edits-equivalence metal-edits-equivalence-fault metal-edits-trial \
+        metal-edits-trial-equivalence metal-edits-trial-fault
+
+# LOGIC
+# The islands' delay cell, antenna diode and tie cell are kept out of the logic. Every cell of the mapped netlist
+# must be of an island type. $(1): the mapped netlist
+metal_island_check = cells=$$(grep -o 'sky130_fd_sc_hd__[a-z0-9_]*' $(1) | sort -u); \
+  for cell in $$cells; do case " $(METAL_ISLAND_CELLS) " in *" $$cell "*) ;; \
+    *) echo "metal-eco-logic: $$cell in $(1) is no island cell"; exit 1;; esac; done; \
+  echo "metal-eco-logic: $$(grep -c '^ *sky130_fd_sc_hd__' $(1)) cells, all of island types:" $$cells
+
+metal-eco-logic: $(METAL_LOGIC)
+
+$(STAMPS)/metal-eco-logic: FORCE
+	$(call stamp,metal/eco_logic.v $(CELL_LIBERTY),$(synthesis_version) $(METAL_ISLAND_CELLS))
+
+$(METAL_LOGIC): $(STAMPS)/metal-eco-logic
+	$(call metal_logic_synthesis,metal/eco_logic.v,$@,$(METAL_ISLAND_CELLS))
+	@$(call metal_island_check,$@)
+
+# The check must fail on a copy of the mapped logic with one cell of a type that no island holds
+metal-eco-logic-fault: $(METAL_LOGIC)
+	sed '0,/sky130_fd_sc_hd__and2_2 /s//sky130_fd_sc_hd__and2_1 /' $(METAL_LOGIC) > $(METAL_ECO_BUILD)/logic_spoiled.v
+	@if ( $(call metal_island_check,$(METAL_ECO_BUILD)/logic_spoiled.v) ); then \
+	  echo "metal-eco-logic-fault: the check passed a non-island cell"; exit 1; fi
+	@echo "metal-eco-logic-fault: the check failed on the spoiled copy"
+
+# EDIT LIST
+# The spare layout is taken as found, so that no metal target rebuilds it.
+metal_edit_inputs = --logic $(METAL_LOGIC) --metal-netlist $(METAL_SYNTH_BUILD)/bayadere.v --liberty $(EQ_LIBERTY) \
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+metal-edits: $(METAL_EDIT_LIST)
+
+$(STAMPS)/metal-edits: FORCE | $(METAL_LOGIC) $(METAL_SYNTH_BUILD)/bayadere.v
+	$(call stamp,$(METAL_LOGIC) $(METAL_SYNTH_BUILD)/bayadere.v $(addprefix $(SPARE_BUILD)/,final.v final.def islands.txt) \
+	  scripts/metal_eco.py scripts/eco_cone.py)
+
+$(METAL_EDIT_LIST) $(METAL_SPARE_REPORT) &: $(STAMPS)/metal-edits
+	mkdir -p $(METAL_ECO_BUILD)
+	python3 scripts/metal_eco.py edits --netlist $(SPARE_BUILD)/final.v --def $(SPARE_BUILD)/final.def \
+	  --islands $(SPARE_BUILD)/islands.txt $(metal_edit_inputs) --out $(METAL_EDIT_LIST) --report $(METAL_SPARE_REPORT) \
+	  | tee $(METAL_ECO_BUILD)/edits.log
+
+# TRIAL
+# The same steps on the ECO revision's final netlist, which has no spares: the spare places of the spare
+# revision's placement are taken for new cells. This edit list is for the logic alone and never goes to a layout.
+METAL_TRIAL_EDITS := $(METAL_TRIAL_BUILD)/edits.json
+
+metal-edits-trial: $(METAL_TRIAL_EDITS)
+
+$(STAMPS)/metal-edits-trial: FORCE | $(METAL_LOGIC) $(METAL_SYNTH_BUILD)/bayadere.v
+	$(call stamp,$(METAL_LOGIC) $(METAL_SYNTH_BUILD)/bayadere.v $(addprefix $(ECO_BUILD)/,final.v final.def) \
+	  $(addprefix $(SPARE_BUILD)/,4_place.def islands.txt) scripts/metal_eco.py scripts/eco_cone.py)
+
+$(METAL_TRIAL_EDITS) &: $(STAMPS)/metal-edits-trial
+	mkdir -p $(METAL_TRIAL_BUILD)
+	python3 scripts/metal_eco.py edits --netlist $(ECO_BUILD)/final.v --def $(ECO_BUILD)/final.def \
+	  --islands $(SPARE_BUILD)/islands.txt --trial-new-cells $(SPARE_BUILD)/4_place.def $(metal_edit_inputs) \
+	  --out $(METAL_TRIAL_EDITS) --report $(METAL_TRIAL_BUILD)/spares.rpt | tee $(METAL_TRIAL_BUILD)/edits.log
+
+# PROOF
+# Every call writes the edit list into a new copy of the netlist and proves it. The fault cases leave the scan enable
+# of one median bit as it was and pass only when the proof fails on that bit.
+METAL_FAULT_REGISTER := u_vector_median.med_vx[0]
+METAL_FAULT_INSTANCE := $(METAL_FAULT_REGISTER)$$_DFFE_PP_
+
+# $(1): edit list, $(2): the netlist that it edits, $(3): working folder
+define metal_edit_proof
+	python3 scripts/metal_eco.py apply --netlist $(2) --edits $(1) --liberty $(EQ_LIBERTY) --out $(3)/patched.v
+	$(call metal_edits_equivalence,$(3)/patched.v,$(3)/eq)
+endef
+
+define metal_edit_fault
+	python3 scripts/metal_eco.py spoil --edits $(1) --instance '$(METAL_FAULT_INSTANCE)' --pin SCE --out $(3)/spoiled.json
+	python3 scripts/metal_eco.py apply --netlist $(2) --edits $(3)/spoiled.json --liberty $(EQ_LIBERTY) --out $(3)/spoiled.v
+	$(call metal_edits_equivalence_fault,$(3)/spoiled.v,$(3)/eq_fault,$(METAL_FAULT_REGISTER))
+endef
+
+metal-edits-equivalence: $(METAL_EDIT_LIST) $(METAL_SYNTH_OUTPUTS)
+	$(call metal_edit_proof,$(METAL_EDIT_LIST),$(SPARE_BUILD)/final.v,$(METAL_ECO_BUILD))
+
+metal-edits-equivalence-fault: $(METAL_EDIT_LIST) $(METAL_SYNTH_OUTPUTS)
+	$(call metal_edit_fault,$(METAL_EDIT_LIST),$(SPARE_BUILD)/final.v,$(METAL_ECO_BUILD))
+
+metal-edits-trial-equivalence: $(METAL_TRIAL_EDITS) $(METAL_SYNTH_OUTPUTS)
+	$(call metal_edit_proof,$(METAL_TRIAL_EDITS),$(ECO_BUILD)/final.v,$(METAL_TRIAL_BUILD))
+
+metal-edits-trial-fault: $(METAL_TRIAL_EDITS) $(METAL_SYNTH_OUTPUTS)
+	$(call metal_edit_fault,$(METAL_TRIAL_EDITS),$(ECO_BUILD)/final.v,$(METAL_TRIAL_BUILD))
+
+# METAL LAYOUT
+# The metal revision's stage reads the spare revision's routed DEF and the edit list, connects the spares, routes
+# only the changed nets with every other wire held, and writes the final views. It compares its DEF with the
+# spare revision's before sign-off and fails on any cell that differs.
+METAL_BUILD := $(METAL_ROOT)/pnr
+METAL_EDITS := $(METAL_ROOT)/eco/edits.json
+METAL_SDC_SHIFT := constraints/shift.sdc
+METAL_SPEF := $(addprefix $(METAL_BUILD)/,final_max.spef final_min.spef final_nom.spef)
+METAL_LAYOUT_OUTPUTS := $(addprefix $(METAL_BUILD)/,final.odb final.def final.v final.gds final.png chains.txt)
+METAL_LAYOUT_INPUTS := $(FLOW_SHARED) $(METAL_SDC_FUNC) $(METAL_SDC_SHIFT) $(SDC_HELPER) $(VIEW_FILES) \
+                       $(CELL_LIBERTY) $(FAST_LIBERTY) $(PLATFORM_FILES)
+
+.PHONY: metal-layout metal-extract metal-masks
+
+# $(1): target, $(2): stage script, $(3): outputs, $(4): input files
+define metal_layout_stage
+$(1): $(firstword $(3))
+
+$(STAMPS)/$(1): FORCE | $(4) $(VIEW_FILES)
+	$$(call stamp,$(2) $(4) $(METAL_LAYOUT_INPUTS),$$(layout_version) threads $(NUM_THREADS))
+
+$(3) &: $(STAMPS)/$(1)
+	$$(call revision_layout_run,$(2),$(basename $(notdir $(2))),$(METAL_BUILD),$(METAL_SYNTH_BUILD)/bayadere.v,$(METAL_SDC_FUNC),$(METAL_SDC_SHIFT))
+endef
+
+$(METAL_LAYOUT_OUTPUTS): export METAL_START_BUILD := $(SPARE_BUILD)
+$(METAL_LAYOUT_OUTPUTS): export METAL_EDITS := $(METAL_EDITS)
+
+$(eval $(call metal_layout_stage,metal-eco,flow/metal/eco.tcl,$(METAL_LAYOUT_OUTPUTS),$(SPARE_BUILD)/final.def \
+  $(SPARE_BUILD)/chains.txt $(METAL_EDITS) scripts/metal_compare.py scripts/stream_gds.py))
+$(eval $(call metal_layout_stage,metal-extract,flow/extract.tcl,$(METAL_SPEF),$(METAL_BUILD)/final.odb $(EXTRACTION_RULES)))
+
+metal-layout: $(METAL_LAYOUT_OUTPUTS)
+
+# The stage holds the changed nets to the 0.5 ns limit and counts the pins over its 0.4 ns target, which this
+# target requires to be none
+.PHONY: metal-slew-target
+
+metal-slew-target: $(METAL_BUILD)/final.odb
+	grep -E '^[0-9]+ pins of changed nets over the target' $(METAL_BUILD)/eco.rpt
+	grep -qE '^0 pins of changed nets over the target' $(METAL_BUILD)/eco.rpt
+
+# Mask layers whose shapes differ from the spare revision's GDS
+metal-masks: $(SPARE_BUILD)/final.gds $(METAL_BUILD)/final.gds
+	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(SPARE_BUILD)/final.gds $(METAL_BUILD)/final.gds \
+	  --out $(METAL_BUILD)/masks.rpt
+
+# SPARE AND METAL SIGN-OFF
+# The spare revision has the ECO revision's RTL, so the reset check and the slot checker of the ECO sources serve
+# it. The metal revision's own checks are its benches, its reset check and slot checker, the proof of its edit
+# list, the clock report on its own extracted wires, scan shift through its chains and the list of changed masks.
+# The spare islands' floorplan rules do not hold once spares are used, and the frozen comparison holds the metal
+# revision's cells, outline and pins to the spare revision's.
+.PHONY: handoff-spare handoff-metal handoff-check-spare handoff-check-metal metal-final-clock-report \
+        metal-final-scan-shift signoff-metal metal-picture
+
+handoff-spare: $(SPARE_BUILD)/final.odb $(SPARE_SPEF)
+	$(call handoff_views,$(SPARE_BUILD),$(HANDOFF_ROOT)/spare,$(SDC_FUNC),$(SDC_MODEL))
+
+handoff-metal: $(METAL_BUILD)/final.odb $(METAL_SPEF)
+	$(call handoff_views,$(METAL_BUILD),$(HANDOFF_ROOT)/metal,$(SDC_FUNC),$(SDC_MODEL))
+
+handoff-check-spare:
+	$(call handoff_check,$(HANDOFF_ROOT)/spare,$(SDC_FUNC),$(SDC_MODEL))
+
+handoff-check-metal:
+	$(call handoff_check,$(HANDOFF_ROOT)/metal,$(SDC_FUNC),$(SDC_MODEL))
+
+spare_scan_env = CLOCK_CORNERS='$(SPARE_CORNERS)' LIMIT_CORNERS='$(SPARE_CORNERS)'
+
+metal-final-clock-report: $(METAL_BUILD)/final.odb $(METAL_SPEF)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_final,$(METAL_BUILD),$(spare_scan_env) CLOCK_DB=$(METAL_BUILD)/final.odb CLOCK_PARASITICS=extracted)
+
+metal-final-scan-shift: $(METAL_BUILD)/final.v
+	$(call scan_shift,$(METAL_BUILD)/final.v,$(METAL_BUILD)/chains.txt,$(METAL_ROOT)/scan_shift_final)
+
+signoff-spare: $(SPARE_LAYOUT_OUTPUTS) $(SPARE_SPEF) eco-reset-check eco-slot-check spare-final-floorplan-check \
+               spare-final-clock-report spare-final-scan-shift spare-picture handoff-spare handoff-check-spare
+	$(call signoff_full,bayadere_spare)
+
+signoff-metal: $(METAL_LAYOUT_OUTPUTS) $(METAL_SPEF) metal-bench-locked metal-test metal-test-spare metal-reset-check \
+               metal-slot-check metal-edits-equivalence metal-final-clock-report metal-final-scan-shift metal-masks \
+               metal-picture handoff-metal handoff-check-metal
+	$(call signoff_full,bayadere_metal)
+
+# The spares that the metal change used, over the die, with the spares left
+metal-picture: $(METAL_BUILD)/final.def $(METAL_EDIT_LIST) spare-picture
+	python3 -c 'import json; used = {spare["inst"] for spare in json.load(open("$(METAL_EDIT_LIST)"))["spares"]}; \
+	  [print("used" if name in used else "spare", name) for name in open("$(SPARE_BUILD)/spare_cells.txt").read().split()[1::2]]' \
+	  > $(METAL_BUILD)/metal_cells.txt
+	PICTURE_DEF=$(METAL_BUILD)/final.def PICTURE_MARKS=$(METAL_BUILD)/metal_cells.txt PICTURE_WIDTH=1600 \
+	  PICTURE_PNG=$(METAL_BUILD)/metal_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl \
+	  > $(METAL_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }
+	test -s $(METAL_BUILD)/metal_cells.png

@@ -233,6 +233,11 @@ repair_design_with_free_controls
 detailed_placement
 check_placement -verbose
 
+# A revision can add a step of its own to the legal placement, such as spare cells
+if {[info exists ::after_placement]} {
+  source $::after_placement
+}
+
 save_stage 4_place
 write_def $build_dir/4_place.def
 write_verilog $build_dir/4_place.v

@@ -3,6 +3,7 @@
 # utilization target. REFERENCE_DEF names an earlier revision's DEF whose
 # macros and die area must stand exactly as in the database, and
 # REFERENCE_CHAINS its chain list, whose chains must stay as they were.
+# SPARE_ISLANDS names the island list of a revision with spare cells.
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -650,6 +651,462 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
   miss "the clk chains are not balanced: $core_lengths"
 }
 
+# SPARES
+# A revision with spare cells gives its island list as SPARE_ISLANDS. The
+# islands are taken from the database by their cells' names
+# (spare_<island>_<cell>), and the list is only compared with them.
+set island_file [setting SPARE_ISLANDS ""]
+set spare_report {}
+if {$island_file ne ""} {
+  if {![file exists $island_file]} {
+    stop "no island list $island_file"
+  }
+  set island_cells {
+    sdfxtp_1 2 nand2_2 1 nor2_2 2 and2_2 2 or2_2 1 nor2b_2 1 and2b_2 1 inv_2 2 mux2_2 1 xor2_2 1
+    a21oi_2 1 o21ai_2 1 a22o_2 1 buf_4 2 dlygate4sd3_1 1 diode_2 2 conb_1 1
+  }
+  set spare_flop sdfxtp_1
+  set spare_tie conb_1
+  set control_spacing 100.0
+  set other_spacing 150.0
+  set spare_share_min 2.0                     ;# percent of the placed cells
+  set spare_share_max 3.5
+  set centre_tolerance 0.5                    ;# um between the list and the database
+
+  # Registers of these modules are control registers, except the data
+  # registers named beside them, which count with the rest.
+  set control_modules {
+    u_axil_regs {}
+    u_axil_reset {}
+    u_sequencer {}
+    u_vector_median {entry ring_vx ring_vy}
+    u_warp_blend {across_new across_prev difference current_1 current_2 rwr_data stage_t}
+    u_prior_strip {buffer_data bank* cmd_data in_data ord_rdata fifo_data kern_data p0_capture p0_wdata p1_capture}
+    u_cur_strip {buffer_data bank* cmd_data in_data ord_rdata fifo_data kern_data p0_capture p0_wdata p1_capture}
+  }
+
+  # Island list
+  set listed [dict create]
+  set handle [open $island_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^island (\d+) (-?[\d.]+) (-?[\d.]+) (\S+) (\S+)$} $line -> index x y spacing clock]} {
+      if {[dict exists $listed $index]} {
+        stop "island $index is listed twice in $island_file"
+      }
+      if {$spacing ni {100 150} || $clock ni {clk axil_clk}} {
+        miss "island $index is listed with spacing $spacing and clock $clock"
+      }
+      dict set listed $index [list $x $y $spacing $clock]
+    } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      stop "unread line in $island_file: $line"
+    }
+  }
+  close $handle
+  if {[dict size $listed] == 0} {
+    stop "no island in $island_file"
+  }
+
+  # Islands in the database
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d{2,})_(\d{2})$} $name -> index]} {
+      dict lappend islands $index $inst
+    } elseif {[string match spare_* $name]} {
+      miss "instance $name is named as a spare but not as spare_<island>_<cell>"
+    }
+  }
+  if {[dict size $islands] == 0} {
+    stop "the database holds no spare cells"
+  }
+  dict for {index -} $listed {
+    if {![dict exists $islands $index]} {
+      miss "island $index of $island_file has no cells in the database"
+    }
+  }
+
+  # Each island's cells, ties, outputs and dont_touch, and its centre, the
+  # middle of its cells' bounding box
+  set centres [dict create]
+  set spare_flops {}
+  set spare_count 0
+  set spare_area 0.0
+  set widest_island 0.0
+  dict for {index insts} $islands {
+    set counts [dict create]
+    set x1 1e9
+    set y1 1e9
+    set x2 -1e9
+    set y2 -1e9
+    set tie_net "NULL"
+    foreach inst $insts {
+      set master [$inst getMaster]
+      dict incr counts [regsub {^sky130_fd_sc_hd__} [$master getName] {}]
+      incr spare_count
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      if {![$inst isPlaced]} {
+        miss "spare [$inst getName] is not placed"
+        continue
+      }
+      lassign [box_of $inst] cx1 cy1 cx2 cy2
+      set x1 [expr {min($x1, $cx1)}]
+      set y1 [expr {min($y1, $cy1)}]
+      set x2 [expr {max($x2, $cx2)}]
+      set y2 [expr {max($y2, $cy2)}]
+      if {[$master getName] eq "sky130_fd_sc_hd__$spare_tie"} {
+        set tie_net [[$inst findITerm LO] getNet]
+      }
+    }
+    set expected [dict create {*}$island_cells]
+    foreach cell [lsort -unique [concat [dict keys $expected] [dict keys $counts]]] {
+      set have [expr {[dict exists $counts $cell] ? [dict get $counts $cell] : 0}]
+      set want [expr {[dict exists $expected $cell] ? [dict get $expected $cell] : 0}]
+      if {$have != $want} {
+        miss "island $index holds $have $cell, not $want"
+      }
+    }
+    if {$x2 < $x1} {
+      continue
+    }
+    dict set centres $index [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    set widest_island [expr {max($widest_island, $x2 - $x1, $y2 - $y1)}]
+
+    if {$tie_net eq "NULL" || [$tie_net getName] ne "spare_${index}_tie"} {
+      miss "island $index has no tie net spare_${index}_tie on its tie cell's LO"
+      set tie_net "NULL"
+    } else {
+      foreach iterm [$tie_net getITerms] {
+        set other [$iterm getInst]
+        if {[lsearch -exact $insts $other] >= 0} {
+          continue
+        }
+        if {[$iterm isOutputSignal] || ![string match *diode* [[$other getMaster] getName]]} {
+          miss "tie net spare_${index}_tie reaches [$other getName], which is no spare of island $index"
+        }
+      }
+      if {[llength [$tie_net getBTerms]] > 0} {
+        miss "tie net spare_${index}_tie reaches a port"
+      }
+    }
+    foreach inst $insts {
+      set cell [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+      if {$cell eq $spare_flop} {
+        lappend spare_flops [list $index $inst]
+        if {[$inst isDoNotTouch]} {
+          miss "spare flop [$inst getName] is dont_touch"
+        }
+        if {$tie_net ne "NULL" && [[$inst findITerm D] getNet] ne $tie_net} {
+          miss "spare flop [$inst getName] has D off the tie net"
+        }
+        if {[source_of [[$inst findITerm SCE] getNet]] ne {port scan_en 0}} {
+          miss "spare flop [$inst getName] has SCE off scan_en"
+        }
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        miss "spare [$inst getName] ($cell) is not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          if {$tie_net ne "NULL" && $net ne $tie_net} {
+            miss "spare [$inst getName] has input [[$iterm getMTerm] getName] off the tie net"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && $net ne $tie_net} {
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            miss "spare [$inst getName] drives [$net getName] from [[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+  }
+
+  # The list against the database
+  dict for {index centre} $centres {
+    lassign $centre x y
+    if {![dict exists $listed $index]} {
+      miss [format "island %s at (%.1f, %.1f) is not in %s" $index $x $y $island_file]
+      continue
+    }
+    lassign [dict get $listed $index] list_x list_y
+    set apart [expr {hypot($x - $list_x, $y - $list_y)}]
+    if {$apart > $centre_tolerance} {
+      miss [format "island %s stands at (%.2f, %.2f), the list puts it at (%.2f, %.2f), %.1f um apart" \
+        $index $x $y $list_x $list_y $apart]
+    }
+  }
+
+  # REGISTERS
+  # A register is every flop that is no spare. Each is measured from the
+  # centre of its cell to the centre of its nearest island.
+  proc register_class {name} {
+    global control_modules
+    set name [string map {\\ {}} $name]
+    if {![regexp {^([A-Za-z0-9_]+)\.([A-Za-z0-9_]+)} $name -> module register]} {
+      return other
+    }
+    if {![dict exists $control_modules $module]} {
+      return other
+    }
+    foreach pattern [dict get $control_modules $module] {
+      if {[string match $pattern $register]} {
+        return other
+      }
+    }
+    return control
+  }
+
+  set worst [dict create control {-1 "" ""} other {-1 "" ""}]
+  set beyond [dict create control 0 other 0]
+  set class_count [dict create control 0 other 0]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm CLK] eq "NULL" ||
+        [$inst findITerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [box_of $inst] rx1 ry1 rx2 ry2
+    set x [expr {($rx1 + $rx2) / 2}]
+    set y [expr {($ry1 + $ry2) / 2}]
+    set class [register_class [$inst getName]]
+    set limit [expr {$class eq "control" ? $control_spacing : $other_spacing}]
+    set nearest 1e9
+    set nearest_island ""
+    dict for {index centre} $centres {
+      lassign $centre ix iy
+      set distance [expr {hypot($x - $ix, $y - $iy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_island $index
+      }
+    }
+    lappend registers [list $inst $x $y [clock_port_of $inst]]
+    dict incr class_count $class
+    if {$nearest > $limit} {
+      dict incr beyond $class
+    }
+    if {$nearest > [lindex [dict get $worst $class] 0]} {
+      dict set worst $class [list $nearest [string map {\\ {}} [$inst getName]] $nearest_island]
+    }
+  }
+  foreach class {control other} {
+    lassign [dict get $worst $class] distance name index
+    set limit [expr {$class eq "control" ? $control_spacing : $other_spacing}]
+    if {[dict get $beyond $class] > 0} {
+      miss [format "%d %s registers lie farther than %.0f um from every island, the farthest %s at %.1f um from island %s" \
+        [dict get $beyond $class] $class $limit $name $distance $index]
+    }
+    lappend spare_report [format "spacing       %d %s registers, farthest %.1f um from island %s (%s), limit %.0f um" \
+      [dict get $class_count $class] $class $distance $index $name $limit]
+  }
+
+  # REGIONS
+  # The standard-cell regions that the macros leave, named as in the
+  # floorplan, with their islands and registers. The spacing rule above
+  # judges them.
+  lassign [bank_box current 0] current_west_x1 current_y1 current_west_x2 current_y2
+  lassign [bank_box current 1] current_east_x1
+  set row_west [lindex [bank_box prior 0] 0]
+  set row_east [lindex [bank_box prior 6] 2]
+  proc region_of {x y} {
+    global south_y1 south_y2 north_y1 north_y2 current_y1 current_y2 current_west_x2 current_east_x1 row_west row_east
+    if {$y < $south_y1} {
+      return "south channel"
+    }
+    if {$y > $north_y2} {
+      return "north channel"
+    }
+    if {$y <= $south_y2 || $y >= $north_y1} {
+      set row [expr {$y <= $south_y2 ? "south row" : "north row"}]
+      if {$x < $row_west} {
+        return "$row, west end"
+      }
+      if {$x > $row_east} {
+        return "$row, east end"
+      }
+      return "$row, between banks"
+    }
+    if {$y < $current_y1} {
+      return "middle band, below the current banks"
+    }
+    if {$y > $current_y2} {
+      return "middle band, above the current banks"
+    }
+    if {$x > $current_west_x2 && $x < $current_east_x1} {
+      return "centre of the middle band"
+    }
+    return "middle band, beside a current bank"
+  }
+  set regions {
+    "north channel" "north row, west end" "north row, east end" "middle band, above the current banks"
+    "centre of the middle band" "middle band, below the current banks" "south row, west end"
+    "south row, east end" "south channel"
+  }
+  set region_islands [dict create]
+  set region_registers [dict create]
+  dict for {index centre} $centres {
+    set region [region_of {*}$centre]
+    dict incr region_islands $region
+    if {$region ni $regions} {
+      lappend regions $region
+    }
+  }
+  foreach entry $registers {
+    set region [region_of [lindex $entry 1] [lindex $entry 2]]
+    dict incr region_registers $region
+    if {$region ni $regions} {
+      lappend regions $region
+    }
+  }
+  foreach region $regions {
+    set island_count [expr {[dict exists $region_islands $region] ? [dict get $region_islands $region] : 0}]
+    set register_count [expr {[dict exists $region_registers $region] ? [dict get $region_registers $region] : 0}]
+    lappend spare_report [format "region        %-38s %3d islands %5d registers" $region $island_count $register_count]
+  }
+
+  # SPARE FLOPS
+  # Clocked from an ungated leaf of their island's clock, which is axil_clk
+  # beside the register file and clk elsewhere. The island must serve a
+  # register of that clock, one within its spacing.
+  proc clock_walk {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set gated 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [list [$bterm getName] $gated]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set cell [[$driver getMaster] getName]
+      if {[regexp {__s?dlclkp_} $cell]} {
+        set gated 1
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {__(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv|bufinv|clkdlybuf4s\d+|dlygate4sd\d)_} $cell]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    return [list "" $gated]
+  }
+  set island_clocks [dict create]
+  dict for {index centre} $centres {
+    lassign $centre ix iy
+    set reach [expr {[dict exists $listed $index] ? [lindex [dict get $listed $index] 2] : $other_spacing}]
+    set clocks {}
+    foreach entry $registers {
+      lassign $entry inst x y clock
+      if {$clock ni $clocks && hypot($x - $ix, $y - $iy) <= $reach} {
+        lappend clocks $clock
+      }
+    }
+    dict set island_clocks $index [list $reach $clocks]
+  }
+
+  # The loads behind a net, through buffers and inverters that repair may
+  # have added, as instance and pin names or port names
+  proc loads_behind {net depth} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+      lappend loads [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {$depth < 16 && [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]] &&
+          $output ne "NULL" && [$output getNet] ne "NULL"} {
+        set loads [concat $loads [loads_behind [$output getNet] [expr {$depth + 1}]]]
+      } else {
+        lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    return $loads
+  }
+  set flops_on_chain [dict create]
+  set flops_by_clock [dict create clk 0 axil_clk 0]
+  foreach entry $spare_flops {
+    lassign $entry index inst
+    set name [$inst getName]
+    lassign [clock_walk $inst] port gated
+    set listed_clock [expr {[dict exists $listed $index] ? [lindex [dict get $listed $index] 3] : ""}]
+    lassign [expr {[dict exists $island_clocks $index] ? [dict get $island_clocks $index] : [list $other_spacing {}]}] \
+      reach clocks
+    if {$gated} {
+      miss "spare flop $name is clocked through a clock gate"
+    }
+    if {$port ne $listed_clock} {
+      miss "spare flop $name is clocked from '$port', the list gives '$listed_clock'"
+    }
+    if {$port ni $clocks} {
+      miss [format "spare flop %s is clocked from '%s', but island %s serves no register of it within %.0f um" \
+        $name $port $index $reach]
+    }
+    if {[dict exists $flops_by_clock $port]} {
+      dict incr flops_by_clock $port
+    }
+    # Q feeds the chain alone, or an antenna diode that the router added
+    set q_net [[$inst findITerm Q] getNet]
+    foreach load [expr {$q_net eq "NULL" ? {} : [loads_behind $q_net 0]}] {
+      lassign $load load_name pin
+      if {$load_name ne "port" && $pin ni {SCD DIODE}} {
+        miss "spare flop $name drives $load_name $pin"
+      }
+    }
+    if {![dict exists $in_chains $name]} {
+      continue
+    }
+    dict incr flops_on_chain [dict get $in_chains $name]
+  }
+  dict for {index chain} $chains {
+    set last [lindex [dict get $chain flops] end]
+    if {[string match spare_* $last]} {
+      miss "chain $index ends on spare flop $last"
+    }
+  }
+  lappend spare_report "spare flops   [llength $spare_flops], on chains [join [lmap index [lsort -integer [dict keys $chains]] \
+    {expr {[dict exists $flops_on_chain $index] ? [dict get $flops_on_chain $index] : 0}}] { }],\
+    clk [dict get $flops_by_clock clk], axil_clk [dict get $flops_by_clock axil_clk]"
+
+  # SHARE
+  # Of the placed standard cells, taps, fill and decap aside
+  set placed_cells 0
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {__(tapvpwrvgnd|fill|decap)_} $cell]} {
+      continue
+    }
+    incr placed_cells
+  }
+  set share [expr {100.0 * $spare_count / $placed_cells}]
+  if {$share < $spare_share_min || $share > $spare_share_max} {
+    miss [format "spares are %.2f%% of the placed cells, outside %.1f to %.1f%%" $share $spare_share_min $spare_share_max]
+  }
+  set list_counts [dict create 100 0 150 0]
+  dict for {index entry} $listed {
+    dict incr list_counts [lindex $entry 2]
+  }
+  set spare_report [concat [list \
+    [format "islands       %d in the database, %d in %s (%d at 100 um, %d at 150 um), widest %.1f um" \
+      [dict size $islands] [dict size $listed] $island_file [dict get $list_counts 100] [dict get $list_counts 150] \
+      $widest_island] \
+    [format "spares        %d cells, %.2f%% of %d placed cells, %.4f mm2, %.1f points of utilization" $spare_count \
+      $share $placed_cells [expr {$spare_area / 1e6}] [expr {100 * $spare_area / $free_area}]]] $spare_report]
+}
+
 # REPORT
 puts [format "outline       %.2f x %.2f um die (%.3f:1), core %.2f x %.2f um" $die_width $die_height $aspect \
   $core_width [expr {$core_y2 - $core_y1}]]
@@ -658,6 +1115,9 @@ puts [format "free area     %.4f mm2, cells %.4f mm2, utilization %.1f%%" [expr 
 puts [format "channels      south %.2f um, north %.2f um, largest bank gap %.2f um" \
   [expr {$south_y1 - $core_y1}] [expr {$core_y2 - $north_y2}] $largest_gap]
 puts "chains        [join [lmap index [lsort -integer [dict keys $chains]] {dict get $chains $index length}] { }]"
+foreach line $spare_report {
+  puts $line
+}
 if {[llength $misses] > 0} {
   foreach message $misses {
     puts stderr "check_floorplan: FAIL: $message"

@@ -1,5 +1,6 @@
 # SETTINGS
-# Environment variables override the database, the parasitics and the limits (ns).
+# Environment variables override the database, the parasitics, the corners and
+# the limits (ns).
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -28,50 +29,66 @@ if {![file exists $database]} {
 
 # CORNERS
 # Each corner's extraction rules. Insertion and skew are held to their limits
-# at the slow corner, and the balance between the clocks at every corner.
+# at the corners of LIMIT_CORNERS, the slow corner unless set, and the balance
+# between the clocks at every corner timed. Placement estimates are timed at
+# the slow corner and extracted parasitics at all three, unless CLOCK_CORNERS
+# names others.
 set corner_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-set limit_corner ss_100C_1v60
+set limit_corners [setting LIMIT_CORNERS ss_100C_1v60]
 
 switch $parasitics {
   estimated {
-    set corner $limit_corner
+    set corners [setting CLOCK_CORNERS ss_100C_1v60]
   }
   extracted {
-    set spef_files [dict create]
-    dict for {name rules} $corner_rules {
-      set spef_file [file rootname $database]_$rules.spef
-      if {![file exists $spef_file] || [file size $spef_file] == 0} {
-        fail "no parasitics $spef_file for $name"
-      }
-      dict set spef_files $name $spef_file
-    }
-
-    # Each corner is timed in a session of its own, so that no library or
-    # parasitics of another corner are loaded beside it.
-    if {![info exists ::env(CLOCK_CORNER)]} {
-      set script_file [file normalize [info script]]
-      set failed {}
-      foreach name [dict keys $corner_rules] {
-        set ::env(CLOCK_CORNER) $name
-        if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $script_file >@ stdout 2>@ stderr}]} {
-          lappend failed $name
-        }
-      }
-      if {[llength $failed] > 0} {
-        puts stderr "clock_insertion: FAIL at [join $failed {, }]"
-        exit 1
-      }
-      puts "clock_insertion: PASS on extracted parasitics at [join [dict keys $corner_rules] {, }]"
-      exit 0
-    }
-    set corner $::env(CLOCK_CORNER)
-    if {![dict exists $corner_rules $corner]} {
-      fail "no corner $corner, expected one of [dict keys $corner_rules]"
-    }
+    set corners [setting CLOCK_CORNERS [dict keys $corner_rules]]
   }
   default {
     fail "CLOCK_PARASITICS is $parasitics, expected estimated or extracted"
   }
+}
+foreach name [concat $corners $limit_corners] {
+  if {![dict exists $corner_rules $name]} {
+    fail "no corner $name, expected one of [dict keys $corner_rules]"
+  }
+}
+foreach name $limit_corners {
+  if {$name ni $corners} {
+    fail "insertion and skew are to be held at $name, which is not timed"
+  }
+}
+if {$parasitics eq "extracted"} {
+  set spef_files [dict create]
+  foreach name $corners {
+    set spef_file [file rootname $database]_[dict get $corner_rules $name].spef
+    if {![file exists $spef_file] || [file size $spef_file] == 0} {
+      fail "no parasitics $spef_file for $name"
+    }
+    dict set spef_files $name $spef_file
+  }
+}
+
+# Each corner is timed in a session of its own, so that no library or
+# parasitics of another corner are loaded beside it.
+if {[llength $corners] > 1 && ![info exists ::env(CLOCK_CORNER)]} {
+  set script_file [file normalize [info script]]
+  set failed {}
+  foreach name $corners {
+    set ::env(CLOCK_CORNER) $name
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $script_file >@ stdout 2>@ stderr}]} {
+      lappend failed $name
+    }
+  }
+  if {[llength $failed] > 0} {
+    puts stderr "clock_insertion: FAIL at [join $failed {, }]"
+    exit 1
+  }
+  puts "clock_insertion: PASS on $parasitics parasitics at [join $corners {, }]"
+  exit 0
+}
+set corner [setting CLOCK_CORNER [lindex $corners 0]]
+if {$corner ni $corners} {
+  fail "no corner $corner, expected one of $corners"
 }
 
 # DESIGN
@@ -194,6 +211,68 @@ dict for {name -} $macro_names {
 }
 puts "macros   [dict size $macro_names] with $macro_clock_pins clock pins, all among the sinks"
 
+# SPARE FLOPS
+# A revision with spare cells gives its island list as SPARE_ISLANDS. Every
+# spare flop must be a sink of its island's clock and of no other.
+set island_file [setting SPARE_ISLANDS ""]
+if {$island_file ne ""} {
+  if {![file exists $island_file]} {
+    fail "no island list $island_file"
+  }
+  set island_clock [dict create]
+  set handle [open $island_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^island (\d+) \S+ \S+ \S+ (\S+)$} $line -> index clock]} {
+      dict set island_clock $index $clock
+    } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      fail "unread line in $island_file: $line"
+    }
+  }
+  close $handle
+
+  set sink_clocks [dict create]
+  foreach clock_name {clk axil_clk} {
+    foreach pin [clock_sinks $clock_name] {
+      dict lappend sink_clocks [get_full_name $pin] $clock_name
+    }
+  }
+  set spare_pins [dict create clk {} axil_clk {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> index] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $island_clock $index]} {
+      fail "spare flop [$inst getName] belongs to no island of $island_file"
+    }
+    set want [dict get $island_clock $index]
+    set pin_name "[$inst getName]/CLK"
+    set have [expr {[dict exists $sink_clocks $pin_name] ? [dict get $sink_clocks $pin_name] : {}}]
+    if {$have ne [list $want]} {
+      fail "spare flop [$inst getName] is a sink of '[join $have {, }]', not of its island's clock $want alone"
+    }
+    dict lappend spare_pins $want [get_pins $pin_name]
+  }
+  if {[llength [concat {*}[dict values $spare_pins]]] == 0} {
+    fail "no spare flop in $database"
+  }
+  foreach clock_name {clk axil_clk} {
+    set arrivals {}
+    foreach pin [dict get $spare_pins $clock_name] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        fail "no clock arrival at spare flop pin [get_full_name $pin]"
+      }
+      lappend arrivals $arrival
+    }
+    if {[llength $arrivals] == 0} {
+      puts [format "spares   %-8s no spare flops" $clock_name]
+      continue
+    }
+    puts [format "spares   %-8s %d spare flops among the sinks, arriving %.3f to %.3f ns" $clock_name \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
 # CLOCK PATHS
 # The path from the clock port to a sink, walked back through each driver's
 # clock input. Each pin shows its latest rising and falling arrival, since
@@ -278,7 +357,7 @@ foreach clock_name {clk axil_clk} {
   }
   puts "         path to the latest"
   puts [join [clock_path $latest_pin] \n]
-  if {$corner eq $limit_corner} {
+  if {$corner in $limit_corners} {
     if {$insertion > $insertion_limit} {
       lappend failures [format "%s insertion %.3f ns over %.3f ns" $clock_name $insertion $insertion_limit]
     }
@@ -297,10 +376,10 @@ if {abs($balance) > $balance_limit} {
     $balance_limit]
 }
 
-if {$corner eq $limit_corner} {
+if {$corner in $limit_corners} {
   set checked "insertion <= $insertion_limit ns, skew <= $skew_limit ns, balance <= $balance_limit ns"
 } else {
-  set checked "balance <= $balance_limit ns; insertion and skew are held at $limit_corner"
+  set checked "balance <= $balance_limit ns; insertion and skew are held at [join $limit_corners {, }]"
 }
 if {[llength $failures] > 0} {
   foreach failure $failures {

@@ -24,7 +24,8 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 16
 if {![info exists ::env(PICTURE_MARKS)]} {
   error "picture: PICTURE_MARKS is not set"
 }
-set groups {added 0 moved 1 resized 2}
+# Spare cells are marked as spares, or as used once a metal change takes them
+set groups {added 0 moved 1 resized 2 spare 0 used 1}
 set handle [open $::env(PICTURE_MARKS)]
 set marked 0
 set box {}
