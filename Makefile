@@ -884,7 +884,7 @@ $(METAL_TRIAL_EDITS) &: $(STAMPS)/metal-edits-trial
 	  --out $(METAL_TRIAL_EDITS) --report $(METAL_TRIAL_BUILD)/spares.rpt | tee $(METAL_TRIAL_BUILD)/edits.log
 
 # PROOF
-# Every call writes the edit list into a new copy of the netlist and proves it. The fault cases leave the scan enable
+# Every call writes the edit list into a new copy of the netlist and proves it. The fault cases leave the data input
 # of one median bit as it was and pass only when the proof fails on that bit.
 METAL_FAULT_REGISTER := u_vector_median.med_vx[0]
 METAL_FAULT_INSTANCE := $(METAL_FAULT_REGISTER)$$_DFFE_PP_
@@ -896,7 +896,7 @@ define metal_edit_proof
 endef
 
 define metal_edit_fault
-	python3 scripts/metal_eco.py spoil --edits $(1) --instance '$(METAL_FAULT_INSTANCE)' --pin SCE --out $(3)/spoiled.json
+	python3 scripts/metal_eco.py spoil --edits $(1) --instance '$(METAL_FAULT_INSTANCE)' --pin D --out $(3)/spoiled.json
 	python3 scripts/metal_eco.py apply --netlist $(2) --edits $(3)/spoiled.json --liberty $(EQ_LIBERTY) --out $(3)/spoiled.v
 	$(call metal_edits_equivalence_fault,$(3)/spoiled.v,$(3)/eq_fault,$(METAL_FAULT_REGISTER))
 endef
@@ -947,8 +947,7 @@ $(eval $(call metal_layout_stage,metal-extract,flow/extract.tcl,$(METAL_SPEF),$(
 
 metal-layout: $(METAL_LAYOUT_OUTPUTS)
 
-# The stage holds the changed nets to the 0.5 ns limit and counts the pins over its 0.4 ns target, which this
-# target requires to be none
+# The stage counts the pins of changed nets over its 0.4 ns slew target, which this target requires to be none
 .PHONY: metal-slew-target
 
 metal-slew-target: $(METAL_BUILD)/final.odb

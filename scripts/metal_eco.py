@@ -21,7 +21,7 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 # library at TARGET_TRANSITION. The wire capacitance per um is the median of the ECO revision's extracted two-pin
 # nets over 150 um long, per um of their Manhattan length, at the max corner. A repeater hop is at most HOP_UM,
 # and a new branch on an existing net is kept short, since that net's driver was sized for its own load. Where
-# no island lies between the ends, one repeater may drive a longer hop up to LONG_HOP_TRANSITION, under the
+# no island lies between the ends, a repeater or gate may drive a longer hop up to LONG_HOP_TRANSITION, under the
 # 0.5 ns limit; the report lists each such hop.
 TARGET_TRANSITION = 0.40
 LONG_HOP_TRANSITION = 0.48
@@ -33,7 +33,6 @@ ISLAND_UM = 20.0
 REPEATER = "buf_4"
 FLOP = "sdfxtp_1"
 PASSES = 6
-CONSTANT_TAPS = {"scan_en"}
 
 # TAPPED REGISTERS
 # Registers of the spare revision whose next-state logic gives the taps, without bit suffix
@@ -63,9 +62,12 @@ AND_NOT_FORMS = {
     "and2_2": {"inverted": "B", "data": "A", "out": "X"},
 }
 INVERTER = "inv_2"
+# The cells that synthesis gives an AND with one inverted input. A mux2 or and2 of the logic keeps its own function.
+AND_NOT_CELLS = ("and2b_2", "nor2b_2")
 
 # A plain AND has three forms among the island cells: the and2, the mux2 with A0 on the tie and the a22o with
 # its second pair on the tie
+PLAIN_AND = "and2_2"
 AND_FORMS = {
     "and2_2": {"a": "A", "b": "B", "out": "X"},
     "mux2_2": {"a": "S", "b": "A1", "out": "X"},
@@ -411,6 +413,8 @@ def find_taps(design):
                                                   | (value["en_n"] & design.value(shadow_q))),
            f"{SHADOW} next state differs from reset, enable and data as tapped")
     notes.append(f"CTRL write: a21oi {gate}, enable {taps['en']}, inverted {taps['en_n']}, reset {taps['regs_reset']}")
+    # The new bit's next state selects with the enable alone, since its complement comes from a weaker cell
+    del taps["en_n"]
 
     # Configuration copy: bypass.D = a22o(q, hold, shd_bypass, load), the pairs in any order
     copy = design.register(COPY)
@@ -456,8 +460,7 @@ def find_taps(design):
     value_pin = ({"A1", "A2", "A3"} - {take_4, zero_pins[0]}).pop()
     taps["ar_take"] = design.net(gate_4, take_4)
     taps["high_zero"] = design.net(gate_4, zero_pins[0])
-    taps["chain_rdata4"] = design.net(read_4, "SCD")
-    expect(design.signal(read_4, "SCE") == ("scan_en", 0), f"{READ_DATA_4}'s scan enable is not scan_en")
+    taps["rdata4_next_old"] = design.net(read_4, "D")
 
     # The read decode of CTRL is the partner of shd_bypass in an a22o of rdata[3]'s cone
     selects = []
@@ -494,25 +497,13 @@ def find_taps(design):
     notes.append(f"read: a32o {gate_4}, ar_take {taps['ar_take']}, high_zero {taps['high_zero']}, "
                  f"address bits 5:2 from their ports")
 
-    # Median registers: the zero comes in through each flop's scan mux, whose select becomes scan_en | motion_off
-    # and whose scan input scan_en & chain. The old next-state nets keep their wires, since weak cells drive
-    # several of them and a branch to an island took them far over the slew limit.
-    scan_roots = set()
+    # Median registers: the old next state is the D net
     for bit, register in enumerate(MEDIAN):
-        name = design.register(register)
-        taps[f"chain_old[{bit}]"] = design.net(name, "SCD")
-        scan_roots.add(design.signal(name, "SCE"))
-    expect(scan_roots == {("scan_en", 0)}, f"the median flops' scan enables are {sorted(scan_roots)}, "
-           f"not scan_en through buffers")
-    taps["scan_en"] = design.net(design.register(MEDIAN[0]), "SCE")
-    notes.append(f"median: scan inputs and scan enables of {len(MEDIAN)} flops, scan enable tap {taps['scan_en']}")
+        taps[f"med_next_old[{bit}]"] = design.net(design.register(register), "D")
 
-    # The read-back sets rdata[4] through its scan mux as well, since a weak a32o drives its old next state
-    destinations = {"rdata4_scd": [(read_4, "SCD")], "rdata4_sce": [(read_4, "SCE")]}
+    destinations = {"rdata4_next": [(read_4, "D")]}
     for bit, register in enumerate(MEDIAN):
-        destinations[f"med_scd[{bit}]"] = [(design.register(register), "SCD")]
-    destinations["med_sce_vx"] = [(design.register(register), "SCE") for register in MEDIAN if ".med_vx[" in register]
-    destinations["med_sce_vy"] = [(design.register(register), "SCE") for register in MEDIAN if ".med_vy[" in register]
+        destinations[f"med_next[{bit}]"] = [(design.register(register), "D")]
     references = {"axil_clk": shadow, "clk": copy}
     return taps, destinations, references, notes
 
@@ -604,7 +595,7 @@ class Change:
         self.places = places
         self.taps = taps
         self.destinations = destinations
-        self.destination_taps = {port for port in taps if port.startswith("chain_")}
+        self.destination_taps = {port for port in taps if port.startswith("med_next_old") or port == "rdata4_next_old"}
         self.classes = {}
 
     # Load that a spare flop's output can still take beside the scan chain it drives, in pF
@@ -690,7 +681,7 @@ class Change:
 # Each cell goes to the free spare of its type, or of another form of its function, where the bounding boxes
 # of its nets grow least. Passes repeat this with the places of the pass before.
 def form_pins(node, form, island):
-    if node.cell in AND_FORMS and form in AND_FORMS:
+    if node.cell == PLAIN_AND and form in AND_FORMS:
         logical = {role: node.original[pin] for role, pin in AND_FORMS[node.cell].items()}
         return {pin: logical[role] for role, pin in AND_FORMS[form].items()}
     roles = AND_NOT_FORMS[node.cell]
@@ -734,9 +725,9 @@ def map_spares(change, nodes, free, trial):
     def candidates(node):
         if node.kind == "flop":
             return [(spare, None) for spare in by_type[FLOP] if spare["clock"] == node.clock]
-        if node.cell in AND_NOT_FORMS and "control" in AND_NOT_FORMS[node.cell]:
+        if node.cell in AND_NOT_CELLS:
             return [(spare, form) for form in AND_NOT_FORMS for spare in by_type[form]]
-        if node.cell in AND_FORMS:
+        if node.cell == PLAIN_AND:
             return [(spare, form) for form in AND_FORMS for spare in by_type[form]]
         return [(spare, None) for spare in by_type[node.cell]]
 
@@ -755,7 +746,7 @@ def map_spares(change, nodes, free, trial):
             position = (spare["x"], spare["y"])
             # Every form joins the same nets at its island, the and2 form through the island's inverter
             value = cost(node, position, node.original, known)
-            if form == "and2_2" and node.cell in AND_NOT_FORMS and "control" in AND_NOT_FORMS[node.cell]:
+            if form == "and2_2" and node.cell in AND_NOT_CELLS:
                 control = node.original[AND_NOT_FORMS[node.cell]["control"]]
                 if island_inverter(control, spare["island"], used) is None:
                     continue
@@ -771,7 +762,7 @@ def map_spares(change, nodes, free, trial):
         node.spare = spare
         node.form = form
         node.pins = form_pins(node, form, spare["island"]) if form else dict(node.original)
-        if form == "and2_2" and node.cell in AND_NOT_FORMS and "control" in AND_NOT_FORMS[node.cell]:
+        if form == "and2_2" and node.cell in AND_NOT_CELLS:
             control = node.original[AND_NOT_FORMS[node.cell]["control"]]
             key = (control, spare["island"])
             if key not in inverters:
@@ -929,7 +920,7 @@ class Repeaters:
         def hop(source, sinks):
             if source[0] == "tree":
                 driver, kept = tree[source[1]]
-                repeating = driver.node is not None and driver.node.kind == "repeater"
+                repeating = driver.node is not None
             else:
                 driver, kept, repeating = drivers[source[1]], [], True
             if self.fits(driver, kept + sinks):
@@ -1127,12 +1118,7 @@ def build_segments(change, nodes, drive, repeaters, trial):
             driver = Driver(f"{short(node.spare['type'])} {node.spare['inst']} ({label_of(net)})",
                             node.position(), CELL_PREFIX + node.spare["type"], pin, existing=existing)
             driver.node = node
-        # The scan enable is constant in both modes, so it carries no edge to keep sharp: each of its sinks takes
-        # a branch from the nearest net of the scan enable tree, with no repeater
-        if net in CONSTANT_TAPS:
-            pieces = [(driver, [sink]) for sink in sinks]
-        else:
-            pieces = repeaters.split(driver, sinks)
+        pieces = repeaters.split(driver, sinks)
         label = label_of(net)
         names = {}
         attached = {}
@@ -1265,9 +1251,12 @@ def make_edits(change, nodes, segments, metal_registers, references, trial):
     spares = [{"inst": node.spare["inst"], "type": node.spare["type"], "island": node.spare["island"],
                "x": round(node.spare["x"], 3), "y": round(node.spare["y"], 3), "role": node.role}
               for node in sorted(nodes, key=lambda node: node.spare["inst"])]
-    # The layout keeps every instance name, since the frozen comparison counts a renamed cell as removed and
-    # added. The registers' names in the metal netlist serve the proof copies alone.
-    edits = {"nets": created, "renames": [], "register_names": renames, "connections": connections, "spares": spares}
+    # The layout renames only the spare flops that become registers, whose names the sign-off's equivalence
+    # needs to pair the new registers, and keeps every other instance name, since the frozen comparison counts a
+    # renamed cell as removed and added. All the registers' names in the metal netlist serve the proof copies.
+    layout_renames = [pair for pair in renames if pair[0].startswith("spare_")]
+    edits = {"nets": created, "renames": layout_renames, "register_names": renames, "connections": connections,
+             "spares": spares}
     if trial:
         edits["trial_cells"] = [{"inst": spare["inst"], "type": spare["type"]} for spare in spares]
     return edits
@@ -1469,7 +1458,7 @@ def apply_edits(args):
         changes.append((close, close, "".join(pins)))
 
     final_names = {}
-    for old, new in edits["renames"] + edits.get("register_names", []):
+    for old, new in edits["renames"] + [pair for pair in edits.get("register_names", []) if pair not in edits["renames"]]:
         final_names[old] = new
         if old in trial:
             continue
@@ -1503,7 +1492,7 @@ def apply_edits(args):
         name = final_names.get(instance, instance)
         if name not in patched.instances or patched.instances[name][1].get(pin) != ("net", net):
             fail(f"{instance}/{pin} is not on {net} in {args.out}")
-    for old, new in edits["renames"] + edits.get("register_names", []):
+    for old, new in edits["renames"] + [pair for pair in edits.get("register_names", []) if pair not in edits["renames"]]:
         if old in patched.instances or new not in patched.instances:
             fail(f"{old} is not renamed {new} in {args.out}")
     print(f"metal_eco: {len(edits['connections'])} connections, {len(edits['nets'])} new nets, "

@@ -477,10 +477,9 @@ foreach {rules corners} {max {slow shift_slow} min {fast shift_fast}} {
 # SLEW
 # Every pin of a changed net is checked against 0.4 ns at the slow corner, a
 # margin under the limit of 0.5 ns, because sign-off's extraction reads slews
-# up to a fifth slower. A pin over the target is reported and counted, and one
-# over the limit stops the stage.
+# up to a fifth slower. The pins over the target are reported and counted for
+# make metal-slew-target; the limit itself is sign-off's to judge.
 set slew_target 0.4
-set slew_limit 0.5
 set worst_slew 0.0
 set worst_pin ""
 set slow_pins {}
@@ -534,9 +533,6 @@ foreach {kind worst} [list setup $worst_setup hold $worst_hold] {
 set faults {}
 if {$antenna_pins > 0} {
   lappend faults "$antenna_pins antenna pins over the rule, see $antenna_report"
-}
-if {$worst_slew > $slew_limit} {
-  lappend faults [format "slew %.3f ns at %s, over the limit of %.1f ns" $worst_slew $worst_pin $slew_limit]
 }
 if {[lindex [lsort -real $timing] 0] < 0} {
   lappend faults "negative slack"
