@@ -999,9 +999,9 @@ signoff-metal: $(METAL_LAYOUT_OUTPUTS) $(METAL_SPEF) metal-bench-locked metal-te
 
 # The spares that the metal change used, over the die, with the spares left
 metal-picture: $(METAL_BUILD)/final.def $(METAL_EDIT_LIST) spare-picture
-	python3 -c 'import json; used = {spare["inst"] for spare in json.load(open("$(METAL_EDIT_LIST)"))["spares"]}; \
-	  [print("used" if name in used else "spare", name) for name in open("$(SPARE_BUILD)/spare_cells.txt").read().split()[1::2]]' \
-	  > $(METAL_BUILD)/metal_cells.txt
+	python3 -c 'import json; edits = json.load(open("$(METAL_EDIT_LIST)")); used = {spare["inst"] for spare in edits["spares"]}; \
+	  names = dict(edits["renames"]); [print("used" if name in used else "spare", names.get(name, name)) \
+	  for name in open("$(SPARE_BUILD)/spare_cells.txt").read().split()[1::2]]' > $(METAL_BUILD)/metal_cells.txt
 	PICTURE_DEF=$(METAL_BUILD)/final.def PICTURE_MARKS=$(METAL_BUILD)/metal_cells.txt PICTURE_WIDTH=1600 \
 	  PICTURE_PNG=$(METAL_BUILD)/metal_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl \
 	  > $(METAL_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }
