@@ -331,3 +331,64 @@ revision.
        miss would be listed against that revision.
      - ``make handoff-check`` for each revision, func and shift models at
        three corners, and ``make handoff-check-faults``.
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+The release 1.2 plan was read for its electrical, logical and physical
+hazards. Each finding's fix is in the plan and in the specification's
+sections on the spare and metal revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A change net between the register file, the sequencer's copy and the
+       median registers runs 700 to 900 um, where a 1x gate or flop reaches
+       about 2 ns of slew, and no cell may be added or resized.
+     - serious
+     - Every island holds 2x gates and two BUF_4 repeaters, control
+       registers lie within 100 um of an island, the change's script puts
+       repeaters on every long net, and the stage reads slew on extracted
+       wires against a 0.4 ns target.
+     - The metal revision's sign-off electrical items (MC4) and the stage's
+       slew report (``build/metal/pnr/eco.rpt``), which still lists 14 pins
+       over the target, all under 0.5 ns.
+   * - G2
+     - Copying the changed registers' fan-in cones needs about 36 cells and
+       types that no island holds.
+     - serious
+     - The new logic is synthesized with the island cell types alone and
+       joins the existing registers at their data inputs. Islands hold
+       NOR2B, AND2B and A22O, and six islands stand within 100 um of the
+       median registers.
+     - ``make metal-eco-logic`` (fails on a non-island cell in
+       ``make metal-eco-logic-fault``) and the spare report of ``make
+       metal-edits``; ``make metal-edits-equivalence`` proves the patched
+       netlist.
+   * - G3
+     - The stitcher ends chains on the last flop of a band, so a spare flop
+       with D tied could end a chain.
+     - moderate
+     - Spare flops go between two neighbours of a chain, never after the
+       last flop, shared out so that the clk chains stay balanced, and the
+       floorplan check knows them.
+     - ``make spare-final-floorplan-check`` (no chain ends on a spare;
+       ``spare-floorplan-check-faults`` fails on a chain that does) and
+       ``make spare-final-scan-shift`` on run A7.
+   * - G4
+     - The router places antenna diodes in an ECO run, which would fail the
+       metal revision's frozen base layers.
+     - moderate
+     - Only the changed nets are routed, every other wire held as special
+       wiring, with the router's diode insertion off, and the stage compares
+       every component with the spare revision's DEF before sign-off.
+     - The frozen check of the metal revision (8 of 8 items) and the
+       stage's comparison in ``build/metal/pnr/eco.rpt``.
+

@@ -10,7 +10,9 @@ AXI4-Lite on the north edge. The function and the schedule are in the
 *Bayadere-MCP specification*, and the ports and registers in the
 *Bayadere-MCP interface*.
 
-The limits below are the specification's. Three revisions are handed off:
+The limits below are the specification's. Five revisions are handed off.
+Release 1.2 adds the spare and metal revisions (the section *Spare and metal
+revisions*) to these three:
 the base revision; the ECO revision, which is the base's routed layout with
 the 8-beat burst ECO written in (the specification, *ECO revision: 8-beat
 prior bursts*); and the fast revision, the ECO revision's function at
@@ -61,6 +63,42 @@ revision's RTL rests on the locked bench. The ECO keeps every macro, the clock t
 order and the outline of the base revision; the command's frozen check
 compares them with the base's final layout, and the project's floorplan
 check compares the macros and the scan chains.
+
+Spare and metal revisions
+-------------------------
+
+The spare revision (``bayadere_spare``) is the ECO revision's function and
+netlist laid out afresh on the same outline, pins and macro places, with 55
+islands of 23 spare cells (1,265 cells, 2.94% of the placed cells). Its
+views fit the ECO revision's place in the chip. The metal revision
+(``bayadere_metal``) is the spare revision's layout with CTRL bit 4
+(``MOTION_OFF``) written in from spare cells and new wiring on met1 to met4.
+Its cells, places, clock tree, pins and met5 are the spare revision's, so a
+chip that has taped out the spare revision's base layers can take the metal
+revision with new metal masks alone.
+
+================================  =======================  =======================
+Figure                            Spare revision (A7)      Metal revision
+================================  =======================  =======================
+Clock, clk / axil_clk             12.0 / 24.0 ns           12.0 / 24.0 ns
+Setup / hold, func                +1.076 / +0.093 ns       see run MC4
+Static IR drop, worst rail        7.3 mV (0.41%)           as the spare revision
+Power, sustained workload         147.0 mW                 as the spare revision
+clk insertion / skew, ss          3.346 / 0.396 ns         as the spare revision
+Cells placed, without fill, taps  43,022                   43,022 (39 spares used)
+================================  =======================  =======================
+
+The metal revision changes these masks against the spare revision's GDS:
+mcon, met1, via, met2, via2, met3, via3 and met4. Every base layer, li1,
+via4 and met5 are unchanged (``make metal-masks``). The change uses 39 of
+the 1,265 spares and leaves 1,226, among them 108 spare flops, for a later
+change; ``build/metal/eco/spares.rpt`` lists those left in each island. The
+two spare flops that became ``shd_motion_off`` and ``motion_off`` carry the
+registers' names in the metal revision's netlist and DEF.
+
+Software sees one difference: CTRL bit 4 reads back and takes effect at the
+next frame start in the metal revision, and reads 0 in every other one (the
+interface, *Registers*).
 
 Fast revision
 -------------

@@ -1229,3 +1229,242 @@ Ceiling, 50% of the free area                      0.532
 Scan, taps, the trees and repair grow the synthesized cells by 59% here
 (0.327 to 0.521 mm2 in run W2), against 57% in the base revision, so the
 final layout uses 49.0% of the free area, just under the ceiling.
+
+Spare revision: spare cells
+---------------------------
+
+The product revision is the ECO revision's function at 83.33 MHz. Its
+released layout holds no spare cells, so any fix after its base layers are
+made needs a full respin. The spare revision (``bayadere_spare``) lays the
+same netlist out afresh with islands of spare cells, so that a later fix
+can be made in the metal layers alone. Its RTL and synthesis are the ECO
+revision's, unchanged, and its placed and routed netlists are proved equal
+to the ECO revision's RTL with the spares present.
+
+The layout keeps the base revision's outline, rows, macros, pins, grid and
+the place of its clock trunk. The base flow strung repair buffers along nets
+of this netlist that detoured through the outer bank gaps (runs A1 and A2),
+so the stages up to placement are the fast revision's: a soft blockage over
+the north channel, the capture and port-register bands, and a buffer at each
+macro input shared by several banks. The islands are placed in a step of
+their own at the end of placement, on the legal placement. The trunk and
+ribs route without the wide rule, as in the fast revision, since with it the
+router took them down to met1 and met2 and clk insertion came to 3.556 ns
+(run A4). Routing and finish are the base revision's, and the ECO stage adds
+the fast revision's pad sizing.
+
+Island
+~~~~~~
+
+Every island holds the same 23 cells. Every input is tied low by the
+island's tie cell and every output is left open, so the spares change no
+function.
+
+======================================  =====  ==============================================
+Cells                                   Count  Purpose
+======================================  =====  ==============================================
+``sdfxtp_1``                            2      a register bit or a pipeline stage, on a
+                                               scan chain like every other flop
+``nand2_2``, ``nor2_2``, ``and2_2``,    1, 2,  gates for the new logic at 2x drive, so that
+``or2_2``                               2, 1   a change net of a few hundred um keeps the
+                                               0.5 ns slew limit
+``nor2b_2``, ``and2b_2``                1, 1   a gate with one inverted input, which zeroes
+                                               or enables a bit in one cell
+``inv_2``                               2      polarity
+``mux2_2``, ``xor2_2``                  1, 1   a register's hold or load, a compare
+``a21oi_2``, ``o21ai_2``, ``a22o_2``    1, 1,  complex gates that a mapping restricted to
+                                        1      the island's cells takes for enables and
+                                               read selects
+``buf_4``                               2      repeaters on change nets of several hundred um
+``dlygate4sd3_1``                       1      hold repair on a changed path
+``diode_2``                             2      antenna repair on a changed net
+``conb_1``                              1      the tie of every spare input
+======================================  =====  ==============================================
+
+A change adds no cell and resizes none, so its long nets must be driven
+by the spares as they stand. A 1x gate or flop reaches about 2 ns of slew
+on the 130 to 155 fF of an 800 um net, and a ``buf_1`` hop of 270 um about
+0.9 ns. Two ``buf_4`` per island and 2x gates keep such a net under the
+limit with a repeater every island or two.
+
+The spare flops are clocked from the ungated tree of their region's clock,
+``axil_clk`` in the islands whose nearest register is an ``axil_clk`` one
+(beside the register file) and ``clk`` elsewhere. Their D is tied low and
+SCE comes from the scan enable of their chain neighbour. Each goes between
+two neighbours of a chain of its clock, where it lengthens the chain least,
+and never after the last flop, so that every scan output still shows a real
+register. The ``clk`` spare flops are shared out to the seven strips from
+west to east so that the chains stay within one flop of each other. The
+combinational spares and the tie cells are dont_touch, so that repair
+neither removes nor resizes them. The flops are left free, because the tree
+builder refuses a dont_touch sink. All spares are placed locked.
+
+Places and spacing
+~~~~~~~~~~~~~~~~~~
+
+A fix joins the logic near the registers it changes, and its wires from an
+island to them must stay short. Control registers (enables, state,
+counters and configuration) are where functional fixes land, so they are
+held closer to an island than datapath registers:
+
+* Control registers, every flop of ``u_axil_regs``, ``u_axil_reset`` and
+  ``u_sequencer``, and those of ``u_vector_median``, ``u_warp_blend``,
+  ``u_prior_strip`` and ``u_cur_strip`` other than their data storage
+  (``entry``, ``ring_vx``, ``ring_vy``, ``across_new``, ``across_prev``,
+  ``difference``, ``current_1``, ``current_2``, ``rwr_data``, ``stage_t``,
+  ``buffer_data``, ``bank``, ``cmd_data``, ``in_data``, ``ord_rdata``,
+  ``fifo_data``, ``kern_data``, ``p0_capture``, ``p0_wdata``,
+  ``p1_capture``), lie within 100 um of an island centre.
+* Every other register lies within 150 um.
+
+100 um of wire is about 20 fF, which a 2x gate drives with a few loads at
+under 0.3 ns at ss_100C_1v60. The islands are chosen from the registers'
+places in the legal placement, since the placement steps after global
+placement moved registers by up to 225 um (run A3). Candidate centres lie
+every 10 um along every fourth row whose neighbours reach 20 um either side,
+and a greedy cover takes the centre that reaches the most registers not yet
+within their spacing less 5 um, until none is left, then drops any island
+whose registers all lie within reach of others. The median's output
+registers take the first planned change, which needs about 20 two-input
+gates beside them, so six islands stand within 100 um of them. The cells of
+an island take sites in three neighbouring rows, clear of the taps, with an
+empty site on either side of the tie cell, and the placement is legalized
+around them.
+
+In the spare revision's layout (run A6) the islands lie as follows. The
+floorplan check measures the spacing from each register to the nearest
+island centre.
+
+======================================  =======  =========
+Region                                  Islands  Registers
+======================================  =======  =========
+North channel                           0        1
+North row, west and east ends           3        418
+Middle band, above the current banks    9        1,630
+Centre of the middle band               18       2,441
+Middle band, below the current banks    11       957
+South row, west end                     4        272
+South channel                           10       1,128
+======================================  =======  =========
+
+Of the 55 islands, 36 serve control registers at 100 um and 19 the rest at
+150 um, and four, beside the register file, clock their flops from
+``axil_clk``. The farthest control register lies 96.0 um from its nearest
+island and the farthest other register 147.7 um.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The 55 islands hold 1,265 cells, 2.94% of the 43,022 placed cells, with an
+area of 0.0114 mm2, or 1.1 points of the free area. The layout uses 47.0% of
+the free area against the ceiling of 50%. That is 2.3 points over the ECO
+revision's 44.7%, since the fast revision's stages add the macro input
+buffers and the band-held registers' repair to the islands. The 110 spare
+flops lengthen the chains to 253 (``axil_clk``) and 957 or 958 flops
+(``clk``).
+
+On extracted wires with the spare flops and the SRAM clock pins among the
+sinks (run A6), clk insertion is 3.346 ns with 0.396 ns of skew at
+ss_100C_1v60, 1.894 / 0.242 ns at tt_025C_1v80 and 1.273 / 0.164 ns at
+ff_n40C_1v95. ``axil_clk`` insertion is 3.173 ns with 0.029 ns of skew at
+ss_100C_1v60.
+
+Metal revision: MOTION_OFF
+--------------------------
+
+Function
+~~~~~~~~
+
+The metal revision has the ECO revision's function with one more register
+bit, CTRL bit 4 (``MOTION_OFF``). When the core's copy of the bit is 1, the
+median vector of every tile is zero. This holds for the warp and for the
+sequencer's prior reads, which become ``cy(8i + t)``, t = 0..8. The prior
+frame is therefore blended unwarped::
+
+    out(y, x) = (alpha * prior(y, x) + (256 - alpha) * cur(y, x) + 128) >> 8
+
+Here ``alpha = weight[index]`` of the tile, as in the normal frame. The motion
+search, the median's ring and candidate test and the weight lookup by minimum
+SAD all run as before, so the schedule, the slot count and the cycle timing
+of every port are unchanged. With BYPASS set as well the output is the
+current frame, as with BYPASS alone.
+
+The bit belongs to the shadow set. It is written with BYPASS and CONTINUOUS
+and copied into the core with BYPASS, so a write takes effect at the next
+frame start that copies the set, never in a running frame. The access rules
+are in the interface document. MOTION_OFF exists in the metal revision
+(``bayadere_metal``) alone, and CTRL bit 4 reads 0 in the other revisions.
+
+Registers
+~~~~~~~~~
+
+=================================  ========  ====================  ==========================================
+Register                           Clock     Reset                 Next state
+=================================  ========  ====================  ==========================================
+``u_axil_regs.shd_motion_off``     axil_clk  0, on ``srst_n`` of   ``write_data[4]`` at a CTRL write with
+                                             the AXI4-Lite domain  byte strobe 0 that is not refused, else
+                                                                   held
+``u_sequencer.motion_off``         clk       0, on ``srst_n`` of   ``shd_motion_off`` at ``copy_now``, else
+                                             the core domain       held
+``u_vector_median.med_vx[5:0]``,   clk       none                  0 while ``motion_off`` is 1, else as in
+``u_vector_median.med_vy[6:0]``                                    the ECO revision
+=================================  ========  ====================  ==========================================
+
+The path from ``shd_motion_off`` to ``motion_off`` crosses from axil_clk to
+clk like the rest of the shadow set, as a timed path between the two
+in-phase clocks. ``motion_off`` is loaded at both edges of the two-cycle
+apply acknowledge, as ``bypass`` is. The top ports and every other register
+are those of the ECO revision.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The change is made in the metal layers from the spare cells of the spare
+revision, by a scripted stage on its routed design. The new logic is
+written as a small module between nets of the spare netlist and mapped for
+area onto the island cell types alone. It joins the existing registers at
+their data inputs, and no fan-in cone is copied:
+
+* ``shd_motion_off`` is a spare ``axil_clk`` flop beside the register file.
+  Its next state selects ``write_data[4]`` with the existing enable of
+  CONTINUOUS and BYPASS, and the register file's synchronous reset clears it
+  (a MUX2 and an AND2B).
+* ``motion_off`` is a spare ``clk`` flop, loaded like ``bypass`` from the
+  existing hold and load terms of the configuration copy (an A22O).
+* The read-back ORs ``shd_motion_off`` into the next state of
+  ``s_axil_rdata[4]`` when a read takes index 1. The low address bits come
+  from the port buffers, since the register file's own decode of them is
+  driven by weak cells.
+* Each of the 13 median flops (``med_vx[5:0]``, ``med_vy[6:0]``) gets one
+  gate at its data input, ``D_new = D_old & ~motion_off`` (an AND2B or
+  NOR2B, an AND2 with an inverted copy, or a MUX2 with its A1 on the tie).
+* BUF_4 spares repeat the long nets between the register file, the copy and
+  the median registers.
+
+Each gate takes the free spare of its type, or of another form of its
+function, where the wires it joins grow least. The stage then cuts the used
+inputs from their tie nets, destroys the wiring of every net whose pins
+changed, holds every other wire as special wiring, routes the changed nets
+on met1 to met4 with the router's diode insertion off, and splices their
+wiring back. Before sign-off it compares every component and every
+unchanged net's wiring with the spare revision's DEF, and it reads slew on
+the changed nets from extracted wires.
+
+The two spare flops take the registers' names, which sign-off's
+equivalence needs to pair them. Their master, place and clock leaf stay,
+and the frozen comparison lists them as its only exceptions.
+
+In the metal revision's layout (run MC3) the change uses 39 spares: 2
+flops, 5 AND2B, 2 NOR2B, 5 AND2, 3 MUX2, 1 A22O, 4 OR2, 2 NAND2, 1 NOR2, 3
+inverters and 11 BUF_4 repeaters, and 1,226 spares are left. It changes
+74 nets with 6,639 um of wire. The masks that differ from the spare
+revision's GDS are mcon, met1, via, met2, via2, met3, via3 and met4. Every
+base layer, li1, via4 and met5 are unchanged. Fourteen pins on four nets
+stay over the stage's target of 0.4 ns, the worst 0.471 ns on a repeater hop
+of 436 um between the register file and the median registers, where no
+island lies nearer on the way. Every pin is under the limit of 0.5 ns.
+
+The metal RTL synthesized on its own (``make metal-synth``) has 6,849
+registers, two more than the ECO revision's 6,847. Its cell count, 26,474
+against 26,595, differs by more than the change, because a fresh synthesis
+maps the whole design again and is no measure of the metal change.
