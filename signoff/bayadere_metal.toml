@@ -18,13 +18,15 @@ layers = ["met5", "via4"]
 except = ["spare_45_00", "spare_43_01", "u_axil_regs.shd_motion_off*", "u_sequencer.motion_off*"]
 reason = "A metal-only change: the new logic is made of spare cells that the spare revision placed, so no cell is added, removed, moved or resized, and the top metal and its vias are not touched. The two spare flops that become the new registers take the registers' names, which equivalence needs to pair them; they keep their master, place and clock leaf, and the comparison would count each as removed and added."
 
+# The two spare flops that take the new registers' names count once as removed and once as added; the frozen
+# base_layers item holds every cell, renamed ones included, to its master and place.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_resized"
