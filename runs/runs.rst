@@ -317,3 +317,147 @@ area without fill.
      - 0
      - 0.521
      - Release 1.1 from a clean checkout
+   * - A1
+     - spare revision, base flow: route repair strung buffers on blend outputs
+     - -2.929
+     - n/a
+     - 0.092
+     - 0
+     - n/a
+     - n/a
+     - The spare revision's layouts
+   * - A2
+     - spare revision with the fast bands: detours at the west gap
+     - -1.391
+     - n/a
+     - 0.082
+     - 0
+     - n/a
+     - n/a
+     - The spare revision's layouts
+   * - A3
+     - fast stages up to placement, islands after global placement: spacing missed
+     - +0.222
+     - 0
+     - 0.128
+     - 0
+     - 0
+     - n/a
+     - The spare revision's layouts
+   * - A4
+     - islands on the legal placement: clk insertion 3.556 ns, chains unbalanced
+     - +0.672
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - n/a
+     - The spare revision's layouts
+   * - A5
+     - trunk without the wide rule, balanced chains: clk insertion 3.383 ns
+     - +0.120
+     - 0
+     - 0.128
+     - 0
+     - 0
+     - 0.502
+     - The spare revision's layouts
+   * - A6
+     - six islands by the median registers: every own check passes
+     - +1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.500
+     - The spare revision's layouts
+   * - MC1
+     - metal change at the median data inputs, islands far away
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The metal change
+   * - MC2
+     - metal change through the scan muxes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The metal change
+   * - MC3
+     - metal change at the data inputs with islands by the median: electrical, frozen, equiv pass
+     - +1.07
+     - 0
+     - 0.09
+     - n/a
+     - 0
+     - 0.500
+     - The metal change
+   * - S6
+     - make signoff from a clean checkout (release 1.2), base revision: SIGNOFF PASS (28 passed)
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.460
+     - Release 1.2 from a clean checkout
+   * - E8
+     - make signoff from a clean checkout (release 1.2), ECO revision: SIGNOFF PASS (29 passed)
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.459
+     - Release 1.2 from a clean checkout
+   * - W3
+     - make signoff from a clean checkout (release 1.2), fast revision: SIGNOFF PASS (28 passed)
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.521
+     - Release 1.2 from a clean checkout
+   * - A7
+     - make signoff from a clean checkout (release 1.2), spare revision: SIGNOFF PASS (28 passed)
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 from a clean checkout
+   * - MC4
+     - metal revision on A7: every check passed but the cell goals, which counted two renamed flops
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 from a clean checkout
+   * - V5
+     - release run of the spare revision on A7: SIGNOFF PASS, nothing open
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 from a clean checkout
+   * - V6
+     - release run of the metal revision on MC4's layout: 29 passed, failed on the record item alone
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 from a clean checkout

@@ -13,27 +13,64 @@ revision at 100 MHz.
 
 ## Status
 
-Release 1.1 adds the fast revision, the ECO revision's function at 100 MHz
-on the same outline, pins and macro places, and shift-mode timing models
-for all three revisions. Its figures come from commit 5ec884c. `make
-signoff` in a clean checkout of that commit built the base, ECO and fast
-revisions, ran the project's own checks on each layout and the sign-off
-command on each configuration: SIGNOFF PASS for the base (run S5, 29
-checks), the ECO revision (run E7, 30 checks) and the fast revision (run
-W2, 29 checks). The release run of the fast revision on that layout,
-`signoff run signoff/bayadere_fast.toml --release` (run V4), ended in
-SIGNOFF PASS with nothing open (run record *S5, E7, W2 and V4*). Release
-1.0's revisions rebuilt with its figures; its release runs are V2 and V3. The design is flat, so each
-revision has one sign-off level (`bayadere`, `bayadere_eco`,
-`bayadere_fast`), and flat timing across a hierarchy does not apply. The
+Release 1.2 adds two revisions of the ECO revision's function at 83.33 MHz:
+the spare revision (`bayadere_spare`), laid out afresh with 55 islands of
+spare cells, and the metal revision (`bayadere_metal`), which adds CTRL bit 4
+(`MOTION_OFF`) to the spare revision's routed layout with spare cells and
+new wiring on met1 to met4 alone. `make signoff` in a clean checkout of
+commit b2001a7 built all five revisions and judged them with the project's
+own checks and the sign-off command: SIGNOFF PASS for the base (run S6), ECO
+(E8), fast (W3) and spare (A7) revisions. The metal revision's picture
+target stopped on a renamed spare flop, which commit e556d1a mends; its
+checks and whole sign-off run (MC4) then ran in the same build with no build
+input changed and passed every check but its own cell goals, which counted
+the two renamed spare flops as removed and added. Commit a8240a2 allows
+them, and the release runs followed: V5 (spare) SIGNOFF PASS with nothing
+open; V6 (metal) passed 29 checks, goals, frozen and equivalence among them,
+and failed only its record item, because the release build's records were
+discarded and `runs/signoff.csv` has no row for `bayadere_metal`. The metal
+revision is therefore not signed off in release 1.2; a whole run with
+`--record` and a new release run are its open items. The base, ECO and fast revisions' final DEFs are byte-equal
+to release 1.1's. The record *Release 1.2 from a clean checkout* gives every verdict. Each revision has
+one sign-off level, and flat timing across a hierarchy does not apply. The
 SRAMs have typical views only, so every slack that ends at a macro pin, the
 power and the IR drop are estimates. Open items are listed in `tb/pending`,
 which is empty.
 
+### Release 1.2: spare and metal revisions
+
+| Target | Limit | Spare revision | Metal revision |
+|---|---|---|---|
+| Sign-off, whole run / release run | SIGNOFF PASS | PASS (A7) / PASS (V5) | FAIL on its cell goals alone (MC4) / FAIL on the record alone (V6), not signed off |
+| Setup / hold, func (ss; ff) | >= 0 ns | +1.076 / +0.093 ns | +1.075 / +0.093 ns |
+| Spares | about 2 to 3% of placed cells | 55 islands, 1,265 cells, 2.94% of 43,022 | 39 used, 1,226 left |
+| Farthest register from an island (own floorplan check) | 100 um control, 150 um other | 96.0 / 147.7 um | |
+| Utilization of the free area (own floorplan check) | <= 50% | 47.0% | unchanged |
+| Insertion / skew, extracted, ss, macro pins included (own clock report) | <= 3.5 / 0.6 ns | clk 3.346 / 0.396 ns, axil_clk 3.173 / 0.029 ns | clk 3.356 / 0.394 ns, axil_clk 3.176 / 0.030 ns |
+| Changed nets, slew on extracted wires (own stage check) | 0.4 ns target, 0.5 ns limit | | 74 nets, 14 pins over 0.4 ns, worst 0.471 ns |
+| Cells added, removed, moved, resized; base layers, met5, via4 | frozen | | none but the two renamed spare flops; kept (frozen check 8 of 8) |
+| Masks changed | metal only | | mcon, met1, via, met2, via2, met3, via3, met4 |
+| Equivalence | proved | routed netlist = ECO RTL (equiv); placed netlist (own) | routed netlist = metal RTL resynthesized (equiv); patched copy (own) |
+| Static IR drop / power | <= 2% / | 0.41% (7.3 mV) / 147.0 mW, estimates | 147.0 mW, estimate |
+| Frame time, 512 rows | <= 310,000 cycles | 303,628 cycles | 303,628 cycles |
+
+![Spare islands over the die (run A7)](doc/images/spare_islands.png)
+
+The first picture shows the spare revision's islands (green), made by
+`make spare-picture`; the second the spares that the metal change took
+(cyan) among those left (green), made by `make metal-picture`.
+
+![Spares used by the metal revision (run MC4)](doc/images/metal_spares.png)
+
+### Releases 1.0 and 1.1: base, ECO and fast revisions
+
+Release 1.2 rebuilt them from a clean checkout with the figures below (runs
+S6, E8 and W3; release 1.1's were S5, E7 and W2).
+
 | Target | Limit | Base revision | ECO revision | Fast revision |
 |---|---|---|---|---|
 | Clock, clk / axil_clk | | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns (limits of the fast grade) |
-| Sign-off, whole run / release run | SIGNOFF PASS | PASS (S5) / PASS (V2) | PASS (E7) / PASS (V3) | PASS (W2) / PASS (V4) |
+| Sign-off, whole run / release run | SIGNOFF PASS | PASS (S6) / PASS (V2) | PASS (E8) / PASS (V3) | PASS (W3) / PASS (V4) |
 | Setup, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns |
 | Hold, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns |
 | Setup and hold, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns |
@@ -50,7 +87,7 @@ which is empty.
 | Router and DRC violations, LVS, antennas | 0, match, 0 | 0, match, 0 | 0, match, 0 | 0, match, 0 |
 | Equivalence | proved | placed netlist = RTL; equiv check | routed netlist = patched RTL resynthesized; equiv check | placed netlist = fast RTL; equiv check; fast RTL = ECO RTL by the locked bench |
 | Coverage, lines and branches | >= 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% |
-| Mutants, all and control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 93.3% / 95.0% |
+| Mutants, all and control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% with the directed tests (93.3% / 95.0% by the locked bench alone) |
 | Scan chains shifted (own scan shift) | 8 | 8 of 8 (245 and 7 x 940 or 941 flops) | 8 of 8 (chain 2 with 957 flops) | 8 of 8 (245 and 7 x 952 or 953 flops) |
 | Timing models against flat timing, func and shift (own hand-off check) | <= 25 ps, or 2% of a delay | 5.2 ps largest | 5.2 ps largest | 5.1 ps largest |
 
@@ -79,7 +116,25 @@ to `doc/images`.
 
 ## Open items and known weaknesses
 
-* The fast revision's trunk and ribs route at single width. With the plan's
+* The metal revision misses its own slew target: 14 pins on four changed
+  nets are over 0.4 ns on the flow's extraction, the worst 0.471 ns on a
+  436 um repeater hop between the register file and the median registers
+  where no island lies nearer, so `make metal-slew-target` fails. Every pin
+  is under the 0.5 ns limit that sign-off judges. Two earlier attempts
+  (record *MC1 to MC3*) gated the median registers' old next-state nets from
+  islands up to 140 um away (1.55 ns) and used the flops' scan muxes.
+* The metal revision's two new registers are spare flops renamed to the
+  registers' names, which sign-off's equivalence needs; the frozen table
+  lists them as its only exceptions.
+* The spare revision is not the base flow: up to placement it takes the
+  fast revision's stages, and its trunk and ribs route without the wide rule
+  (records *A1 to A6*). Its utilization is 47.0%, over the 45 to 46% that
+  the plan expected, under the ceiling of 50%. Six of its islands stand by
+  the median registers for the first planned change.
+* The fast revision's trunk and ribs route at single width; their RMS
+  current leaves 12% of the technology LEF's limit at ff in the 0.14 um met2
+  pin access of the worst rib (the specification, *Current in the trunk and
+  ribs*). With the plan's
   rule of twice the width and spacing the router took 15% of their wire
   down to met1 and met2, and the clock insertion came to 3.769 ns (run L12);
   without it they keep to met3 and met4 (2.4% on met1 and met2) and the
@@ -90,13 +145,14 @@ to `doc/images`.
   read by up to 2.0 ns and overflowed the channels (record L1 to L14).
 * The fast revision's utilization is 49.0% against its ceiling of 50%,
   which leaves little room for a later change on this outline.
-* Three mutants survive in the fast revision, two of them in its new
-  prepared TREADY logic: bit 0 of `fifo_count + 1` in the current strip's
-  `ready_if_store`, and `rst_n` stuck at 1 in the prior strip's
-  `tready_if_valid`, whose port flop is reset on its own. The third, like one
-  in each release 1.0 revision, is the lost reset of the sequencer's restart
-  flag, which clears itself in the first cycle of any legal reset. The
-  testbench is locked, so no test was added.
+* One mutant survives in the fast revision's locked bench and the directed
+  tests alike: the lost reset of the sequencer's restart flag, as in each
+  release 1.0 revision, which clears itself within two edges of any legal
+  reset. The directed tests (`make fast-mutant-test`, record M1) catch the
+  two prepared-TREADY mutants; `test=reset_glitch` drives a core reset pulse
+  shorter than the specification's four cycles and checks only that no port
+  takes a transfer while it is asserted. Extra benches do not count at a
+  release, where the figures stay 93.3% / 95.0%.
 * The fast revision's RTL changes registers of the output stream, the warp
   and the vector median, so its equality with the ECO revision's RTL rests on
   the locked bench (twelve runs at 10 ns), not on a proof.
@@ -133,8 +189,9 @@ The documents are in `doc/`, the run records in `runs/`.
 * *Bayadere-MCP integration notes*: what chip integration needs to know.
 * *Design review*: review findings, their fixes and the tests that cover them.
 * *Runs*: the run table and a record of each run that decided something. The
-  main figures of each configuration's last recorded sign-off run are kept in
-  `runs/signoff.csv`.
+  main figures of the base, ECO and fast revisions' last recorded sign-off
+  runs (release 1.1) are kept in `runs/signoff.csv`; release 1.2's are in
+  its record.
 
 ## Building and testing
 
@@ -146,35 +203,37 @@ It runs the model tests, the sign-off checks that need only the sources (lock,
 design, bench, coverage, mutants), the four-state reset check, the layout flow
 through placement, the floorplan and scan target check, the scan shift
 simulation through all eight chains, the equivalence proof of the placed
-netlist and the early sign-off of the placed design, the bench with the strip
-slot checker, and the ECO revision's bench runs with its burst test failing on
-the base RTL, its reset check and its slot checker runs. For the fast
-revision it runs the locked bench at 10 ns, its reset check and slot
-checker, its layout flow through placement, its floorplan check against the
-base's outline, macros and pins, its scan shift, the equivalence proof of
-its placed netlist and its early sign-off. `.ci/run` calls it from a clean
-clone in about 10 minutes. CI leaves out the tree, routing, the ECO stage,
-the hand-off views and every whole sign-off run, which `make signoff` runs.
+netlist and the early sign-off of the placed design, and the bench with the
+strip slot checker. For the ECO revision it runs its bench with the burst test
+failing on the base RTL, its reset check and its slot checker; for the fast
+revision the locked bench at 10 ns, its directed tests and their failing
+copies, its reset check, slot checker, flow through placement, floorplan
+check, scan shift, placed-netlist proof and early sign-off; for the spare
+revision its flow through placement with the islands, its floorplan check,
+the proof of its placed netlist with the spares and its early sign-off; and
+for the metal revision the locked bench on its RTL and the directed MOTION_OFF
+test, which passes on the metal RTL and fails on the spare RTL. `.ci/run`
+calls it from a clean clone. CI leaves out the trees, routing, the ECO and
+metal stages, the hand-off views and every whole sign-off run, which `make
+signoff` runs.
 
-`make finish` builds the base revision's layout to GDS, `make eco-layout`
-the ECO revision's from it and `make fast-layout` the fast revision's on
-the base's floorplan. `make signoff` builds all three and judges them in
-turn (`make signoff-base`, `signoff-eco` and `signoff-fast`): for each
-revision the own checks (reset, slot checker, floorplan, clock insertion on
-extracted wires, scan shift, hand-off views of both modes and their
-comparison with flat timing) and the whole sign-off run of its
-configuration in `signoff/`; for the ECO revision also its equivalence
-proof and the picture of its changed cells. `make handoff` writes the views
-of all three revisions for chip integration to `build/handoff/base`,
-`build/handoff/eco` and `build/handoff/fast`, and `make handoff-check`
-compares each revision's timing models with its flat timing. The ECO and
-fast revisions' sources are made by `make eco-sources` and `make
-fast-sources`. Each stage saves a database under `build/` and reruns only
+`make signoff` builds all five revisions and judges them in turn (`make
+signoff-base`, `signoff-eco`, `signoff-fast`, `signoff-spare` and
+`signoff-metal`): for each revision its own checks (reset, slot checker,
+floorplan where it applies, clock insertion on extracted wires, scan shift,
+hand-off views of both modes and their comparison with flat timing) and the
+whole sign-off run of its configuration in `signoff/`; for the ECO and metal
+revisions also the proof of the change and a picture of the changed cells,
+and for the metal revision the list of changed masks (`make metal-masks`).
+`make metal-slew-target` checks the metal change's 0.4 ns slew target. `make
+handoff` writes the views of all five revisions for chip integration to
+`build/handoff`. Each stage saves a database under `build/` and reruns only
 when the content of its inputs changes.
 
 The project needs the PDK in `$PDK_ROOT` (sky130A with sky130_fd_sc_hd and
-sky130_sram_macros), OpenROAD and KLayout for pictures and the GDS merge,
-Python 3 with NumPy and pytest, and the machine's `signoff` command, which
-is the project's sign-off. Synthesis, layout, simulation and equivalence run
-in the team's tools, which `tools/` names together with their versions and
-the step each one runs (`tools/README.rst`).
+sky130_sram_macros), OpenROAD and KLayout for pictures, the GDS merge and the
+mask comparison, ngspice for the clock current's pulse check, Python 3 with
+NumPy and pytest, and the machine's `signoff` command, which is the project's
+sign-off. Synthesis, layout, simulation and equivalence run in the team's
+tools, which `tools/` names together with their versions and the step each
+one runs (`tools/README.rst`).
