@@ -1,18 +1,18 @@
 name,figure,value
 bayadere,bench_frame_cycles,303628
-bayadere,cell_area_um2,460104
+bayadere,cell_area_um2,457053
 bayadere,core_area_um2,3.44346e+06
 bayadere,die_area_um2,3.48189e+06
 bayadere,excepted_endpoints,1274
 bayadere,exceptions,8
-bayadere,hold_slack_ns,0.091432
+bayadere,hold_slack_ns,0.096017
 bayadere,max_delays_ns,52
 bayadere,period_ns,12
-bayadere,power_mw,144.281
-bayadere,setup_slack_ns,0.765796
+bayadere,power_mw,143.913
+bayadere,setup_slack_ns,0.796213
 bayadere,synth_cells,26360
 bayadere,timed_endpoints,28642
-bayadere,wire_length_um,2.7726e+06
+bayadere,wire_length_um,2.7633e+06
 bayadere_eco,bench_frame_cycles,303628
 bayadere_eco,cell_area_um2,458750
 bayadere_eco,core_area_um2,3.44346e+06
@@ -28,16 +28,44 @@ bayadere_eco,synth_cells,26585
 bayadere_eco,timed_endpoints,28710
 bayadere_eco,wire_length_um,2.78687e+06
 bayadere_fast,bench_frame_cycles,303628
-bayadere_fast,cell_area_um2,504376
+bayadere_fast,cell_area_um2,504385
 bayadere_fast,core_area_um2,3.44346e+06
 bayadere_fast,die_area_um2,3.48189e+06
 bayadere_fast,excepted_endpoints,1312
 bayadere_fast,exceptions,8
-bayadere_fast,hold_slack_ns,0.078229
+bayadere_fast,hold_slack_ns,0.088721
 bayadere_fast,max_delays_ns,50
 bayadere_fast,period_ns,10
-bayadere_fast,power_mw,181.511
+bayadere_fast,power_mw,181.515
 bayadere_fast,setup_slack_ns,0.563658
 bayadere_fast,synth_cells,30393
 bayadere_fast,timed_endpoints,28999
 bayadere_fast,wire_length_um,3.16764e+06
+bayadere_metal,bench_frame_cycles,303628
+bayadere_metal,cell_area_um2,483273
+bayadere_metal,core_area_um2,3.44346e+06
+bayadere_metal,die_area_um2,3.48189e+06
+bayadere_metal,excepted_endpoints,1292
+bayadere_metal,exceptions,8
+bayadere_metal,hold_slack_ns,0.092988
+bayadere_metal,max_delays_ns,52
+bayadere_metal,period_ns,12
+bayadere_metal,power_mw,147.014
+bayadere_metal,setup_slack_ns,1.07532
+bayadere_metal,synth_cells,26464
+bayadere_metal,timed_endpoints,28944
+bayadere_metal,wire_length_um,2.97166e+06
+bayadere_spare,bench_frame_cycles,303628
+bayadere_spare,cell_area_um2,483273
+bayadere_spare,core_area_um2,3.44346e+06
+bayadere_spare,die_area_um2,3.48189e+06
+bayadere_spare,excepted_endpoints,1288
+bayadere_spare,exceptions,8
+bayadere_spare,hold_slack_ns,0.09334
+bayadere_spare,max_delays_ns,52
+bayadere_spare,period_ns,12
+bayadere_spare,power_mw,146.997
+bayadere_spare,setup_slack_ns,1.07552
+bayadere_spare,synth_cells,26585
+bayadere_spare,timed_endpoints,28940
+bayadere_spare,wire_length_um,2.96767e+06
