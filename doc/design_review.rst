@@ -357,7 +357,7 @@ sections on the spare and metal revisions.
        registers lie within 100 um of an island, the change's script puts
        repeaters on every long net, and the stage reads slew on extracted
        wires against a 0.4 ns target.
-     - The metal revision's sign-off electrical items (MC4) and the stage's
+     - The metal revision's sign-off electrical items (MC4, MC5, V8) and the stage's
        slew report (``build/metal/pnr/eco.rpt``), which still lists 14 pins
        over the target, all under 0.5 ns.
    * - G2

@@ -78,10 +78,10 @@ chip that has taped out the spare revision's base layers can take the metal
 revision with new metal masks alone.
 
 ================================  =======================  =======================
-Figure                            Spare revision (A7)      Metal revision
+Figure                            Spare revision (A8)      Metal revision (MC5)
 ================================  =======================  =======================
 Clock, clk / axil_clk             12.0 / 24.0 ns           12.0 / 24.0 ns
-Setup / hold, func                +1.076 / +0.093 ns       +1.075 / +0.093 ns (MC4)
+Setup / hold, func                +1.076 / +0.093 ns       +1.075 / +0.093 ns
 Static IR drop, worst rail        7.3 mV (0.41%)           as the spare revision
 Power, sustained workload         147.0 mW                 as the spare revision
 clk insertion / skew, ss          3.346 / 0.396 ns         as the spare revision

@@ -461,3 +461,66 @@ area without fill.
      - 0
      - 0.483
      - Release 1.2 from a clean checkout
+   * - S7
+     - make signoff RECORD=1 from a clean checkout (release 1.2), base revision: SIGNOFF PASS (28 passed), recorded
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.457
+     - Release 1.2 with its records
+   * - E9
+     - same build, ECO revision: SIGNOFF PASS (29 passed), recorded
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.459
+     - Release 1.2 with its records
+   * - W4
+     - same build, fast revision: SIGNOFF PASS (28 passed), recorded
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.504
+     - Release 1.2 with its records
+   * - A8
+     - same build, spare revision: SIGNOFF PASS (28 passed), recorded
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 with its records
+   * - MC5
+     - same build, metal revision: SIGNOFF PASS (29 passed), recorded
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 with its records
+   * - V7
+     - release run of the spare revision on A8: SIGNOFF PASS (29 passed), nothing open
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 with its records
+   * - V8
+     - release run of the metal revision on MC5: SIGNOFF PASS (30 passed), nothing open
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.2 with its records

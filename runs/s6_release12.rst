@@ -76,3 +76,8 @@ On the working build's identical layouts ``make spare-floorplan-check-faults``
 passed (the floorplan check failed on all five spoiled spare layouts) and
 ``make metal-edits-equivalence-fault`` passed (the proof fails on an edit list
 that leaves ``med_vx[0]`` unzeroed, naming that register's data input).
+
+The record *Release 1.2 with its records* follows: a second clean build
+with ``RECORD=1`` (runs S7, E9, W4, A8 and MC5, all SIGNOFF PASS), the
+records committed, and the release runs V7 (spare) and V8 (metal), both
+SIGNOFF PASS with nothing open.

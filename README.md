@@ -17,21 +17,19 @@ Release 1.2 adds two revisions of the ECO revision's function at 83.33 MHz:
 the spare revision (`bayadere_spare`), laid out afresh with 55 islands of
 spare cells, and the metal revision (`bayadere_metal`), which adds CTRL bit 4
 (`MOTION_OFF`) to the spare revision's routed layout with spare cells and
-new wiring on met1 to met4 alone. `make signoff` in a clean checkout of
-commit b2001a7 built all five revisions and judged them with the project's
-own checks and the sign-off command: SIGNOFF PASS for the base (run S6), ECO
-(E8), fast (W3) and spare (A7) revisions. The metal revision's picture
-target stopped on a renamed spare flop, which commit e556d1a mends; its
-checks and whole sign-off run (MC4) then ran in the same build with no build
-input changed and passed every check but its own cell goals, which counted
-the two renamed spare flops as removed and added. Commit a8240a2 allows
-them, and the release runs followed: V5 (spare) SIGNOFF PASS with nothing
-open; V6 (metal) passed 29 checks, goals, frozen and equivalence among them,
-and failed only its record item, because the release build's records were
-discarded and `runs/signoff.csv` has no row for `bayadere_metal`. The metal
-revision is therefore not signed off in release 1.2; a whole run with
-`--record` and a new release run are its open items. The base, ECO and fast revisions' final DEFs are byte-equal
-to release 1.1's. The record *Release 1.2 from a clean checkout* gives every verdict. Each revision has
+new wiring on met1 to met4 alone. All five revisions are signed off.
+`make signoff RECORD=1` in a clean checkout of commit a531558 built them
+and judged them with the project's own checks and the sign-off command:
+SIGNOFF PASS for the base (run S7), ECO (E9), fast (W4), spare (A8) and
+metal (MC5) revisions, whose figures went to `runs/signoff.csv` (commit
+cd26d00). The release runs on the same layouts followed: V7 (spare) and V8
+(metal), SIGNOFF PASS with nothing open. The release figures below come
+from that build; its build inputs are those of commit b2001a7 but for the
+metal revision's picture recipe and cell goals, and every final DEF is
+byte-equal to the first release 1.2 build's (record *Release 1.2 from a
+clean checkout*, runs S6 to V6, where the metal revision's record row was
+missing). The base, ECO and fast revisions' final DEFs are byte-equal
+to release 1.1's. The record *Release 1.2 with its records* gives every verdict. Each revision has
 one sign-off level, and flat timing across a hierarchy does not apply. The
 SRAMs have typical views only, so every slack that ends at a macro pin, the
 power and the IR drop are estimates. Open items are listed in `tb/pending`,
@@ -41,7 +39,7 @@ which is empty.
 
 | Target | Limit | Spare revision | Metal revision |
 |---|---|---|---|
-| Sign-off, whole run / release run | SIGNOFF PASS | PASS (A7) / PASS (V5) | FAIL on its cell goals alone (MC4) / FAIL on the record alone (V6), not signed off |
+| Sign-off, whole run / release run | SIGNOFF PASS | PASS (A8) / PASS (V7) | PASS (MC5) / PASS (V8) |
 | Setup / hold, func (ss; ff) | >= 0 ns | +1.076 / +0.093 ns | +1.075 / +0.093 ns |
 | Spares | about 2 to 3% of placed cells | 55 islands, 1,265 cells, 2.94% of 43,022 | 39 used, 1,226 left |
 | Farthest register from an island (own floorplan check) | 100 um control, 150 um other | 96.0 / 147.7 um | |
@@ -54,23 +52,24 @@ which is empty.
 | Static IR drop / power | <= 2% / | 0.41% (7.3 mV) / 147.0 mW, estimates | 147.0 mW, estimate |
 | Frame time, 512 rows | <= 310,000 cycles | 303,628 cycles | 303,628 cycles |
 
-![Spare islands over the die (run A7)](doc/images/spare_islands.png)
+![Spare islands over the die (run A8)](doc/images/spare_islands.png)
 
 The first picture shows the spare revision's islands (green), made by
 `make spare-picture`; the second the spares that the metal change took
 (cyan) among those left (green), made by `make metal-picture`.
 
-![Spares used by the metal revision (run MC4)](doc/images/metal_spares.png)
+![Spares used by the metal revision (run MC5)](doc/images/metal_spares.png)
 
 ### Releases 1.0 and 1.1: base, ECO and fast revisions
 
 Release 1.2 rebuilt them from a clean checkout with the figures below (runs
-S6, E8 and W3; release 1.1's were S5, E7 and W2).
+S7, E9 and W4, the same as S6, E8 and W3; release 1.1's were S5, E7 and
+W2).
 
 | Target | Limit | Base revision | ECO revision | Fast revision |
 |---|---|---|---|---|
 | Clock, clk / axil_clk | | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns (limits of the fast grade) |
-| Sign-off, whole run / release run | SIGNOFF PASS | PASS (S6) / PASS (V2) | PASS (E8) / PASS (V3) | PASS (W3) / PASS (V4) |
+| Sign-off, whole run / release run | SIGNOFF PASS | PASS (S7) / PASS (V2) | PASS (E9) / PASS (V3) | PASS (W4) / PASS (V4) |
 | Setup, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns |
 | Hold, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns |
 | Setup and hold, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns |
@@ -189,9 +188,8 @@ The documents are in `doc/`, the run records in `runs/`.
 * *Bayadere-MCP integration notes*: what chip integration needs to know.
 * *Design review*: review findings, their fixes and the tests that cover them.
 * *Runs*: the run table and a record of each run that decided something. The
-  main figures of the base, ECO and fast revisions' last recorded sign-off
-  runs (release 1.1) are kept in `runs/signoff.csv`; release 1.2's are in
-  its record.
+  main figures of the five revisions' recorded sign-off runs (S7, E9, W4, A8
+  and MC5) are kept in `runs/signoff.csv`, which every run compares.
 
 ## Building and testing
 
