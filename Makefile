@@ -801,13 +801,16 @@ spare-floorplan-fault-%: $(addprefix $(SPARE_BUILD)/,4_place.odb chains.txt isla
 	  grep -E "^check_floorplan: FAIL: $$miss" $(SPARE_FAULTS)/$*/logs/check_floorplan.log; \
 	done < $(SPARE_FAULTS)/$*/expected_misses.txt; fi
 
-# The spare cells over the whole die, highlighted with wires and the other cells left out
+# The spare islands over the whole die, drawn as numbered boxes. openroad's GUI mode exits with status 0 on a
+# failure, so the picture is judged by its file alone.
 spare-picture: $(SPARE_BUILD)/final.def
-	grep -oE '^ *- spare_[0-9]+_[0-9]+ ' $(SPARE_BUILD)/final.def | awk '{print "spare", $$2}' > $(SPARE_BUILD)/spare_cells.txt
+	grep -oE '^ *- spare_[0-9]+_[0-9]+ ' $(SPARE_BUILD)/final.def | awk '{split($$2, part, "_"); print "spare", $$2, part[2]}' \
+	  > $(SPARE_BUILD)/spare_cells.txt
+	rm -f $(SPARE_BUILD)/spare_cells.png
 	PICTURE_DEF=$(SPARE_BUILD)/final.def PICTURE_MARKS=$(SPARE_BUILD)/spare_cells.txt PICTURE_WIDTH=1600 \
-	  PICTURE_PNG=$(SPARE_BUILD)/spare_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl \
+	  PICTURE_PNG=$(SPARE_BUILD)/spare_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/spare_picture.tcl \
 	  > $(SPARE_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(SPARE_BUILD)/logs/picture.log; exit 1; }
-	test -s $(SPARE_BUILD)/spare_cells.png
+	test -s $(SPARE_BUILD)/spare_cells.png || { tail -n 20 $(SPARE_BUILD)/logs/picture.log; exit 1; }
 
 # METAL CHANGE
 # The metal revision's new logic is mapped onto the island cells and written as an edit list for the spare
@@ -997,12 +1000,17 @@ signoff-metal: $(METAL_LAYOUT_OUTPUTS) $(METAL_SPEF) metal-bench-locked metal-te
                metal-picture handoff-metal handoff-check-metal
 	$(call signoff_full,bayadere_metal)
 
-# The spares that the metal change used, over the die, with the spares left
+# The spares that the metal change used and the nets that its edit list connects, in the part of the die around
+# them, with the islands
 metal-picture: $(METAL_BUILD)/final.def $(METAL_EDIT_LIST) spare-picture
 	python3 -c 'import json; edits = json.load(open("$(METAL_EDIT_LIST)")); used = {spare["inst"] for spare in edits["spares"]}; \
-	  names = dict(edits["renames"]); [print("used" if name in used else "spare", names.get(name, name)) \
-	  for name in open("$(SPARE_BUILD)/spare_cells.txt").read().split()[1::2]]' > $(METAL_BUILD)/metal_cells.txt
-	PICTURE_DEF=$(METAL_BUILD)/final.def PICTURE_MARKS=$(METAL_BUILD)/metal_cells.txt PICTURE_WIDTH=1600 \
-	  PICTURE_PNG=$(METAL_BUILD)/metal_cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/eco_picture.tcl \
-	  > $(METAL_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }
-	test -s $(METAL_BUILD)/metal_cells.png
+	  names = dict(edits["renames"]); [print("used" if name in used else "spare", names.get(name, name), name.split("_")[1]) \
+	  for name in open("$(SPARE_BUILD)/spare_cells.txt").read().split()[1::3]]' > $(METAL_BUILD)/metal_cells.txt
+	python3 -c 'import json; edits = json.load(open("$(METAL_EDIT_LIST)")); \
+	  print("\n".join(sorted({net for inst, pin, net in edits["connections"]})))' > $(METAL_BUILD)/metal_nets.txt
+	rm -f $(METAL_BUILD)/metal_cells.png
+	PICTURE_DEF=$(METAL_BUILD)/final.def PICTURE_MARKS=$(METAL_BUILD)/metal_cells.txt PICTURE_NETS=$(METAL_BUILD)/metal_nets.txt \
+	  PICTURE_WIDTH=1600 PICTURE_PNG=$(METAL_BUILD)/metal_cells.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/spare_picture.tcl > $(METAL_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }
+	test -s $(METAL_BUILD)/metal_cells.png || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }

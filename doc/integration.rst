@@ -10,45 +10,236 @@ AXI4-Lite on the north edge. The function and the schedule are in the
 *Bayadere-MCP specification*, and the ports and registers in the
 *Bayadere-MCP interface*.
 
-The limits below are the specification's. Five revisions are handed off.
-Release 1.2 adds the spare and metal revisions (the section *Spare and metal
-revisions*) to these three:
-the base revision; the ECO revision, which is the base's routed layout with
-the 8-beat burst ECO written in (the specification, *ECO revision: 8-beat
-prior bursts*); and the fast revision, the ECO revision's function at
-100 MHz on the same outline and pins (the specification, *Fast revision:
-100 MHz grade*). Each is signed off on its own configuration, and each
-measured figure names its run; the section *Revisions* compares them, and
-*Fast revision* gives what differs at 100 MHz. Figures that rest on the
-SRAMs' typical view are estimates.
+Five revisions are handed off, all on the same outline, pins and macro
+places:
+
+* the base revision;
+* the ECO revision, the base's routed layout with the 8-beat burst ECO
+  written in (the specification, *ECO revision: 8-beat prior bursts*);
+* the fast revision, the ECO revision's function at 100 MHz (the
+  specification, *Fast revision: 100 MHz grade*);
+* the spare revision, the ECO revision's function laid out afresh with
+  islands of spare cells;
+* the metal revision, the spare revision's layout with CTRL bit 4
+  (``MOTION_OFF``) written in from spare cells and new wiring alone.
+
+Each is signed off on its own configuration, and each measured figure names
+its run. Figures that rest on the SRAMs' typical view are estimates.
 
 Revisions
 ---------
 
-All three revisions come from one commit: ``make signoff`` builds the base
-revision, then the ECO revision from the base's routed database, then the
-fast revision on the base's floorplan, runs the project's own checks on
-each layout and the sign-off command on each configuration. Runs S5, E7 and
-W2 are that build from a clean checkout (release 1.1); V2, V3 and V4 are the
-release runs.
+All five revisions come from one commit. ``make signoff`` builds the base
+revision, then the ECO revision from the base's routed database, the fast
+and spare revisions on the base's floorplan and the metal revision from the
+spare revision's routed database. It runs the project's own checks on each
+layout and the sign-off command on each configuration. The figures below
+are those of release 1.2, ``make signoff RECORD=1`` in a clean clone of
+commit a531558 (runs S7, E9, W4, A8 and MC5, record *Release 1.2 with its
+records*). The base, ECO and fast revisions' final DEFs are byte-equal to
+release 1.1's (runs S5, E7 and W2), whose figures were the same, and their
+release runs are those of the earlier releases. The limits are the
+specification's, and "own" marks a figure of the project's own scripts.
 
-================================  ===================  =======================  ===================
-Figure                            Base revision        ECO revision             Fast revision
-================================  ===================  =======================  ===================
-Clock, clk / axil_clk             12.0 / 24.0 ns       12.0 / 24.0 ns           10.0 / 20.0 ns
-Sign-off                          SIGNOFF PASS (S5)    SIGNOFF PASS (E7)        SIGNOFF PASS (W2)
-Release run                       SIGNOFF PASS (V2)    SIGNOFF PASS (V3)        SIGNOFF PASS (V4)
-Setup, func, ss_100C_1v60         +0.796 ns            +0.792 ns                +0.564 ns
-Hold, func, ff_n40C_1v95          +0.096 ns            +0.096 ns                +0.089 ns
-Setup / hold, shift               +15.321 / +0.097 ns  +15.322 / +0.096 ns      +15.248 / +0.089 ns
-Static IR drop, worst rail        7.6 mV (0.42%)       7.5 mV (0.42%)           9.1 mV (0.51%)
-Power, sustained workload         143.9 mW             143.9 mW                 181.5 mW
-Cells placed, without fill, taps  40,916               41,023                   46,231
-clk insertion / skew, ss          3.411 / 0.452 ns     3.412 / 0.452 ns         3.454 / 0.334 ns
-Cells added / moved by the ECO                         137 / 36 (of 150 / 300)
-Prior TREADY                      falls after a row's  falls after a burst's    as the ECO revision
-                                  last beat            eighth beat
-================================  ===================  =======================  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base
+     - ECO
+     - Fast
+     - Spare
+     - Metal
+   * - Sign-off, whole run / release run
+     - SIGNOFF PASS
+     - S7 / V2
+     - E9 / V3
+     - W4 / V4
+     - A8 / V7
+     - MC5 / V8
+   * - Clock, clk / axil_clk
+     - 12.0 / 24.0 ns, fast grade 10.0 / 20.0 ns
+     - 12.0 / 24.0 ns
+     - 12.0 / 24.0 ns
+     - 10.0 / 20.0 ns
+     - 12.0 / 24.0 ns
+     - 12.0 / 24.0 ns
+   * - Setup, func, ss_100C_1v60, 5% OCV
+     - >= 0 ns
+     - +0.796 ns
+     - +0.792 ns
+     - +0.564 ns
+     - +1.076 ns
+     - +1.075 ns
+   * - Hold, func, ff_n40C_1v95 / ss_100C_1v60
+     - >= 0 ns
+     - +0.096 / +0.357 ns
+     - +0.096 / +0.357 ns
+     - +0.089 / +0.386 ns
+     - +0.093 / +0.388 ns
+     - +0.093 / +0.388 ns
+   * - Setup / hold, shift, 40 ns
+     - >= 0 ns
+     - +15.321 / +0.097 ns
+     - +15.322 / +0.096 ns
+     - +15.248 / +0.089 ns
+     - +14.609 / +0.093 ns
+     - +14.610 / +0.093 ns
+   * - clk insertion / skew, extracted, ss, macro clock pins included (own
+       clock report)
+     - <= 3.5 / 0.6 ns
+     - 3.411 / 0.452 ns
+     - 3.412 / 0.452 ns
+     - 3.454 / 0.334 ns
+     - 3.346 / 0.396 ns
+     - 3.356 / 0.394 ns
+   * - axil_clk insertion / skew, same conditions
+     - <= 3.5 / 0.6 ns
+     - 3.078 / 0.025 ns
+     - 3.078 / 0.025 ns
+     - 3.102 / 0.036 ns
+     - 3.173 / 0.029 ns
+     - 3.176 / 0.030 ns
+   * - Static IR drop, worst rail
+     - <= 2%
+     - 7.6 mV (0.42%)
+     - 7.5 mV (0.42%)
+     - 9.1 mV (0.51%)
+     - 7.3 mV (0.41%)
+     - 7.3 mV (0.41%)
+   * - Power, sustained workload at the revision's clock
+     -
+     - 143.9 mW
+     - 143.9 mW
+     - 181.5 mW
+     - 147.0 mW
+     - 147.0 mW
+   * - Frame time, 512 rows, sustained
+     - <= 310,000 cycles
+     - 303,628 cycles
+     - 303,628 cycles
+     - 303,628 cycles (3.04 ms)
+     - 303,628 cycles
+     - 303,628 cycles
+   * - Cells synthesized / placed, without fill and taps
+     - synthesized <= 74,000
+     - 26,360 / 40,916
+     - 26,585 / 41,023
+     - 30,393 / 46,231
+     - 26,585 / 43,022
+     - 26,464 / 43,022
+   * - Utilization of the free area (own floorplan check)
+     - 45%, at most 50% for the fast and spare revisions
+     - 44.6%
+     - 44.7%
+     - 49.0%
+     - 47.0%
+     - unchanged
+   * - Outline
+     - die <= 3,482,000 um2
+     - 2,207.08 x 1,577.60 um, 3,481,889 um2
+     - same
+     - same
+     - same
+     - same
+   * - Router and DRC violations, LVS, antenna violations
+     - 0, match, 0
+     - 0, match, 0
+     - 0, match, 0
+     - 0, match, 0
+     - 0, match, 0
+     - 0, match, 0
+   * - Equivalence
+     - proved
+     - placed netlist = RTL; equiv check
+     - routed netlist = patched RTL resynthesized; equiv check
+     - placed netlist = fast RTL; equiv check; fast RTL = ECO RTL by the
+       locked bench
+     - routed netlist = ECO RTL (equiv check); placed netlist (own)
+     - routed netlist = metal RTL resynthesized (equiv check); patched copy
+       (own)
+   * - Coverage, lines / branches
+     - >= 90%
+     - 100% / 99.6%
+     - 100% / 99.6%
+     - 100% / 99.6%
+     - 100% / 99.6%
+     - 100% / 99.6%
+   * - Mutants, all / control
+     - >= 85% / 70%
+     - 96.7% / 100%
+     - 96.7% / 100%
+     - 96.7% / 100% with the directed tests (93.3% / 95.0% by the locked
+       bench alone)
+     - 96.7% / 100%
+     - 96.7% / 100%
+   * - Scan chains shifted (own scan shift)
+     - 8
+     - 8 of 8 (245 and 7 x 940 or 941 flops)
+     - 8 of 8 (chain 2 with 957 flops)
+     - 8 of 8 (245 and 7 x 952 or 953 flops)
+     -
+     -
+   * - Timing models against flat timing, func and shift (own hand-off
+       check)
+     - <= 25 ps, or 2% of a delay
+     - 5.2 ps largest
+     - 5.2 ps largest
+     - 5.1 ps largest
+     - 6 models within limits
+     - 6 models within limits
+   * - Cells added / moved by the change
+     - ECO <= 150 / 300; metal frozen
+     -
+     - 137 / 36 (32 removed, 57 resized)
+     -
+     -
+     - none but the two renamed spare flops
+   * - Frozen against the earlier layout
+     - ECO: tree, macros, pins, pin order, outline; fast: outline and pins
+       of release 1.0; metal: as the ECO, and base layers, met5, via4
+     -
+     - kept (frozen check; own floorplan check)
+     - die, 10 macros and 333 ports equal to the base's (own floorplan
+       check)
+     -
+     - kept (frozen check, 8 of 8)
+   * - Spares (own floorplan check)
+     - about 2 to 3% of placed cells
+     -
+     -
+     -
+     - 55 islands, 1,265 cells, 2.94% of 43,022
+     - 39 used, 1,226 left
+   * - Farthest register from an island (own floorplan check)
+     - 100 um control, 150 um other
+     -
+     -
+     -
+     - 96.0 / 147.7 um
+     -
+   * - Changed nets, slew on extracted wires (own stage check)
+     - 0.4 ns target, 0.5 ns limit
+     -
+     -
+     -
+     -
+     - 74 nets, 14 pins over 0.4 ns, worst 0.471 ns
+   * - Masks changed
+     - metal only
+     -
+     -
+     -
+     -
+     - mcon, met1, via, met2, via2, met3, via3, met4
+   * - Prior TREADY
+     -
+     - falls after a row's last beat
+     - falls after a burst's eighth beat
+     - as the ECO revision
+     - as the ECO revision
+     - as the ECO revision
 
 IR drop and power are estimates, since the SRAMs have no power views.
 
@@ -57,12 +248,32 @@ Equivalence: the base revision's placed netlist is proved equal to its RTL
 RTL resynthesized (``make eco-equivalence``, register by register, with scan
 held in functional mode), and the fast revision's placed netlist to its RTL
 (``make fast-equivalence``). The sign-off command's equiv check passed on
-each configuration (6 of 6 items). The fast RTL changes registers of the
-output stream, the warp and the vector median, so its equality with the ECO
-revision's RTL rests on the locked bench. The ECO keeps every macro, the clock tree, the pins and their
-order and the outline of the base revision; the command's frozen check
-compares them with the base's final layout, and the project's floorplan
-check compares the macros and the scan chains.
+each configuration. The fast RTL changes registers of the output stream, the
+warp and the vector median, so its equality with the ECO revision's RTL
+rests on the locked bench. The ECO keeps every macro, the clock tree, the
+pins and their order and the outline of the base revision. The command's
+frozen check compares them with the base's final layout, and the project's
+floorplan check compares the macros and the scan chains.
+
+The shift-mode timing models of the base and ECO revisions come with release
+1.1, written from their unchanged release 1.0 layouts. A miss of one would
+be listed against that revision.
+
+ECO revision
+------------
+
+The ECO added 137 cells (17 flip-flops on existing clock leaves and chain 2,
+the cones of the changed registers, repair buffers and antenna cells) and
+moved 36, in the west half of the block around the prior strip's write
+control and the port-1 enables of banks 0 to 3.
+
+.. figure:: images/eco_layout.png
+   :alt: ECO revision around its changed cells
+
+   The part of the ECO revision's layout around its changed cells, with
+   wires and the unchanged cells left out: added cells in green, moved cells
+   in yellow and resized cells in cyan. Made by ``make eco-picture`` from
+   run E6's layout.
 
 Spare and metal revisions
 -------------------------
@@ -77,22 +288,34 @@ Its cells, places, clock tree, pins and met5 are the spare revision's, so a
 chip that has taped out the spare revision's base layers can take the metal
 revision with new metal masks alone.
 
-================================  =======================  =======================
-Figure                            Spare revision (A8)      Metal revision (MC5)
-================================  =======================  =======================
-Clock, clk / axil_clk             12.0 / 24.0 ns           12.0 / 24.0 ns
-Setup / hold, func                +1.076 / +0.093 ns       +1.075 / +0.093 ns
-Static IR drop, worst rail        7.3 mV (0.41%)           as the spare revision
-Power, sustained workload         147.0 mW                 as the spare revision
-clk insertion / skew, ss          3.346 / 0.396 ns         as the spare revision
-Cells placed, without fill, taps  43,022                   43,022 (39 spares used)
-================================  =======================  =======================
+.. figure:: images/spare_islands.png
+   :alt: Spare islands over the die
+
+   The spare revision's 55 islands over the whole die (run A8's layout),
+   each drawn in green as the box around its cells with 10 um more on every
+   side and labelled with its number. Macros are pink, and the other cells
+   and the wiring are left out. Made by ``make spare-picture``.
+
+.. figure:: images/metal_spares.png
+   :alt: Spares and nets of the metal change
+
+   The north-west part of the die around the metal change (run MC5's
+   layout): the 64 nets that the edit list connects in cyan, drawn 4 um
+   wide, and the 39 spares that the change used as red squares. The islands
+   are dim green, and each island that gave spares is labelled with its
+   number and the count it gave. The nets run from the register file at the
+   top left to the median registers at the bottom right. A net that existed
+   before and gained a spare pin is drawn whole, old wiring included, which
+   is why two register-file nets that now also feed the CTRL bit 4 read-back
+   reach up the west side. The stage's list of 74 changed nets also holds
+   the ten tie nets of those islands, which stay inside them and are not
+   drawn. Made by ``make metal-picture``.
 
 The metal revision changes these masks against the spare revision's GDS:
 mcon, met1, via, met2, via2, met3, via3 and met4. Every base layer, li1,
 via4 and met5 are unchanged (``make metal-masks``). The change uses 39 of
 the 1,265 spares and leaves 1,226, among them 108 spare flops, for a later
-change; ``build/metal/eco/spares.rpt`` lists those left in each island. The
+change. ``build/metal/eco/spares.rpt`` lists those left in each island. The
 two spare flops that became ``shd_motion_off`` and ``motion_off`` carry the
 registers' names in the metal revision's netlist and DEF.
 
@@ -105,7 +328,17 @@ Fast revision
 
 The fast revision is a drop-in for the ECO revision at 100 MHz: the same
 ports, pins, pin order, outline and macro places, and the same function
-cycle for cycle. What differs for integration:
+cycle for cycle. It keeps the base revision's floorplan. Its single-bank
+SRAM capture registers stand in bands beside their banks' read pins, its
+south and west output registers in bands along the die edge beside their
+pins, and its clock trunk and ribs route on met3 and met4.
+
+.. figure:: images/fast_layout.png
+   :alt: Routed layout of the fast revision
+
+   Routed layout of the fast revision, from run W2's layout.
+
+What differs for integration:
 
 * ``clk`` runs at 10.0 ns and ``axil_clk`` at 20.0 ns, still half the core
   clock and in phase with it. Scan shift stays at 40 ns. Setup uncertainty
@@ -258,11 +491,11 @@ the rules (section *Floorplan and clocking*).
 Hand-off views
 --------------
 
-All three revisions are handed off with the same set of views, each built
-from its own signed-off database. ``make handoff`` writes them all: the base
-revision's views to ``build/handoff/base`` (``make handoff-base``), the ECO
-revision's to ``build/handoff/eco`` (``make handoff-eco``) and the fast
-revision's to ``build/handoff/fast`` (``make handoff-fast``).
+All five revisions are handed off with the same set of views, each built
+from its own signed-off database. ``make handoff`` writes them all, each
+revision's views to its own folder: ``build/handoff/base``,
+``build/handoff/eco``, ``build/handoff/fast``, ``build/handoff/spare`` and
+``build/handoff/metal`` (``make handoff-base`` and so on).
 
 ==================  ===========================================================
 View                Content
@@ -501,3 +734,70 @@ gives.
 
 The rates, pauses and latencies in these two sections are derived from the
 schedule in the specification and are not measured yet.
+
+Open items and known weaknesses
+-------------------------------
+
+Nothing is open in ``tb/pending``. These weaknesses are known:
+
+* The metal revision misses its own slew target. 14 pins on four changed
+  nets are over 0.4 ns on the flow's extraction, the worst 0.471 ns on a
+  436 um repeater hop between the register file and the median registers
+  where no island lies nearer, so ``make metal-slew-target`` fails. Every
+  pin is under the 0.5 ns limit that sign-off judges. Two earlier attempts
+  (record *MC1 to MC3*) gated the median registers' old next-state nets from
+  islands up to 140 um away (1.55 ns) and used the flops' scan muxes.
+* The metal revision's two new registers are spare flops renamed to the
+  registers' names, which sign-off's equivalence needs. The frozen table
+  lists them as its only exceptions.
+* The spare revision is not the base flow. Up to placement it takes the
+  fast revision's stages, and its trunk and ribs route without the wide rule
+  (records *A1 to A6*). Its utilization is 47.0%, over the 45 to 46% that
+  the plan expected and under the ceiling of 50%. Six of its islands stand
+  by the median registers for the first planned change.
+* The fast revision's trunk and ribs route at single width. Their RMS
+  current leaves 12% of the technology LEF's limit at ff in the 0.14 um met2
+  pin access of the worst rib (the specification, *Current in the trunk and
+  ribs*). With the plan's rule of twice the width and spacing the router
+  took 15% of their wire down to met1 and met2, and the clock insertion came
+  to 3.769 ns (run L12). Without it they keep to met3 and met4 (2.4% on met1
+  and met2) and the insertion is 3.454 ns, 46 ps under the limit. The base
+  and ECO revisions keep the rule and its met1 and met2 runs (run R8).
+* The fast revision's output-row read register (``ord_rdata``) is left to
+  the placer, not held at the centre of its bank row. Bands there missed the
+  read by up to 2.0 ns and overflowed the channels (record *L1 to L14*).
+* The fast revision's utilization is 49.0% against its ceiling of 50%,
+  which leaves little room for a later change on this outline.
+* One mutant survives in the fast revision's locked bench and the directed
+  tests alike: the lost reset of the sequencer's restart flag, as in every
+  other revision (runs S7, E9, A8 and MC5), which clears itself within two
+  edges of any legal reset. The directed tests (``make fast-mutant-test``,
+  record *M1*) catch the two prepared-TREADY mutants. ``test=reset_glitch``
+  drives a core reset pulse shorter than the specification's four cycles and
+  checks only that no port takes a transfer while it is asserted. Extra
+  benches do not count at a release, where the figures stay 93.3% / 95.0%.
+* The fast revision's RTL changes registers of the output stream, the warp
+  and the vector median, so its equality with the ECO revision's RTL rests
+  on the locked bench (twelve runs at 10 ns), not on a proof.
+* The strip slot checker (design review O1 and O2) reaches inside the
+  design, which the sign-off bench may not, so it runs in its own build
+  (``make slot-check``, ``make eco-slot-check`` and ``make
+  fast-slot-check``, in CI and in ``make signoff``) and not in the sign-off
+  command's bench, gate simulation or mutants.
+* The base and ECO revisions' clock insertion margin is 0.09 ns on the
+  flow's own extraction, which reads clock wires up to 11% higher than
+  sign-off's. The capture registers of their prior banks 0 and 1 and current
+  banks lie 770 to 1,200 um from the read pins (run S3). The fast revision
+  holds them beside the pins.
+* The reset release paths that end at the synchronizers' test-mode bypass
+  have no timing check in the functional models.
+* The IR drop is fed at both ends of every met5 strap, with ideal supplies.
+* The ECO's new flops all join chain 2, the nearest, so the ECO revision's
+  longest chain is 16 flops longer than the base's and a scan load takes 957
+  shift cycles instead of 941. The floorplan check judges the chain balance
+  on the base's flops and lists the added ones.
+* The router's antenna cells varied by a few cells between ECO runs on the
+  same inputs (run E4), so the ECO's added count can move by a few cells
+  against its limit of 150. The ECO stage's own report counts 139 added
+  cells, the comparison and the sign-off command 137. The two are antenna
+  diodes that the router placed (record *S4 and E6*).
