@@ -2,6 +2,7 @@
 # Each stage's stamp holds the version of the tool that runs it, so a new tool reruns the stage.
 synthesis_version = $(shell gatesyn --version 2>&1)
 layout_version = $(shell laypnr --version 2>&1)
+simulation_version = $(shell poppy --version 2>&1)
 
 # LAYOUT ENVIRONMENT
 export FLOW_BUILD := $(BUILD)/pnr
@@ -177,12 +178,12 @@ endef
 
 # RESET CHECK
 # Four-state simulation from an unknown start: no control output may be unknown after both resets.
-# $(1): RTL files, $(2): the check's bench, $(3): output folder
+# $(1): RTL files, $(2): the check's bench, $(3): output folder, $(4): plusargs of the run
 define reset_check
 	mkdir -p $(3)
 	printf '%s\n' $(1) $(MODEL_FILES) $(2) > $(3)/files.f
 	poppy sim -f $(3)/files.f -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top reset_check_tb 2>&1 | tee $(3)/reset_check.log
+	  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top reset_check_tb $(4) 2>&1 | tee $(3)/reset_check.log
 	grep -q '^RESET CHECK PASS' $(3)/reset_check.log
 endef
 
@@ -368,4 +369,24 @@ define metal_edits_equivalence_fault
 	python3 -c 'import json, sys; failing = json.load(open("$(2)/report.json"))["diagnosis"]["failing"]; \
 	  names = [point["candidate"] for point in failing]; print("points that differ:", " ".join(names)); \
 	  sys.exit(0 if any(name.startswith("$(3)$$") for name in names) else 1)'
+endef
+
+# LOW-POWER REVISION
+# The port activity of one bench run, as a VCD for synthesis. $(1): RTL and bench files, $(2): the dump module,
+# $(3): the VCD, $(4): the run
+define activity_dump
+	mkdir -p $(dir $(3))
+	poppy sim -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $(1) $(2) --top $(BENCH_TOP) --top activity_dump $(4) +activity_vcd=$(3) --seed 1 2>&1 | tee $(dir $(3))/run.log
+	grep -q '^BENCH PASS' $(dir $(3))/run.log
+	test -s $(3)
+endef
+
+# Synthesis with clock gating. $(1): its folder, $(2): its RTL files, $(3): its functional constraints, $(4): the
+# activity VCD, $(5): registers without gates, $(6): the power weight
+define synthesize_gated
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	SYNTH_BUILD=$(1) RTL_FILES='$(2)' SDC_FUNC=$(3) ACTIVITY_VCD=$(4) GATING_EXCEPT='$(5)' POWER_WEIGHT=$(6) \
+	  gatesyn tools/synth_lp.tcl 2>&1 | tee $(1)/synth.log
 endef
