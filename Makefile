@@ -158,9 +158,9 @@ function:
 # SIGN-OFF
 # The own checks on each revision's final layout, then the whole sign-off run of each configuration. make signoff
 # builds and judges the base revision first, the ECO revision, made from the base's final layout, after it, the
-# fast revision, on the base's floorplan, then the spare revision and last the metal revision, made from the
-# spare revision's final layout.
-signoff: signoff-base signoff-eco signoff-fast signoff-spare signoff-metal
+# fast revision, on the base's floorplan, then the spare revision, the metal revision, made from the spare
+# revision's final layout, and last the low-power revision, whose power tables need the metal revision's run.
+signoff: signoff-base signoff-eco signoff-fast signoff-spare signoff-metal signoff-lp
 
 final-floorplan-check: export CHECK_DB := $(FLOW_BUILD)/final.odb
 final-floorplan-check: $(FLOW_BUILD)/final.odb
@@ -389,11 +389,12 @@ slot-check:
 	$(call slot_check,$(SLOT_CHECK_FILES),$(SLOT_CHECK_BUILD),design.json)
 
 # CONTINUOUS INTEGRATION
-# Sources, then the flow through placement with its own checks, for the base revision and then for the fast one.
-# Each target fails the run on a miss.
+# Sources, then the flow through placement with its own checks, for the base revision, the fast one, the spare one
+# and the low-power one. Each target fails the run on a miss.
 CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early \
             fast-bench fast-mutant-test fast-mutant-faults fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early \
-            spare-place spare-floorplan-check spare-equivalence spare-early metal-bench-locked metal-test metal-test-spare
+            spare-place spare-floorplan-check spare-equivalence spare-early metal-bench-locked metal-test metal-test-spare \
+            lp-place lp-floorplan-check lp-floorplan-gate-fault lp-equivalence lp-reset-check lp-scan-shift lp-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -1014,3 +1015,189 @@ metal-picture: $(METAL_BUILD)/final.def $(METAL_EDIT_LIST) spare-picture
 	  openroad -gui -no_init scripts/spare_picture.tcl > $(METAL_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }
 	test -s $(METAL_BUILD)/metal_cells.png || { tail -n 20 $(METAL_BUILD)/logs/picture.log; exit 1; }
+
+# LOW-POWER REVISION
+# The low-power revision lays the metal revision's function out afresh with register-level clock gates. Its RTL is
+# the metal revision's, unchanged. Synthesis turns register enables of eight bits and more into sdlclkp_4 gates,
+# chosen by the port activity of the locked bench's workload run, and leaves the registers behind the SAD array's
+# and the warp's gates alone. The layout is the spare revision's flow, with the islands placed anew, except for the
+# scan stage, which joins every gate's test enable to scan_en, and the tree, whose register-level gates drive
+# their registers directly from the output of the nearest plain tap.
+LP_ROOT := $(BUILD)/lp
+LP_SYNTH_BUILD := $(LP_ROOT)/syn
+LP_BUILD := $(LP_ROOT)/pnr
+LP_ACTIVITY := $(LP_ROOT)/activity/ports.vcd
+LP_ACTIVITY_RUN := +test=workload
+LP_GATING_EXCEPT := u_warp_blend/* u_sad_array/*
+LP_POWER_WEIGHT := 1
+LP_SYNTH_OUTPUTS := $(LP_SYNTH_BUILD)/bayadere.v $(LP_SYNTH_BUILD)/cells.rpt
+LP_NETLIST := $(LP_SYNTH_BUILD)/bayadere.v
+LP_SPEF := $(addprefix $(LP_BUILD)/,final_max.spef final_min.spef final_nom.spef)
+LP_LAYOUT_OUTPUTS := $(addprefix $(LP_BUILD)/,final.odb final.def final.v final.gds chains.txt)
+LP_LAYOUT_INPUTS := $(SPARE_LAYOUT_INPUTS)
+
+.PHONY: lp-activity lp-synth lp-place lp-layout
+
+# ACTIVITY AND SYNTHESIS
+lp-activity: $(LP_ACTIVITY)
+
+$(STAMPS)/lp-activity: FORCE | $(METAL_SOURCES)/design.json
+	$(call stamp,$(METAL_BENCH_RTL) $(METAL_BENCH_FILES) lp/activity_dump.sv,$(LP_ACTIVITY_RUN) $(simulation_version))
+
+$(LP_ACTIVITY): $(STAMPS)/lp-activity
+	$(call activity_dump,$(METAL_BENCH_RTL) $(METAL_BENCH_FILES),lp/activity_dump.sv,$@,$(LP_ACTIVITY_RUN))
+
+lp-synth: $(LP_SYNTH_OUTPUTS)
+
+$(STAMPS)/lp-synth: FORCE | $(VIEW_FILES) $(METAL_SOURCES)/design.json $(LP_ACTIVITY)
+	$(call stamp,$(METAL_RTL_FILES) tools/synth_lp.tcl $(METAL_SDC_FUNC) $(SDC_HELPER) $(VIEW_FILES) $(CELL_LIBERTY) \
+	  $(PLATFORM_FILES) $(STAMPS)/lp-activity,$(synthesis_version) $(LP_GATING_EXCEPT) $(LP_POWER_WEIGHT))
+
+$(LP_SYNTH_OUTPUTS) &: $(STAMPS)/lp-synth $(LP_ACTIVITY)
+	$(call synthesize_gated,$(LP_SYNTH_BUILD),$(METAL_RTL_FILES),$(METAL_SDC_FUNC),$(LP_ACTIVITY),$(LP_GATING_EXCEPT),$(LP_POWER_WEIGHT))
+
+# LAYOUT
+# $(1): target, $(2): stage script, $(3): outputs, $(4): input files
+define lp_layout_stage
+$(1): $(firstword $(3))
+
+$(STAMPS)/$(1): FORCE | $(4) $(VIEW_FILES)
+	@test '$(NUM_THREADS)' = 8 || { echo "$(1): the low-power layout is made at 8 threads, not $(NUM_THREADS)"; exit 1; }
+	$$(call stamp,$(2) $(4) $(LP_LAYOUT_INPUTS),$$(layout_version) threads $(NUM_THREADS))
+
+$(3) &: $(STAMPS)/$(1)
+	$$(call revision_layout_run,$(2),$(basename $(notdir $(2))),$(LP_BUILD),$(LP_NETLIST),$(METAL_SDC_FUNC),$(METAL_SDC_SHIFT))
+endef
+
+$(eval $(call lp_layout_stage,lp-outline,flow/fast/outline.tcl,$(LP_BUILD)/outline.def,$(FLOW_BUILD)/1_floorplan.odb))
+$(eval $(call lp_layout_stage,lp-floorplan,flow/fast/floorplan.tcl,$(LP_BUILD)/1_floorplan.odb,$(LP_BUILD)/outline.def $(LP_NETLIST)))
+$(eval $(call lp_layout_stage,lp-pdn,flow/pdn.tcl,$(LP_BUILD)/2_pdn.odb,$(LP_BUILD)/1_floorplan.odb))
+$(eval $(call lp_layout_stage,lp-scan,flow/lp/scan_replace.tcl,$(LP_BUILD)/3_scan.odb,$(LP_BUILD)/2_pdn.odb flow/fast/scan_replace.tcl flow/scan_replace.tcl flow/fast/bands.tcl))
+$(eval $(call lp_layout_stage,lp-place,flow/spare/place.tcl,$(addprefix $(LP_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt islands.txt),$(LP_BUILD)/3_scan.odb flow/fast/place.tcl flow/place.tcl flow/spare/islands.tcl scripts/spare_islands.py))
+$(eval $(call lp_layout_stage,lp-cts,flow/lp/cts.tcl,$(addprefix $(LP_BUILD)/,5_cts.odb 5_cts.def),$(LP_BUILD)/4_place.odb))
+$(eval $(call lp_layout_stage,lp-route,flow/route.tcl,$(LP_BUILD)/6_route.odb,$(LP_BUILD)/5_cts.odb))
+$(eval $(call lp_layout_stage,lp-eco,flow/fast/eco.tcl,$(LP_BUILD)/7_eco.odb,$(LP_BUILD)/6_route.odb flow/eco.tcl))
+$(eval $(call lp_layout_stage,lp-finish,flow/finish.tcl,$(addprefix $(LP_BUILD)/,final.odb final.def final.v final.gds final.png),$(LP_BUILD)/7_eco.odb scripts/stream_gds.py))
+$(eval $(call lp_layout_stage,lp-extract,flow/extract.tcl,$(LP_SPEF),$(LP_BUILD)/final.odb $(EXTRACTION_RULES)))
+
+lp-layout: $(LP_LAYOUT_OUTPUTS) $(LP_SPEF)
+
+# LOW-POWER REVISION FUNCTION AND SCAN
+# The low-power RTL is the metal revision's, so the metal revision's benches, reset check and slot checker judge it.
+# The placed netlist, gates and spares included, is proved equal to the metal RTL, scan shift runs through every
+# chain with the gates open, and the reset check also runs four-state on the placed netlist, whose gates' latches
+# start unknown.
+.PHONY: lp-equivalence lp-scan-shift lp-final-scan-shift lp-early lp-reset-check
+
+lp-equivalence: $(LP_BUILD)/4_place.v $(LP_SYNTH_OUTPUTS)
+	$(call revision_equivalence,$(LP_BUILD)/4_place.v,$(LP_SYNTH_BUILD),$(METAL_RTL_FILES),$(LP_ROOT)/eq)
+
+lp-scan-shift: $(LP_BUILD)/4_place.v
+	$(call scan_shift,$(LP_BUILD)/4_place.v,$(LP_BUILD)/chains.txt,$(LP_ROOT)/scan_shift)
+
+lp-final-scan-shift: $(LP_BUILD)/final.v
+	$(call scan_shift,$(LP_BUILD)/final.v,$(LP_BUILD)/chains.txt,$(LP_ROOT)/scan_shift_final)
+
+lp-early: $(LP_BUILD)/4_place.def
+	signoff run signoff/bayadere_lp.toml --early $(LP_BUILD)/4_place.def --out $(BUILD)/signoff/bayadere_lp.early -j $(NUM_THREADS)
+
+lp-reset-check: $(LP_BUILD)/4_place.v metal-sources
+	$(call reset_check,$(LP_BUILD)/4_place.v,$(METAL_SOURCES)/tb/reset_check_tb.sv,$(LP_ROOT)/reset_check,+netlist)
+
+# LOW-POWER REVISION CHECKS
+# The own checks on the low-power revision's placed and final layouts, with the spare revision's settings and the
+# clock gates added. The floorplan check lists every gate with the registers behind it and holds the gates and those
+# registers to scan. The clock report lists every gate with its load, slew and latest sink, holds the load and slew
+# to their limits and counts the gated and ungated sinks of clk in the tree stage's three zones.
+lp_check_env = CHAINS=$(LP_BUILD)/chains.txt SPARE_ISLANDS=$(LP_BUILD)/islands.txt \
+  REFERENCE_DEF=$(FLOW_BUILD)/4_place.def UTILIZATION_MAX=$(SPARE_UTILIZATION_MAX) CHECK_GATES=1
+lp_clock_env = SPARE_ISLANDS=$(LP_BUILD)/islands.txt CLOCK_CORNERS='$(SPARE_CORNERS)' LIMIT_CORNERS='$(SPARE_CORNERS)' \
+  CLOCK_GATES=1
+
+.PHONY: lp-floorplan-check lp-final-floorplan-check lp-clock-report lp-final-clock-report lp-floorplan-gate-fault \
+        lp-clock-gate-fault lp-clock-gate-fault-limits lp-clock-gate-fault-idle
+
+lp-floorplan-check: $(addprefix $(LP_BUILD)/,4_place.odb chains.txt islands.txt) $(FLOW_BUILD)/4_place.def
+	$(call check_run,scripts/check_floorplan.tcl,check_floorplan,$(LP_BUILD),$(lp_check_env) CHECK_DB=$(LP_BUILD)/4_place.odb)
+
+lp-final-floorplan-check: $(addprefix $(LP_BUILD)/,final.odb chains.txt islands.txt) $(FLOW_BUILD)/4_place.def
+	$(call check_run,scripts/check_floorplan.tcl,check_floorplan_final,$(LP_BUILD),$(lp_check_env) CHECK_DB=$(LP_BUILD)/final.odb)
+
+lp-clock-report: $(addprefix $(LP_BUILD)/,5_cts.odb islands.txt)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion,$(LP_BUILD),$(lp_clock_env) CLOCK_DB=$(LP_BUILD)/5_cts.odb CLOCK_PARASITICS=estimated)
+
+lp-final-clock-report: $(addprefix $(LP_BUILD)/,final.odb islands.txt) $(LP_SPEF)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_final,$(LP_BUILD),$(lp_clock_env) CLOCK_DB=$(LP_BUILD)/final.odb CLOCK_PARASITICS=extracted)
+
+# SPOILED LOW-POWER LAYOUTS
+# Each gate check must fail on a bad input. A floorplan case writes a spoiled copy of the placed layout and its chain
+# list into a folder of its own, and passes only when the check on that copy reports the misses that the spoiling
+# script expects, and no pass. The cases are a gate with its test enable on the tie-low net, a gate clocked from
+# another gate's GCLK, a gated register with its scan enable tied low, a gated register left out of the chain list
+# and an added gate that drives nothing. The clock report must fail on the tree with load and slew limits below
+# every gate's, and on a copy of the tree with an added gate that drives nothing. Only the slow corner is timed there.
+LP_GATE_FAULTS := $(LP_ROOT)/gate_faults
+LP_GATE_FAULT_CASES := enable nested register chain idle
+lp_fault_clock_env = $(lp_clock_env) CLOCK_CORNERS=ss_100C_1v60 LIMIT_CORNERS=ss_100C_1v60
+
+lp-floorplan-gate-fault: $(addprefix lp-floorplan-gate-fault-,$(LP_GATE_FAULT_CASES))
+	@echo "lp-floorplan-gate-fault: the floorplan check failed on all $(words $(LP_GATE_FAULT_CASES)) spoiled low-power layouts"
+
+lp-floorplan-gate-fault-%: $(addprefix $(LP_BUILD)/,4_place.odb chains.txt islands.txt) $(FLOW_BUILD)/4_place.def
+	rm -rf $(LP_GATE_FAULTS)/$*
+	$(call check_run,scripts/spoil_gates.tcl,spoil,$(LP_GATE_FAULTS)/$*,SPOIL_CASE=$* SPOIL_DB=$(LP_BUILD)/4_place.odb \
+	  SPOIL_CHAINS=$(LP_BUILD)/chains.txt)
+	-$(call check_run,scripts/check_floorplan.tcl,check_floorplan,$(LP_GATE_FAULTS)/$*,$(lp_check_env) \
+	  CHECK_DB=$(LP_GATE_FAULTS)/$*/4_place.odb CHAINS=$(LP_GATE_FAULTS)/$*/chains.txt)
+	! grep -q '^check_floorplan: PASS' $(LP_GATE_FAULTS)/$*/logs/check_floorplan.log
+	test -s $(LP_GATE_FAULTS)/$*/expected_misses.txt
+	while read -r miss; do grep -E "^check_floorplan: FAIL: $$miss" $(LP_GATE_FAULTS)/$*/logs/check_floorplan.log; \
+	done < $(LP_GATE_FAULTS)/$*/expected_misses.txt
+
+lp-clock-gate-fault: lp-clock-gate-fault-limits lp-clock-gate-fault-idle
+	@echo "lp-clock-gate-fault: the clock report failed on the gate load and slew limits and on a gate that drives nothing"
+
+lp-clock-gate-fault-limits: $(addprefix $(LP_BUILD)/,5_cts.odb islands.txt)
+	rm -rf $(LP_GATE_FAULTS)/limits
+	-$(call check_run,scripts/clock_insertion.tcl,clock_insertion,$(LP_GATE_FAULTS)/limits,$(lp_fault_clock_env) \
+	  CLOCK_DB=$(LP_BUILD)/5_cts.odb CLOCK_PARASITICS=estimated GATE_LOAD_MAX=0.001 GATE_SLEW_MAX=0.001)
+	! grep -q '^clock_insertion: PASS' $(LP_GATE_FAULTS)/limits/logs/clock_insertion.log
+	grep -E '^clock_insertion: FAIL: ss_100C_1v60, [0-9]+ clock gates with a GCLK load over 0\.0010 pF, the worst ' \
+	  $(LP_GATE_FAULTS)/limits/logs/clock_insertion.log
+	grep -E '^clock_insertion: FAIL: ss_100C_1v60, [0-9]+ clock gates with a GCLK slew over 0\.001 ns, the worst ' \
+	  $(LP_GATE_FAULTS)/limits/logs/clock_insertion.log
+
+lp-clock-gate-fault-idle: $(addprefix $(LP_BUILD)/,5_cts.odb chains.txt islands.txt)
+	rm -rf $(LP_GATE_FAULTS)/clock_idle
+	$(call check_run,scripts/spoil_gates.tcl,spoil,$(LP_GATE_FAULTS)/clock_idle,SPOIL_CASE=idle \
+	  SPOIL_DB=$(LP_BUILD)/5_cts.odb SPOIL_CHAINS=$(LP_BUILD)/chains.txt)
+	-$(call check_run,scripts/clock_insertion.tcl,clock_insertion,$(LP_GATE_FAULTS)/clock_idle,$(lp_fault_clock_env) \
+	  CLOCK_DB=$(LP_GATE_FAULTS)/clock_idle/5_cts.odb CLOCK_PARASITICS=estimated)
+	! grep -q '^clock_insertion: PASS' $(LP_GATE_FAULTS)/clock_idle/logs/clock_insertion.log
+	grep -E '^clock_insertion: FAIL: ss_100C_1v60, clock gate spoiled_gate drives no register clock pin$$' \
+	  $(LP_GATE_FAULTS)/clock_idle/logs/clock_insertion.log
+
+# LOW-POWER REVISION SIGN-OFF
+# The own checks and hand-off views, the whole sign-off run, and then the power tables of the metal and low-power
+# revisions side by side, from the two sign-off runs' per-instance figures.
+LP_POWER_TABLE := $(LP_ROOT)/power_table.txt
+
+.PHONY: handoff-lp handoff-check-lp lp-power-table signoff-lp
+
+handoff-lp: $(LP_BUILD)/final.odb $(LP_SPEF)
+	$(call handoff_views,$(LP_BUILD),$(HANDOFF_ROOT)/lp,$(SDC_FUNC),$(SDC_MODEL))
+
+handoff-check-lp:
+	$(call handoff_check,$(HANDOFF_ROOT)/lp,$(SDC_FUNC),$(SDC_MODEL))
+
+lp-power-table:
+	python3 scripts/power_table.py --before $(BUILD)/signoff/bayadere_metal/power/instances.tsv \
+	  --after $(BUILD)/signoff/bayadere_lp/power/instances.tsv --before-report $(BUILD)/signoff/bayadere_metal/report.json \
+	  --after-report $(BUILD)/signoff/bayadere_lp/report.json --activity $(BUILD)/signoff/bayadere_lp/activity/activity.tcl \
+	  --netlist $(LP_BUILD)/final.v --before-netlist $(METAL_BUILD)/final.v --out $(LP_POWER_TABLE)
+
+signoff-lp: $(LP_LAYOUT_OUTPUTS) $(LP_SPEF) metal-bench-locked metal-test metal-reset-check metal-slot-check \
+            lp-reset-check lp-equivalence lp-final-floorplan-check lp-final-clock-report lp-clock-gate-fault \
+            lp-final-scan-shift handoff-lp handoff-check-lp
+	$(call signoff_full,bayadere_lp)
+	$(MAKE) lp-power-table

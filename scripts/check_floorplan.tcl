@@ -1107,6 +1107,158 @@ if {$island_file ne ""} {
       $share $placed_cells [expr {$spare_area / 1e6}] [expr {100 * $spare_area / $free_area}]]] $spare_report]
 }
 
+# CLOCK GATES
+# With CHECK_GATES=1 every clock gate is listed with its place and the
+# registers behind its GCLK. A gate takes its test enable from scan_en, so
+# that it stands open in shift, and drives no other gate, since the tree
+# stage builds no nested gates. Every register behind a gate is a scan flop
+# on scan_en in a chain of the list.
+set gate_check [setting CHECK_GATES 0]
+set gate_report {}
+if {$gate_check ni {0 1}} {
+  stop "CHECK_GATES is $gate_check, expected 0 or 1"
+}
+if {$gate_check} {
+  # The loads behind a clock net, through clock buffers and inverters, as
+  # {registers gate-pins others}. Antenna diodes are left out.
+  proc clock_loads {net depth} {
+    set registers {}
+    set gate_pins {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {[regexp {dlclkp} $cell]} {
+        lappend gate_pins [list $inst $pin]
+      } elseif {[regexp {__diode_} $cell]} {
+        continue
+      } elseif {[$master isBlock] || ([$master isSequential] && $pin eq "CLK")} {
+        lappend registers $inst
+      } elseif {$depth < 64 && $output ne "NULL" && [$output getNet] ne "NULL" &&
+          [regexp {__(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv|bufinv|clkdlybuf4s\d+|dlygate4sd\d)_} $cell]} {
+        lassign [clock_loads [$output getNet] [expr {$depth + 1}]] more_registers more_gate_pins more_others
+        lappend registers {*}$more_registers
+        lappend gate_pins {*}$more_gate_pins
+        lappend others {*}$more_others
+      } else {
+        lappend others "[string map {\\ {}} [$inst getName]]/$pin ($cell)"
+      }
+    }
+    return [list $registers $gate_pins $others]
+  }
+
+  proc centre_of {inst} {
+    lassign [box_of $inst] x1 y1 x2 y2
+    return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+      lappend gates [list [string map {\\ {}} [$inst getName]] $inst]
+    }
+  }
+  if {[llength $gates] == 0} {
+    miss "CHECK_GATES is set, but the database holds no clock gate"
+  }
+  set gate_masters [dict create]
+  set gated_registers [dict create]
+  set gate_lines {}
+  foreach entry [lsort -dictionary -index 0 $gates] {
+    lassign $entry name gate
+    set cell [regsub {^sky130_fd_sc_hd__} [[$gate getMaster] getName] {}]
+    dict incr gate_masters $cell
+    lassign [centre_of $gate] x y
+    set port [clock_port_of $gate]
+    if {$port eq ""} {
+      miss "clock gate $name is clocked from no clock port"
+    }
+    set enable_source [source_of [[$gate findITerm SCE] getNet]]
+    if {$enable_source ne {port scan_en 0}} {
+      lassign $enable_source source_name source_pin inverted
+      miss "clock gate $name takes SCE from [string map {\\ {}} $source_name] $source_pin[expr {$inverted ? " inverted" : ""}], not from scan_en"
+    }
+
+    set output_net [[$gate findITerm GCLK] getNet]
+    if {$output_net eq "NULL"} {
+      miss "clock gate $name drives no net from GCLK"
+      set output_net ""
+    }
+    lassign [expr {$output_net eq "" ? {{} {} {}} : [clock_loads $output_net 0]}] registers gate_pins others
+    foreach gate_pin $gate_pins {
+      lassign $gate_pin other pin
+      miss "clock gate $name drives clock gate [string map {\\ {}} [$other getName]] at $pin from GCLK"
+    }
+    foreach other $others {
+      miss "clock gate $name drives $other from GCLK, which is no register, clock buffer or gate"
+    }
+    if {[llength $registers] == 0} {
+      miss "clock gate $name drives no register"
+    }
+    foreach register $registers {
+      set register_name [string map {\\ {}} [$register getName]]
+      dict set gated_registers [$register getName] $name
+      set scan_enable [$register findITerm SCE]
+      if {[$register findITerm SCD] eq "NULL" || $scan_enable eq "NULL" ||
+          [source_of [$scan_enable getNet]] ne {port scan_en 0}} {
+        miss "register $register_name behind clock gate $name is no scan flop on scan_en"
+      } elseif {![dict exists $in_chains [$register getName]]} {
+        miss "register $register_name behind clock gate $name lies in no chain of $chain_file"
+      }
+    }
+    lappend gate_lines [format "gate          %-36s %-10s at (%7.2f, %7.2f) from %-8s %4d registers" $name $cell $x $y \
+      [expr {$port eq "" ? "none" : $port}] [llength $registers]]
+  }
+
+  # Registers by the tree stage's three zones by y: north from the north
+  # bank row's lower edge plus the halo, south up to the south bank row's
+  # upper edge less the halo, and the middle band between
+  set north_edge [expr {$north_y1 + $halo}]
+  set south_edge [expr {$south_y2 - $halo}]
+  set zone_counts [dict create north {0 0} middle {0 0} south {0 0}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm CLK] eq "NULL" ||
+        [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set y [lindex [centre_of $inst] 1]
+    set zone [expr {$y >= $north_edge ? "north" : ($y <= $south_edge ? "south" : "middle")}]
+    lassign [dict get $zone_counts $zone] gated ungated
+    if {[dict exists $gated_registers [$inst getName]]} {
+      incr gated
+    } else {
+      incr ungated
+    }
+    dict set zone_counts $zone [list $gated $ungated]
+  }
+  lappend gate_report "gates         [llength $gates] clock gates ([join [lmap {cell count} $gate_masters {list $cell $count}] {, }]),\
+    [dict size $gated_registers] registers behind them"
+  lappend gate_report {*}$gate_lines
+  lappend gate_report [format "gated zones   by y as in the tree stage: north from %.2f um, south up to %.2f um, the middle band between" \
+    $north_edge $south_edge]
+  set total_gated 0
+  set total_ungated 0
+  foreach zone {north middle south} {
+    lassign [dict get $zone_counts $zone] gated ungated
+    lappend gate_report [format "gated zone    %-8s %5d registers, %5d gated, %5d ungated" $zone [expr {$gated + $ungated}] \
+      $gated $ungated]
+    incr total_gated $gated
+    incr total_ungated $ungated
+  }
+  lappend gate_report [format "gated zone    %-8s %5d registers, %5d gated, %5d ungated" all \
+    [expr {$total_gated + $total_ungated}] $total_gated $total_ungated]
+}
+
 # REPORT
 puts [format "outline       %.2f x %.2f um die (%.3f:1), core %.2f x %.2f um" $die_width $die_height $aspect \
   $core_width [expr {$core_y2 - $core_y1}]]
@@ -1116,6 +1268,9 @@ puts [format "channels      south %.2f um, north %.2f um, largest bank gap %.2f 
   [expr {$south_y1 - $core_y1}] [expr {$core_y2 - $north_y2}] $largest_gap]
 puts "chains        [join [lmap index [lsort -integer [dict keys $chains]] {dict get $chains $index length}] { }]"
 foreach line $spare_report {
+  puts $line
+}
+foreach line $gate_report {
   puts $line
 }
 if {[llength $misses] > 0} {

@@ -376,10 +376,235 @@ if {abs($balance) > $balance_limit} {
     $balance_limit]
 }
 
+# CLOCK GATES
+# With CLOCK_GATES=1 every clock gate is listed with its place, the register
+# clock pins behind its GCLK, the load and slew on GCLK and the latest arrival
+# at those pins. The load (pF) and slew (ns) are held to GATE_LOAD_MAX and
+# GATE_SLEW_MAX at every corner timed.
+set gate_check [setting CLOCK_GATES 0]
+if {$gate_check ni {0 1}} {
+  fail "CLOCK_GATES is $gate_check, expected 0 or 1"
+}
+if {$gate_check} {
+  set gate_load_limit [setting GATE_LOAD_MAX 0.08]
+  set gate_slew_limit [setting GATE_SLEW_MAX 0.5]
+  foreach {name value} [list GATE_LOAD_MAX $gate_load_limit GATE_SLEW_MAX $gate_slew_limit] {
+    if {![string is double -strict $value] || $value <= 0} {
+      fail "$name is '$value', expected a positive number"
+    }
+  }
+
+  set sink_clocks [dict create]
+  foreach clock_name {clk axil_clk} {
+    foreach pin [clock_sinks $clock_name] {
+      dict lappend sink_clocks [get_full_name $pin] $clock_name
+    }
+  }
+  set db_insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set db_insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  proc box_centre {box} {
+    global micron
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  }
+
+  # The register clock pins behind a net, through clock buffers, inverters
+  # and further gates. Antenna diodes are left out, and any other load is
+  # returned as such.
+  proc pins_behind {net depth} {
+    global sink_clocks
+    set sinks {}
+    set others {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[dict exists $sink_clocks $name]} {
+        lappend sinks $name
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {__diode_} $master]} {
+        continue
+      }
+      set through [expr {[regexp {__(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv|bufinv|clkdlybuf4s\d+|dlygate4sd\d)_} $master] ||
+        ([regexp {dlclkp} $master] && [get_property $load lib_pin_name] eq "CLK")}]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {!$through || [llength $outputs] != 1 || $depth >= 64} {
+        lappend others "$name ($master)"
+        continue
+      }
+      set output_net [get_nets -quiet -of_objects $outputs]
+      if {[llength $output_net] == 0} {
+        lappend others "$name ($master) drives no net"
+        continue
+      }
+      lassign [pins_behind $output_net [expr {$depth + 1}]] more_sinks more_others
+      lappend sinks {*}$more_sinks
+      lappend others {*}$more_others
+    }
+    return [list $sinks $others]
+  }
+
+  set gate_cells [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] {get_full_name $cell}]]
+  if {[llength $gate_cells] == 0} {
+    fail "CLOCK_GATES is set, but $database holds no clock gate"
+  }
+  set gate_counts [dict create clk 0 axil_clk 0]
+  set gate_lines {}
+  set gated_pins [dict create]
+  set load_misses {}
+  set slew_misses {}
+  set worst_load {-1 ""}
+  set worst_slew {-1 ""}
+  foreach name $gate_cells {
+    set clock_pin [get_pins -quiet $name/CLK]
+    set output [get_pins -quiet $name/GCLK]
+    if {[llength $clock_pin] != 1 || [llength $output] != 1} {
+      fail "clock gate $name has no CLK or GCLK pin"
+    }
+    set gate_clocks [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
+    if {[llength $gate_clocks] != 1 || ![dict exists $gate_counts [lindex $gate_clocks 0]]} {
+      fail "clock gate $name is clocked by '[join $gate_clocks {, }]', not by clk or axil_clk alone"
+    }
+    dict incr gate_counts [lindex $gate_clocks 0]
+    if {![dict exists $db_insts $name]} {
+      fail "clock gate $name is not in the database"
+    }
+    lassign [box_centre [[dict get $db_insts $name] getBBox]] x y
+
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] == 0} {
+      fail "clock gate $name drives no net from GCLK"
+    }
+    lassign [pins_behind $net 0] sinks others
+    if {[llength $others] > 0} {
+      fail "GCLK of clock gate $name reaches [lindex $others 0], which is no register clock pin or clock buffer"
+    }
+    if {[llength $sinks] == 0} {
+      lappend failures "clock gate $name drives no register clock pin"
+    }
+    set latest ""
+    foreach pin_name $sinks {
+      dict set gated_pins $pin_name $name
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        fail "no clock arrival at $pin_name behind clock gate $name"
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+
+    set load [get_property $net capacitance]
+    set pin_load [get_property $net pin_capacitance]
+    set wire_load [get_property $net wire_capacitance]
+    set slew [get_property $output slew_max]
+    foreach {figure value} [list load $load "pin load" $pin_load "wire load" $wire_load slew $slew] {
+      if {![string is double -strict $value] || $value < 0 || $value > 1e6} {
+        fail "no $figure at GCLK of clock gate $name ($value)"
+      }
+    }
+    if {$slew <= 0 || ([llength $sinks] > 0 && $pin_load <= 0)} {
+      fail "no slew or pin load at GCLK of clock gate $name (slew $slew ns, pins $pin_load pF)"
+    }
+    if {$load > $gate_load_limit} {
+      lappend load_misses [list $load $name]
+    }
+    if {$slew > $gate_slew_limit} {
+      lappend slew_misses [list $slew $name]
+    }
+    if {$load > [lindex $worst_load 0]} {
+      set worst_load [list $load $name]
+    }
+    if {$slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew $name]
+    }
+    set master [regsub {^sky130_fd_sc_hd__} [get_property [get_cells $name] ref_name] {}]
+    lappend gate_lines [format "gate     %-20s %-10s at (%7.2f, %7.2f)  sinks %4d  load %.4f pF (pins %.4f, wire %.4f)  slew %.3f ns  latest %s" \
+      $name $master $x $y [llength $sinks] $load $pin_load $wire_load $slew \
+      [expr {$latest eq "" ? "none" : [format "%.3f ns" $latest]}]]
+  }
+  puts "gates    [llength $gate_cells] clock gates, clk [dict get $gate_counts clk], axil_clk [dict get $gate_counts axil_clk]"
+  puts [format "gates    worst load %.4f pF at %s (limit %.4f pF), worst slew %.3f ns at %s (limit %.3f ns)" \
+    {*}$worst_load $gate_load_limit {*}$worst_slew $gate_slew_limit]
+  puts [join $gate_lines \n]
+  foreach {kind misses limit unit digits} [list load $load_misses $gate_load_limit pF 4 slew $slew_misses $gate_slew_limit ns 3] {
+    if {[llength $misses] > 0} {
+      lassign [lindex [lsort -real -decreasing -index 0 $misses] 0] value name
+      lappend failures [format "%d clock gates with a GCLK %s over %.${digits}f %s, the worst %s at %.${digits}f %s" \
+        [llength $misses] $kind $limit $unit $name $value $unit]
+    }
+  }
+
+  # ZONES
+  # The tree stage's three zones by y: north from the north bank row's lower
+  # edge plus the halo, south up to the south bank row's upper edge less the
+  # halo, and the middle band between. Macro clock pins count where they are,
+  # other sinks at their cell's centre.
+  set zone_halo 15.0
+  set bank_edges [dict create]
+  dict for {name -} $macro_names {
+    if {[regexp {bank\[(\d+)\]} $name -> index] && $index in {0 1} &&
+        [[[dict get $db_insts $name] getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+      dict set bank_edges $index [[dict get $db_insts $name] getBBox]
+    }
+  }
+  if {[dict size $bank_edges] != 2} {
+    fail "no prior banks 0 and 1 to set the zones by"
+  }
+  set north_edge [expr {double([[dict get $bank_edges 1] yMin]) / $micron + $zone_halo}]
+  set south_edge [expr {double([[dict get $bank_edges 0] yMax]) / $micron - $zone_halo}]
+  set zone_counts [dict create]
+  foreach zone {north middle south} {
+    dict set zone_counts $zone {0 0}
+  }
+  foreach pin [clock_sinks clk] {
+    set pin_name [get_full_name $pin]
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal] || ![dict exists $db_insts $inst_name]} {
+      fail "sink $pin_name is not in the database"
+    }
+    set inst [dict get $db_insts $inst_name]
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm $terminal]
+      if {$iterm eq "NULL"} {
+        fail "sink $pin_name is not in the database"
+      }
+      lassign [box_centre [$iterm getBBox]] x y
+    } else {
+      lassign [box_centre [$inst getBBox]] x y
+    }
+    set zone [expr {$y >= $north_edge ? "north" : ($y <= $south_edge ? "south" : "middle")}]
+    lassign [dict get $zone_counts $zone] gated ungated
+    if {[dict exists $gated_pins $pin_name]} {
+      incr gated
+    } else {
+      incr ungated
+    }
+    dict set zone_counts $zone [list $gated $ungated]
+  }
+  puts [format "zones    by y as in the tree stage: north from %.2f um, south up to %.2f um, the middle band between" \
+    $north_edge $south_edge]
+  set total_gated 0
+  set total_ungated 0
+  foreach zone {north middle south} {
+    lassign [dict get $zone_counts $zone] gated ungated
+    puts [format "zone     %-8s %5d sinks of clk, %5d gated, %5d ungated" $zone [expr {$gated + $ungated}] $gated $ungated]
+    incr total_gated $gated
+    incr total_ungated $ungated
+  }
+  puts [format "zone     %-8s %5d sinks of clk, %5d gated, %5d ungated" all [expr {$total_gated + $total_ungated}] \
+    $total_gated $total_ungated]
+}
+
 if {$corner in $limit_corners} {
   set checked "insertion <= $insertion_limit ns, skew <= $skew_limit ns, balance <= $balance_limit ns"
 } else {
   set checked "balance <= $balance_limit ns; insertion and skew are held at [join $limit_corners {, }]"
+}
+if {$gate_check} {
+  append checked ", gate load <= $gate_load_limit pF, gate slew <= $gate_slew_limit ns"
 }
 if {[llength $failures] > 0} {
   foreach failure $failures {
