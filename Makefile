@@ -1101,8 +1101,14 @@ lp-final-scan-shift: $(LP_BUILD)/final.v
 lp-early: $(LP_BUILD)/4_place.def
 	signoff run signoff/bayadere_lp.toml --early $(LP_BUILD)/4_place.def --out $(BUILD)/signoff/bayadere_lp.early -j $(NUM_THREADS)
 
-lp-reset-check: $(LP_BUILD)/4_place.v metal-sources
-	$(call reset_check,$(LP_BUILD)/4_place.v,$(METAL_SOURCES)/tb/reset_check_tb.sv,$(LP_ROOT)/reset_check,+netlist)
+# The check's bench is copied with lp/reset_check_netlist.patch, which leaves the scan outputs unwatched, since on a
+# netlist they show the last flop of each chain.
+LP_RESET_BENCH := $(LP_ROOT)/reset_check/reset_check_tb.sv
+
+lp-reset-check: $(LP_BUILD)/4_place.v
+	mkdir -p $(dir $(LP_RESET_BENCH))
+	patch -F 0 -o $(LP_RESET_BENCH) tb/reset_check_tb.sv lp/reset_check_netlist.patch
+	$(call reset_check,$(LP_BUILD)/4_place.v,$(LP_RESET_BENCH),$(LP_ROOT)/reset_check)
 
 # LOW-POWER REVISION CHECKS
 # The own checks on the low-power revision's placed and final layouts, with the spare revision's settings and the

@@ -72,9 +72,7 @@ module reset_check_tb;
     if ($isunknown(s_axil_rvalid)) return "s_axil_rvalid";
     if ($isunknown(s_axil_rresp)) return "s_axil_rresp";
     if ($isunknown(irq)) return "irq";
-    // A netlist's scan outputs show the last flop of each chain, which no reset sets.
-    if (!$test$plusargs("netlist"))
-      for (int k = 0; k < 8; k++) if ($isunknown(scan_out[k])) return $sformatf("scan_out[%0d]", k);
+    for (int k = 0; k < 8; k++) if ($isunknown(scan_out[k])) return $sformatf("scan_out[%0d]", k);
     return "";
   endfunction
 
