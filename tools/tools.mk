@@ -178,12 +178,12 @@ endef
 
 # RESET CHECK
 # Four-state simulation from an unknown start: no control output may be unknown after both resets.
-# $(1): RTL files, $(2): the check's bench, $(3): output folder, $(4): plusargs of the run
+# $(1): RTL files, $(2): the check's bench, $(3): output folder
 define reset_check
 	mkdir -p $(3)
 	printf '%s\n' $(1) $(MODEL_FILES) $(2) > $(3)/files.f
 	poppy sim -f $(3)/files.f -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top reset_check_tb $(4) 2>&1 | tee $(3)/reset_check.log
+	  -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top reset_check_tb 2>&1 | tee $(3)/reset_check.log
 	grep -q '^RESET CHECK PASS' $(3)/reset_check.log
 endef
 
