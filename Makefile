@@ -1107,7 +1107,7 @@ LP_RESET_BENCH := $(LP_ROOT)/reset_check/reset_check_tb.sv
 
 lp-reset-check: $(LP_BUILD)/4_place.v
 	mkdir -p $(dir $(LP_RESET_BENCH))
-	patch -F 0 -o $(LP_RESET_BENCH) tb/reset_check_tb.sv lp/reset_check_netlist.patch
+	patch -F 0 -o - tb/reset_check_tb.sv lp/reset_check_netlist.patch > $(LP_RESET_BENCH)
 	$(call reset_check,$(LP_BUILD)/4_place.v,$(LP_RESET_BENCH),$(LP_ROOT)/reset_check)
 
 # LOW-POWER REVISION CHECKS
