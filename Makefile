@@ -45,6 +45,7 @@ FAST_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 include tools/tools.mk
+include tools/restart_proof.mk
 
 PLATFORM_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                   $(PLATFORM_DIR)/setRC.tcl
@@ -394,7 +395,8 @@ slot-check:
 CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base eco-reset-check eco-slot-check place check-floorplan scan-shift equivalence early \
             fast-bench fast-mutant-test fast-mutant-faults fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early \
             spare-place spare-floorplan-check spare-equivalence spare-early metal-bench-locked metal-test metal-test-spare \
-            lp-place lp-floorplan-check lp-floorplan-gate-fault lp-equivalence lp-reset-check lp-scan-shift lp-early
+            lp-place lp-floorplan-check lp-floorplan-gate-fault lp-equivalence lp-reset-check lp-scan-shift lp-early \
+            restart-mutant-proof restart-mutant-proof-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -1075,7 +1077,7 @@ $(eval $(call lp_layout_stage,lp-pdn,flow/pdn.tcl,$(LP_BUILD)/2_pdn.odb,$(LP_BUI
 $(eval $(call lp_layout_stage,lp-scan,flow/lp/scan_replace.tcl,$(LP_BUILD)/3_scan.odb,$(LP_BUILD)/2_pdn.odb flow/fast/scan_replace.tcl flow/scan_replace.tcl flow/fast/bands.tcl))
 $(eval $(call lp_layout_stage,lp-place,flow/spare/place.tcl,$(addprefix $(LP_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt islands.txt),$(LP_BUILD)/3_scan.odb flow/fast/place.tcl flow/place.tcl flow/spare/islands.tcl scripts/spare_islands.py))
 $(eval $(call lp_layout_stage,lp-cts,flow/lp/cts.tcl,$(addprefix $(LP_BUILD)/,5_cts.odb 5_cts.def),$(LP_BUILD)/4_place.odb))
-$(eval $(call lp_layout_stage,lp-route,flow/route.tcl,$(LP_BUILD)/6_route.odb,$(LP_BUILD)/5_cts.odb))
+$(eval $(call lp_layout_stage,lp-route,flow/lp/route.tcl,$(LP_BUILD)/6_route.odb,$(LP_BUILD)/5_cts.odb))
 $(eval $(call lp_layout_stage,lp-eco,flow/fast/eco.tcl,$(LP_BUILD)/7_eco.odb,$(LP_BUILD)/6_route.odb flow/eco.tcl))
 $(eval $(call lp_layout_stage,lp-finish,flow/finish.tcl,$(addprefix $(LP_BUILD)/,final.odb final.def final.v final.gds final.png),$(LP_BUILD)/7_eco.odb scripts/stream_gds.py))
 $(eval $(call lp_layout_stage,lp-extract,flow/extract.tcl,$(LP_SPEF),$(LP_BUILD)/final.odb $(EXTRACTION_RULES)))
@@ -1204,6 +1206,17 @@ lp-power-table:
 
 signoff-lp: $(LP_LAYOUT_OUTPUTS) $(LP_SPEF) metal-bench-locked metal-test metal-reset-check metal-slot-check \
             lp-reset-check lp-equivalence lp-final-floorplan-check lp-final-clock-report lp-clock-gate-fault \
-            lp-final-scan-shift handoff-lp handoff-check-lp
+            lp-final-scan-shift lp-picture handoff-lp handoff-check-lp
 	$(call signoff_full,bayadere_lp)
 	$(MAKE) lp-power-table
+
+# The low-power layout at 800 pixels, with its gate copies and gate taps marked. openroad's GUI mode exits with
+# status 0 on a failure, so the picture is judged by its file alone.
+.PHONY: lp-picture
+
+lp-picture: $(LP_BUILD)/final.def
+	rm -f $(LP_BUILD)/gates.png
+	PICTURE_DEF=$(LP_BUILD)/final.def PICTURE_WIDTH=800 PICTURE_PNG=$(LP_BUILD)/gates.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/gate_picture.tcl > $(LP_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(LP_BUILD)/logs/picture.log; exit 1; }
+	test -s $(LP_BUILD)/gates.png || { tail -n 20 $(LP_BUILD)/logs/picture.log; exit 1; }

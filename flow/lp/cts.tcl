@@ -1,6 +1,30 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 open_stage 4_place
 
+# PORT BUFFERS
+# Placement repair left two inputs of this netlist (cur_tlast and rst_n) wired to logic beside their buffers. Each
+# input that meets a cell other than a buffer or a diode gets a buffer of its own ahead of all its loads.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk axil_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {__(buf|clkbuf|diode)_} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set label [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+      -buffer_name "${label}_port_buffer" -net_name "${label}_port_net"
+    puts "cts: input [$bterm getName] gets a port buffer"
+  }
+}
+detailed_placement
+
 set block [ord::get_db_block]
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_input_cell sky130_fd_sc_hd__clkinv_8          ;# light load on the stage before
@@ -264,8 +288,10 @@ foreach iterm $port_sinks {
 # output of the nearest plain tap, beside the tree that the tap drives, since a gate takes about as long as the
 # two tree levels below a tap. The unit gates of the SAD array and the warp are taps with trees of their own.
 set leaf_gate_limit 48
-set leaf_gate_sinks 16
-set leaf_gate_span 200.0
+# A copy drives at most 8 registers within 80 um, about 0.035 pF. Copies of 16 registers within 200 um reached
+# 0.057 pF and 0.286 ns of slew at ss, and 0.196 ns at tt against the clock pins' 0.15 ns (run LP6).
+set leaf_gate_sinks 8
+set leaf_gate_span 80.0
 set leaf_gate_names {}
 foreach gate $gates {
   set iterms [sink_pins [[$gate findITerm GCLK] getNet]]
@@ -485,18 +511,24 @@ detailed_placement
 
 # TREES
 set axil_net [[[$block findBTerm axil_clk] getNet] getName]
+# Clock pins may see 0.15 ns at tt, about 0.22 ns at ss. Leaves of 30 registers on clkbuf_8 reached 0.173 ns at tt
+# (run LP7), so the tree builder aims its leaves at 4/5 of 0.25 ns at ss.
+set leaf_slew 0.25
 # The leaves below the taps are clkbuf_8. The spare revision's tree builder chose clkbuf_16 for nearly every
 # leaf, and its 414 leaves took 11 mW. Roots of clkbuf_8, or clusters wider than the default, added a level of
 # buffers and later taps, and so more padding (run LP3).
 clock_tree_synthesis -clk_nets [concat $tap_nets [list $axil_net]] -root_buf $root_cell \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8} -sink_clustering_size 30 -apply_ndr none -max_skew 0.1
+  -buf_list {sky130_fd_sc_hd__clkbuf_8} -sink_clustering_size 30 -max_sink_slew $leaf_slew -apply_ndr none \
+  -max_skew 0.1
 detailed_placement
 
 # GATE TAPS
 # The gate copies near each plain tap are fed by gate taps of up to gate_tap_copies copies, which share the plain
 # tap's input. A gate tap drives no tree, and it is padded like any tap, by the mean arrival at its gated registers.
-set gate_tap_cell sky130_fd_sc_hd__clkbuf_8
-set gate_tap_copies 8
+# Gate taps of eight copies on clkbuf_8 took 1.9 mW in 91 cells (run LP8), so each drives up to 12 copies on
+# clkbuf_4, about 0.1 pF.
+set gate_tap_cell sky130_fd_sc_hd__clkbuf_4
+set gate_tap_copies 12
 set plain_taps {}
 dict for {index tap_entry} $taps {
   lassign $tap_entry tap input
@@ -702,6 +734,36 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set hold_margin 0.1
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Long single wires from repair's repeaters read up to twice their estimated slew on sign-off's extraction (0.588 ns
+# against 0.29 ns at the far end of a 0.27 pF scan enable wire, run LP6), so no wire runs over 700 um.
+repair_design_with_free_controls -max_wire_length 700
+
+# Repair can join the data inputs of two banks on one net again, which the placement stage had split, and the
+# finish stage's diodes then left a bank pin over the antenna rule after three rounds (run LP9). Each such pin
+# gets its own buffer beside it once more.
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set macro_inputs {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      lappend macro_inputs $iterm
+    }
+  }
+  if {[llength [lsort -unique [lmap iterm $macro_inputs {[$iterm getInst] getName}]]] < 2} {
+    continue
+  }
+  foreach iterm $macro_inputs {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [um $x] [um $y]] -buffer_name macro_input_buffer -net_name macro_input_net
+    incr buffered
+  }
+}
+puts "cts: $buffered bank input pins on nets of several banks got a buffer after repair"
 
 # Setup repair also moves cells off sagging supply rails, tree cells among
 # them, so these go back to where the padding left them.
