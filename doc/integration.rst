@@ -768,10 +768,18 @@ Nothing is open in ``tb/pending``. These weaknesses are known:
   read by up to 2.0 ns and overflowed the channels (record *L1 to L14*).
 * The fast revision's utilization is 49.0% against its ceiling of 50%,
   which leaves little room for a later change on this outline.
-* One mutant survives in the fast revision's locked bench and the directed
-  tests alike: the lost reset of the sequencer's restart flag, as in every
-  other revision (runs S7, E9, A8 and MC5), which clears itself within two
-  edges of any legal reset. The directed tests (``make fast-mutant-test``,
+* One mutant survives in every revision: the lost reset of the sequencer's
+  restart flag. A core reset that begins at the end of a CONTINUOUS frame
+  keeps the flag for one cycle, and the flag then copies the shadow weights
+  into the active table, which the next frame start copies again before the
+  warp reads it, so no legal test can catch it. ``make
+  restart-mutant-proof`` proves with the equivalence checker that the
+  mutated sequencer equals the metal one outside reset and that the
+  specification's four-cycle reset sets the same 307 register bits to the
+  same values in both, the flag at 0. The checker's reset mode admits
+  shorter resets and fails the whole claim in one job, so it is split, and
+  the weight table's part rests on reading the RTL and a unit simulation
+  (record *X1*). The directed tests (``make fast-mutant-test``,
   record *M1*) catch the two prepared-TREADY mutants. ``test=reset_glitch``
   drives a core reset pulse shorter than the specification's four cycles and
   checks only that no port takes a transfer while it is asserted. Extra

@@ -70,7 +70,9 @@ The integration notes give each in full (*Open items and known weaknesses*).
   left to the placer (record *L1 to L14*), and 49.0% utilization leaves
   little room for a change.
 * The fast RTL's equality with the ECO RTL rests on the locked bench, not on
-  a proof. One mutant survives in every revision (record *M1*).
+  a proof. One mutant survives in every revision, the restart flag's lost
+  reset, which no legal test can see; `make restart-mutant-proof` proves the
+  mutated sequencer equal after a legal reset in part (record *X1*).
 * The strip slot checker runs in its own builds, outside the sign-off bench,
   gate simulation and mutants.
 * The base and ECO revisions keep 0.09 ns of insertion margin on the flow's
