@@ -392,3 +392,57 @@ sections on the spare and metal revisions.
      - The frozen check of the metal revision (8 of 8 items) and the
        stage's comparison in ``build/metal/pnr/eco.rpt``.
 
+Review of the low-power revision
+--------------------------------
+
+The release 1.3 plan was read for its clock, proof and power hazards. Each
+finding's fix is in the plan and in the specification's section on the
+low-power revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A gate as the last stage before its registers is slower than the
+       leaf buffer it stands for. At ss ``sdlclkp_4`` takes 0.44 to 0.66 ns
+       at 0.03 to 0.10 pF and ``sdlclkp_1`` passes 0.47 ns of slew at
+       0.03 pF, against 0.30 to 0.38 ns for ``clkbuf_16``. A gated leaf at
+       the spare revision's latest arrival would pass the 3.5 ns insertion
+       limit and the 0.6 ns skew limit.
+     - serious
+     - Only ``sdlclkp_4``. Gate copies drive their registers directly, at
+       most eight within 80 um (about 0.035 pF), from gate taps that share
+       a plain tap's input and are padded by the mean arrival at the gated
+       registers, so a gate stands in the place of the tap and the tree
+       below it rather than adding a stage.
+     - The clock report with the gates at ss, tt and ff on extracted wires
+       (``make lp-final-clock-report``, with gate load and slew limits and
+       its fault targets) and the sign-off clocks and electrical checks;
+       runs LP1 (insertion 3.569 ns with gates behind the taps) to LP7.
+   * - H2
+     - An enable moved a cycle early into a new register has no
+       counterpart in the metal revision's RTL, and the routed netlist could
+       no longer be proved equal to it.
+     - serious
+     - No enable is moved and no register is added. The gates are inferred
+       from the registers' own enables, which leave about 10.6 ns at 12 ns
+       for their decode, and the RTL is the metal revision's unchanged.
+     - ``make lp-equivalence`` (placed netlist against the metal RTL, in
+       CI) and the sign-off equivalence of the routed netlist.
+   * - H3
+     - The goal takes 14.0 mW off 70.0 mW of standard-cell power, and the
+       named low-duty groups save 9 to 11 mW, so gating alone has no margin.
+     - moderate
+     - The goal stays. The tree is the second lever (leaves sized to their
+       load, gate taps instead of clusters, fewer pads), the trial
+       syntheses weight the gating by the workload, and the specification
+       budgets each lever in mW beside its measured saving.
+     - The trial syntheses LS1 to LS3, the power tables of ``make
+       lp-power-table`` and the sign-off power figures of the low-power run
+       beside the metal revision's.

@@ -29,12 +29,14 @@ its run. Figures that rest on the SRAMs' typical view are estimates.
 Revisions
 ---------
 
-All five revisions come from one commit. ``make signoff`` builds the base
+All six revisions come from one commit. ``make signoff`` builds the base
 revision, then the ECO revision from the base's routed database, the fast
 and spare revisions on the base's floorplan and the metal revision from the
-spare revision's routed database. It runs the project's own checks on each
-layout and the sign-off command on each configuration. The figures below
-are those of release 1.2, ``make signoff RECORD=1`` in a clean clone of
+spare revision's routed database, and last the low-power revision on the
+base's floorplan. It runs the project's own checks on each layout and the
+sign-off command on each configuration. The low-power revision's figures
+are in its own section below. The figures of the other five are those of
+release 1.2, ``make signoff RECORD=1`` in a clean clone of
 commit a531558 (runs S7, E9, W4, A8 and MC5, record *Release 1.2 with its
 records*). The base, ECO and fast revisions' final DEFs are byte-equal to
 release 1.1's (runs S5, E7 and W2), whose figures were the same, and their
@@ -322,6 +324,39 @@ registers' names in the metal revision's netlist and DEF.
 Software sees one difference: CTRL bit 4 reads back and takes effect at the
 next frame start in the metal revision, and reads 0 in every other one (the
 interface, *Registers*).
+
+Low-power revision
+------------------
+
+The low-power revision (``bayadere_lp``) is the metal revision's function,
+with its RTL unchanged, laid out afresh with register-level clock gates on
+the same outline, pins, pin order, macro places and grid. Software sees the
+metal revision (CTRL bit 4 included), and its views fit the same place in
+the chip. Its hand-off views are in ``build/handoff/lp``.
+
+.. figure:: images/lp_gates.png
+   :alt: SRAMs and clock gates of the low-power revision
+
+   The low-power revision's layout (run LP11) at 800 pixels with its 657
+   gate copies and the gate taps that feed them marked, and the wiring and
+   other cells left out. Made by ``make lp-picture``.
+
+* 268 gates from synthesis (``sdlclkp_4`` only) gate 2,246 flops. The tree
+  stage copies them into 623 copies of at most eight registers, and the two
+  unit gates into 34 copies with trees of their own. Every copy's test
+  enable is ``scan_en``, so all stand open in shift, and scan shift runs
+  through all eight chains with them (``make lp-final-scan-shift``).
+* The SRAM clocks and the spare flops are on ungated leaves.
+* Insertion and skew at ss on extracted wires are 3.417 / 0.465 ns for clk
+  and 3.062 / 0.024 ns for axil_clk (``make lp-final-clock-report``). The
+  worst gate load is 0.037 pF with 0.200 ns of slew at ss.
+* The islands are placed anew on this placement: 54 islands, 1,242 spares,
+  control registers within 97.9 um and others within 147.0 um of one.
+* The layout is not signed off. The standard cells take 56.06 mW against the
+  goal of 56.0 mW, and three pins at the far ends of long repeater wires
+  read 0.56 to 0.64 ns of slew at ss against 0.5 ns. Both are open in
+  ``tb/pending``, and every other sign-off item passes (run LP11). Setup
+  slack is +0.030 ns at ss.
 
 Fast revision
 -------------

@@ -1468,3 +1468,671 @@ The metal RTL synthesized on its own (``make metal-synth``) has 6,849
 registers, two more than the ECO revision's 6,847. Its cell count, 26,474
 against 26,595, differs by more than the change, because a fresh synthesis
 maps the whole design again and is no measure of the metal change.
+
+Low-power revision: clock gating
+--------------------------------
+
+The low-power revision (level ``bayadere_lp``) is the metal revision's
+function, RTL unchanged, laid out afresh with register-level clock gates
+and a clock tree built for them. Its goal is the standard cells' power on
+the locked workload at 12 ns, ``logic_power_mw = power_mw -
+macro_power_mw``, at most 56.0 mW, 0.8 times the metal revision's 70.0 mW.
+Macro power rests on the SRAMs' typical views and the fixed figures of the
+Power section, so it is reported and left out of the goal. Every other
+limit is the base revision's, and the layout keeps the spare revision's
+outline, macros, pins, grid and island rules.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The metal revision's sign-off power (run MC5) splits as below by unit and
+by class. About 6,800 flops see every clock edge, and the two unit gates
+(SAD array and warp) are open in most cycles or cover few registers. An
+idle ``sdfxtp_1`` costs 3.3 uW, which is most of the 24.6 mW of flop power,
+and the tree spends 25.7 mW on driving those clock pins. Most flops load
+rarely: the median's tile vectors once a tile, the stream buffers a few
+beats in a hundred cycles, the tracker's SAD rows once a row of
+candidates. The figures of the low-power revision are those of run
+LP11 from the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock, metal
+     - Clock, lp
+     - Sequential, metal
+     - Sequential, lp
+     - Combinational, metal
+     - Combinational, lp
+   * - clock tree
+     - 25.705
+     - 19.206
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - ``u_sad_array``
+     - 0.000
+     - 0.000
+     - 7.597
+     - 7.593
+     - 5.615
+     - 5.301
+   * - top level
+     - 0.000
+     - 0.000
+     - 0.346
+     - 0.351
+     - 12.780
+     - 13.114
+   * - ``u_prior_strip``
+     - 0.000
+     - 0.000
+     - 4.513
+     - 2.577
+     - 0.025
+     - 0.021
+   * - ``u_vector_median``
+     - 0.000
+     - 0.000
+     - 3.251
+     - 0.125
+     - 0.017
+     - 0.013
+   * - ``u_cur_strip``
+     - 0.000
+     - 0.000
+     - 2.220
+     - 2.254
+     - 0.138
+     - 0.128
+   * - ``u_sequencer``
+     - 0.000
+     - 0.000
+     - 2.007
+     - 1.794
+     - 0.068
+     - 0.061
+   * - ``u_min_tracker``
+     - 0.000
+     - 0.000
+     - 1.750
+     - 0.559
+     - 0.094
+     - 0.068
+   * - ``u_out_stream``
+     - 0.000
+     - 0.000
+     - 1.216
+     - 0.377
+     - 0.008
+     - 0.004
+   * - ``u_word_rotator``
+     - 0.000
+     - 0.000
+     - 0.931
+     - 0.925
+     - 0.267
+     - 0.189
+   * - ``u_warp_blend``
+     - 0.000
+     - 0.000
+     - 0.300
+     - 0.295
+     - 0.706
+     - 0.681
+   * - ``u_axil_regs``
+     - 0.000
+     - 0.000
+     - 0.404
+     - 0.404
+     - 0.000
+     - 0.000
+   * - ``u_core_reset``
+     - 0.000
+     - 0.000
+     - 0.014
+     - 0.014
+     - 0.000
+     - 0.000
+   * - ``u_axil_reset``
+     - 0.000
+     - 0.000
+     - 0.007
+     - 0.007
+     - 0.000
+     - 0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Metal (MC5)
+     - Low-power (LP11)
+   * - clock
+     - 25.705
+     - 19.206
+   * - sequential
+     - 24.556
+     - 17.274
+   * - combinational
+     - 19.718
+     - 19.580
+   * - leakage
+     - 0.112
+     - 0.112
+   * - standard cells
+     - 69.979
+     - 56.060
+   * - macros (estimate)
+     - 77.035
+     - 77.040
+
+Gating
+~~~~~~
+
+Synthesis turns every register enable of at least eight bits into an
+``sdlclkp_4`` gate, chosen by the port activity of the workload run at a
+power weight of 1 (trial LS3 in the run records). ``sdlclkp_1`` is not used,
+because it reaches 0.47 ns of slew at 0.03 pF. The registers of the SAD
+array and the warp keep their unit gates and get no second one, since the
+tree does not build a gate behind a gate. Registers that load in most
+cycles (the SAD rows' sums, the rotator window, the capture registers and
+the kernel data) have no enable of their own and stay ungated, as do the
+SRAM clocks. The synthesis gives 268 gates for 2,246 register bits. The
+sequencer's weight copy (128 bits, once a frame) keeps its multiplexer in
+every trial and is ungated.
+
+A gate's enable is decoded from registered state in the cycle before the
+edge that it passes, which leaves about 10.6 ns at 12 ns (less 0.36 ns of
+uncertainty, about 0.66 ns of gate delay and 0.34 ns of setup at ss). No
+enable is moved a cycle early and no register is added, so the netlist is
+proved against the metal RTL unchanged. Every gate's test enable is
+``scan_en``, so all gates stand open in shift.
+
+The table gives each gated group with its flops, the gate copies that drive
+them, the share of cycles in which their gates are open on the workload,
+their flop power in both revisions and the gates' own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Copies
+     - Enabled
+     - Flop mW, metal
+     - Flop mW, lp
+     - Gates mW
+     - Saved mW
+   * - ``u_vector_median.entry``
+     - 816
+     - 229
+     - 0.0%
+     - 2.702
+     - 0.000
+     - 0.522
+     - 2.179
+   * - ``u_prior_strip.buffer_data``
+     - 512
+     - 122
+     - 0.3%
+     - 1.698
+     - 0.011
+     - 0.274
+     - 1.413
+   * - ``u_out_stream.buffer_data``
+     - 256
+     - 42
+     - 0.7%
+     - 0.851
+     - 0.010
+     - 0.099
+     - 0.742
+   * - ``u_min_tracker.previous_sads``
+     - 144
+     - 55
+     - 5.7%
+     - 0.488
+     - 0.037
+     - 0.159
+     - 0.292
+   * - ``u_min_tracker.current_sads``
+     - 144
+     - 60
+     - 5.7%
+     - 0.489
+     - 0.058
+     - 0.169
+     - 0.262
+   * - ``u_vector_median.ring_vy``
+     - 63
+     - 16
+     - 6.1%
+     - 0.214
+     - 0.018
+     - 0.044
+     - 0.152
+   * - ``u_vector_median.ring_vx``
+     - 54
+     - 12
+     - 6.1%
+     - 0.181
+     - 0.013
+     - 0.033
+     - 0.135
+   * - ``u_prior_strip.buffer_col``
+     - 32
+     - 19
+     - 0.3%
+     - 0.106
+     - 0.001
+     - 0.036
+     - 0.070
+   * - ``u_prior_strip.buffer_row``
+     - 32
+     - 24
+     - 0.3%
+     - 0.106
+     - 0.006
+     - 0.047
+     - 0.053
+   * - ``u_min_tracker.best_above``
+     - 16
+     - 4
+     - 0.9%
+     - 0.053
+     - 0.002
+     - 0.010
+     - 0.042
+   * - ``u_min_tracker.best_sad``
+     - 16
+     - 5
+     - 2.9%
+     - 0.054
+     - 0.003
+     - 0.013
+     - 0.038
+   * - ``u_min_tracker.best_right``
+     - 16
+     - 5
+     - 2.9%
+     - 0.054
+     - 0.003
+     - 0.012
+     - 0.038
+   * - ``u_min_tracker.best_left``
+     - 16
+     - 5
+     - 2.9%
+     - 0.054
+     - 0.003
+     - 0.013
+     - 0.038
+   * - ``u_min_tracker.best_below``
+     - 16
+     - 3
+     - 2.9%
+     - 0.054
+     - 0.004
+     - 0.008
+     - 0.042
+   * - ``u_sequencer.kern_base_y``
+     - 11
+     - 4
+     - 0.3%
+     - 0.036
+     - 0.000
+     - 0.009
+     - 0.027
+   * - ``u_sequencer.offset_y``
+     - 11
+     - 3
+     - 6.5%
+     - 0.037
+     - 0.003
+     - 0.007
+     - 0.027
+   * - ``u_sequencer.walk_y``
+     - 11
+     - 2
+     - 11.1%
+     - 0.037
+     - 0.005
+     - 0.007
+     - 0.026
+   * - ``u_prior_strip.buffer_last``
+     - 8
+     - 8
+     - 0.3%
+     - 0.026
+     - 0.000
+     - 0.009
+     - 0.018
+   * - ``u_sequencer.warp_row``
+     - 6
+     - 2
+     - 0.3%
+     - 0.020
+     - 0.000
+     - 0.005
+     - 0.015
+   * - ``u_sequencer.walk_mod``
+     - 6
+     - 3
+     - 0.3%
+     - 0.020
+     - 0.000
+     - 0.007
+     - 0.013
+   * - ``u_sequencer.offset_slot``
+     - 6
+     - 1
+     - 6.5%
+     - 0.020
+     - 0.002
+     - 0.002
+     - 0.016
+   * - ``u_sequencer.blend_mod``
+     - 5
+     - 2
+     - 0.3%
+     - 0.017
+     - 0.000
+     - 0.005
+     - 0.012
+   * - ``u_sequencer.kern_base_slot``
+     - 5
+     - 2
+     - 0.3%
+     - 0.017
+     - 0.000
+     - 0.005
+     - 0.012
+   * - ``u_min_tracker.best_offset``
+     - 5
+     - 2
+     - 2.9%
+     - 0.017
+     - 0.001
+     - 0.002
+     - 0.014
+   * - ``u_min_tracker.scan_offset``
+     - 5
+     - 3
+     - 5.7%
+     - 0.017
+     - 0.002
+     - 0.006
+     - 0.009
+   * - ``u_sequencer.tile_col``
+     - 4
+     - 3
+     - 0.3%
+     - 0.013
+     - 0.000
+     - 0.005
+     - 0.008
+   * - ``u_sequencer.warp_col``
+     - 4
+     - 2
+     - 0.3%
+     - 0.013
+     - 0.000
+     - 0.004
+     - 0.009
+   * - ``u_vector_median.col_centre``
+     - 4
+     - 2
+     - 0.3%
+     - 0.013
+     - 0.000
+     - 0.002
+     - 0.011
+   * - ``u_vector_median.col_left``
+     - 4
+     - 2
+     - 0.3%
+     - 0.013
+     - 0.000
+     - 0.002
+     - 0.011
+   * - ``u_vector_median.col_right``
+     - 4
+     - 2
+     - 0.3%
+     - 0.013
+     - 0.000
+     - 0.002
+     - 0.011
+   * - ``u_min_tracker.best_distance``
+     - 4
+     - 1
+     - 2.9%
+     - 0.013
+     - 0.001
+     - 0.001
+     - 0.011
+   * - ``u_min_tracker.best_row``
+     - 4
+     - 1
+     - 2.9%
+     - 0.013
+     - 0.001
+     - 0.003
+     - 0.010
+   * - ``u_vector_median.row_centre``
+     - 2
+     - 1
+     - 0.3%
+     - 0.007
+     - 0.000
+     - 0.001
+     - 0.006
+   * - ``u_vector_median.row_above``
+     - 2
+     - 1
+     - 0.3%
+     - 0.007
+     - 0.000
+     - 0.001
+     - 0.005
+   * - ``u_vector_median.row_below``
+     - 2
+     - 1
+     - 0.3%
+     - 0.007
+     - 0.000
+     - 0.001
+     - 0.005
+   * - all gated groups
+     - 2246
+     - 623
+     - 
+     - 7.482
+     - 0.185
+     - 1.525
+     - 5.773
+
+Clock tree
+~~~~~~~~~~
+
+The trunk and ribs stay as in the spare revision. Each gate is copied for
+every group of at most eight of its registers within 80 um (about
+0.035 pF), and the copy drives them directly. Copies sit at their groups'
+centres and are fed by gate taps of up to twelve copies, which share the
+input of the nearest plain tap and are padded like taps by the mean
+arrival at their registers. A gate therefore stands in the place of a tap
+and the two tree levels below it, not as an added stage, so the insertion
+margin of the spare revision is kept (design review H1).
+
+The trees below the plain taps use ``clkbuf_8`` leaves aimed at 0.2 ns of
+slew at ss, where the spare revision's tree builder chose ``clkbuf_16`` for
+nearly every leaf. Plain taps, which drive only the roots of their trees,
+are ``clkbuf_4``. The table counts the clock cells of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clock cells
+     - Count
+     - mW
+   * - metal
+     - clkbuf_leaf_#_clock_tap_net_# clkbuf_16
+     - 414
+     - 11.012
+   * - metal
+     - clock_rib_#_b clkinv_16
+     - 146
+     - 6.876
+   * - metal
+     - clkbuf_#_clock_tap_net_# clkbuf_16
+     - 106
+     - 3.154
+   * - metal
+     - clock_rib_#_a clkinv_8
+     - 146
+     - 2.210
+   * - metal
+     - clock_tap_# clkbuf_16
+     - 70
+     - 1.176
+   * - metal
+     - clock_pad_#_# clkbuf_2
+     - 113
+     - 0.419
+   * - metal
+     - clock_gate_copy_# sdlclkp_4
+     - 36
+     - 0.257
+   * - metal
+     - clkbuf_leaf_#_axil_clk clkbuf_16
+     - 9
+     - 0.178
+   * - metal
+     - clock_trunk_#_b clkinv_16
+     - 2
+     - 0.132
+   * - metal
+     - clkbuf_leaf_#_clock_tap_net_# clkbuf_8
+     - 18
+     - 0.121
+   * - metal
+     - clkbuf_leaf_#_clock_tap_net_# clkbuf_4
+     - 10
+     - 0.068
+   * - metal
+     - all clock cells
+     - 1085
+     - 25.705
+   * - lp
+     - clkbuf_leaf_#_clock_tap_net_# clkbuf_8
+     - 447
+     - 6.629
+   * - lp
+     - clock_rib_#_b clkinv_16
+     - 92
+     - 4.565
+   * - lp
+     - clkbuf_#_clock_tap_net_# clkbuf_16
+     - 78
+     - 2.291
+   * - lp
+     - clock_gate_copy_# sdlclkp_4
+     - 657
+     - 1.755
+   * - lp
+     - clock_rib_#_a clkinv_8
+     - 92
+     - 1.359
+   * - lp
+     - clock_gate_tap_# clkbuf_4
+     - 66
+     - 1.096
+   * - lp
+     - clock_pad_#_# clkbuf_2
+     - 147
+     - 0.453
+   * - lp
+     - clock_tap_# clkbuf_4
+     - 44
+     - 0.279
+   * - lp
+     - clock_pad_gate_#_# clkbuf_2
+     - 94
+     - 0.278
+   * - lp
+     - clkbuf_leaf_#_axil_clk clkbuf_8
+     - 17
+     - 0.174
+   * - lp
+     - clock_trunk_#_b clkinv_16
+     - 2
+     - 0.133
+   * - lp
+     - clkbuf_#_#__f_clock_tap_net_# clkbuf_8
+     - 5
+     - 0.074
+   * - lp
+     - all clock cells
+     - 1758
+     - 19.206
+
+Budget
+~~~~~~
+
+The goal takes 14.0 mW off the standard cells. The plan's budget for each
+lever and the saving measured in run LP11 against run MC5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Budget (mW)
+     - Measured (mW)
+   * - Register-level gates: the gated groups' flop power, less the gates' own
+     - 6.0
+     - 5.77 (7.48 to 0.19, gates 1.53)
+   * - Clock tree without the gates: gated leaves, clkbuf_8 leaves, clkbuf_4 taps, trunk and ribs
+     - 7.0
+     - 7.60 (25.71 to 18.11)
+   * - Combinational logic: no enable multiplexers, cells sized by the workload
+     - 1.0
+     - 0.57 (19.72 to 19.15)
+   * - Other flops
+     - 0
+     - -0.02
+   * - All standard cells
+     - 14.0
+     - 13.92 (69.98 to 56.06)
+
+Checks
+~~~~~~
+
+The revision is judged by the metal revision's benches, reset check and slot
+checker (its RTL is theirs), the reset check in four states on the placed
+netlist, whose gates' latches start unknown, scan shift through every chain
+of the placed and final netlists with the gates open, the placed netlist's
+proof against the metal RTL, the floorplan check and the clock report with
+the gates (gate count, load, slew and place per gate, gated and ungated
+sinks per zone), and the sign-off run.
+
+Result
+~~~~~~
+
+In run LP11 the standard cells take 56.06 mW, 13.92 mW below the metal
+revision and 0.06 mW over the goal, so the goal stays open. The tree holds
+its targets with the gates: clk insertion 3.417 ns and skew 0.465 ns at ss
+(1.903 / 0.263 ns at tt, 1.271 / 0.191 ns at ff) on extracted wires, macro
+clock pins and spare flops included, and axil_clk 3.062 / 0.024 ns. The
+worst gate load is 0.037 pF with 0.200 ns of slew at ss. Utilization is
+46.4% of the free area. Setup slack is +0.030 ns at ss, where the bank
+input buffers that the tree stage puts back after its repair took most of
+the margin, and hold +0.131 ns. Three pins at the far ends of long
+repeater wires read 0.56 to 0.64 ns of slew on sign-off's extraction
+against the 0.5 ns limit, where the flow's own extraction reads 0.38 to
+0.48 ns, and stay open too. The project's classes count 0.43 mW of cells as
+combinational that sign-off counts as clock. The macro power, 77.0 mW, is an
+estimate on the SRAMs' typical views.

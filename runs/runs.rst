@@ -524,3 +524,102 @@ area without fill.
      - 0
      - 0.483
      - Release 1.2 with its records
+   * - LP1
+     - low-power revision, gates on the taps' outputs: 54.99 mW, clk insertion 3.569 ns, skew 0.880 ns
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP2
+     - gate taps beside the plain taps: 55.86 mW, clk 3.225 / 0.497 ns
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP3
+     - clkbuf_8 roots and 120 um clusters: 57.01 mW, 363 pads
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP4
+     - clkbuf_16 roots, clkbuf_4 taps: 55.10 mW, clock balance 0.611 ns
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP5
+     - AXI4-Lite root padded to the core mean: stopped in the ECO stage (ODB-0370 on a kept gate copy)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP6
+     - gate copies released after the tree: sign-off fails clock slew at tt, two long-wire slews, two port buffers
+     - 0.990
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP7
+     - copies of 8 within 80 um, port buffers, 700 um wires: SPEF names with brackets, clock slew at tt
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP8
+     - leaves aimed at 0.2 ns at ss, long nets wide: electrical (ribs), 56.46 mW
+     - 1.142
+     - 0
+     - 0.033
+     - 0
+     - 0
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP9
+     - clkbuf_4 gate taps of 12 copies, clock nets kept narrow: bank pin over the antenna rule in finish
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP10
+     - bank nets kept narrow: the same antenna pin
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP11
+     - bank inputs split again after the tree's repair: sign-off passes all but three slew pins and the goal (56.06 mW)
+     - 0.030
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 0.476
+     - LS1 to LP11: the low-power revision's synthesis and layouts

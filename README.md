@@ -8,39 +8,44 @@ takes a 3x3 vector median, warps the previous frame along it and blends the
 two with a weight chosen by the match quality. The block is flat in sky130hd
 with ten sky130 SRAMs and runs at 83.33 MHz at ss_100C_1v60.
 
-Five revisions share one outline and pin map. The ECO revision writes the
+Six revisions share one outline and pin map. The ECO revision writes the
 8-beat prior burst change into the base revision's routed layout, and the
 fast revision runs the ECO function at 100 MHz. The spare revision lays that
 function out afresh with islands of spare cells, and the metal revision adds
-CTRL bit 4 (`MOTION_OFF`) to its layout with spares and new metal alone.
+CTRL bit 4 (`MOTION_OFF`) to its layout with spares and new metal alone. The
+low-power revision lays the metal revision's function out afresh with 268
+register-level clock gates and a tree built for them.
 
-![Routed layout of the base revision](doc/images/layout.png)
+![The low-power revision's SRAMs and its 657 gate copies and gate taps](doc/images/lp_gates.png)
 
 ## Targets and results
 
-Limits are the specification's. Figures are the release 1.2 build's, from
+Limits are the specification's. Figures are the release 1.2 build's for the
+first five revisions and the release 1.3 build's for the low-power one, from
 the sign-off command or, where marked *own*, from the project's scripts. The
 SRAMs have typical views only, so slacks at macro pins, power and IR drop are
 estimates.
 
-| Target | Limit | Base (S7) | ECO (E9) | Fast (W4) | Spare (A8) | Metal (MC5) |
-|---|---|---|---|---|---|---|
-| Clock period, clk / axil_clk | 12.0 / 24.0 ns; fast grade 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns |
-| Setup slack, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns | +1.076 ns | +1.075 ns |
-| Hold slack, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns | +0.093 / +0.388 ns | +0.093 / +0.388 ns |
-| Setup / hold slack, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns | +14.609 / +0.093 ns | +14.610 / +0.093 ns |
-| Insertion delay, clk / axil_clk, ss, extracted, macro clock pins included (own) | <= 3.5 ns | 3.411 / 3.078 ns | 3.412 / 3.078 ns | 3.454 / 3.102 ns | 3.346 / 3.173 ns | 3.356 / 3.176 ns |
-| Skew, clk / axil_clk, as above (own) | <= 0.6 ns | 0.452 / 0.025 ns | 0.452 / 0.025 ns | 0.334 / 0.036 ns | 0.396 / 0.029 ns | 0.394 / 0.030 ns |
-| Utilization of the free area (own) | 45%; at most 50% for the fast and spare revisions | 44.6% | 44.7% | 49.0% | 47.0% | unchanged |
-| Static IR drop per rail | <= 2% | 0.42% (7.6 mV) | 0.42% (7.5 mV) | 0.51% (9.1 mV) | 0.41% (7.3 mV) | 0.41% (7.3 mV) |
-| Power, sustained workload | none | 143.9 mW | 143.9 mW | 181.5 mW | 147.0 mW | 147.0 mW |
-| Cells, synthesized / placed | synthesized <= 74,000 | 26,360 / 40,916 | 26,585 / 41,023 | 30,393 / 46,231 | 26,585 / 43,022 | 26,464 / 43,022 |
-| Die, 2,207.08 x 1,577.60 um | <= 3,482,000 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 |
-| Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles |
-| ECO cells added / moved | <= 150 / 300 | | 137 / 36 | | | |
-| Spares, share of placed cells (own) | about 2 to 3% | | | | 1,265 (2.94%) in 55 islands | 39 used, 1,226 left |
-| Farthest control / other register from an island (own) | 100 / 150 um | | | | 96.0 / 147.7 um | |
-| Slew of the metal change's nets, extracted (own) | 0.4 ns target, 0.5 ns limit | | | | | 0.471 ns, 14 pins over 0.4 ns |
+| Target | Limit | Base (S7) | ECO (E9) | Fast (W4) | Spare (A8) | Metal (MC5) | Low-power (LP12) |
+|---|---|---|---|---|---|---|---|
+| Clock period, clk / axil_clk | 12.0 / 24.0 ns; fast grade 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns |
+| Setup slack, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns | +1.076 ns | +1.075 ns | +0.030 ns |
+| Hold slack, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns | +0.093 / +0.388 ns | +0.093 / +0.388 ns | +0.131 / +0.465 ns |
+| Setup / hold slack, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns | +14.609 / +0.093 ns | +14.610 / +0.093 ns | +13.264 / +0.143 ns |
+| Insertion delay, clk / axil_clk, ss, extracted, macro clock pins included (own) | <= 3.5 ns | 3.411 / 3.078 ns | 3.412 / 3.078 ns | 3.454 / 3.102 ns | 3.346 / 3.173 ns | 3.356 / 3.176 ns | 3.417 / 3.062 ns |
+| Skew, clk / axil_clk, as above (own) | <= 0.6 ns | 0.452 / 0.025 ns | 0.452 / 0.025 ns | 0.334 / 0.036 ns | 0.396 / 0.029 ns | 0.394 / 0.030 ns | 0.465 / 0.024 ns |
+| Utilization of the free area (own) | 45%; at most 50% for the fast and spare revisions | 44.6% | 44.7% | 49.0% | 47.0% | unchanged | 46.4% |
+| Static IR drop per rail | <= 2% | 0.42% (7.6 mV) | 0.42% (7.5 mV) | 0.51% (9.1 mV) | 0.41% (7.3 mV) | 0.41% (7.3 mV) | 0.36% (6.5 mV) |
+| Power, sustained workload | none | 143.9 mW | 143.9 mW | 181.5 mW | 147.0 mW | 147.0 mW | 133.1 mW |
+| Cells, synthesized / placed | synthesized <= 74,000 | 26,360 / 40,916 | 26,585 / 41,023 | 30,393 / 46,231 | 26,585 / 43,022 | 26,464 / 43,022 | 24,824 / 42,988 |
+| Die, 2,207.08 x 1,577.60 um | <= 3,482,000 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 |
+| Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles |
+| Standard-cell power, sustained workload (`logic_power_mw`) | <= 56.0 mW for the low-power revision | | | | 70.0 mW | 70.0 mW | 56.06 mW (open) |
+| Clock gates, gated flops (own) | | 2 unit gates | 2 | 2 | 2 | 2 | 268 gates in 657 copies, 2,246 flops |
+| ECO cells added / moved | <= 150 / 300 | | 137 / 36 | | | | |
+| Spares, share of placed cells (own) | about 2 to 3% | | | | 1,265 (2.94%) in 55 islands | 39 used, 1,226 left | 1,242 (2.89%) in 54 islands |
+| Farthest control / other register from an island (own) | 100 / 150 um | | | | 96.0 / 147.7 um | | 97.9 / 147.0 um |
+| Slew of the metal change's nets, extracted (own) | 0.4 ns target, 0.5 ns limit | | | | | 0.471 ns, 14 pins over 0.4 ns | |
 
 ## Status
 
@@ -58,6 +63,14 @@ is one sign-off level, so flat timing across a hierarchy does not apply.
 ## Open items and known weaknesses
 
 The integration notes give each in full (*Open items and known weaknesses*).
+
+* The low-power revision is not signed off. Its standard cells take
+  56.06 mW against the goal of 56.0 mW, and three pins at the far ends of
+  long repeater wires read 0.56 to 0.64 ns of slew at ss against 0.5 ns.
+  Both are rows of `tb/pending`, every other sign-off item passes, and its
+  setup slack is +0.030 ns (record *LS1 to LP11*).
+* The project's power tables count 0.43 mW of the low-power revision's
+  cells as combinational that sign-off counts as clock.
 
 * The metal change misses its own 0.4 ns slew target on 14 pins, all under
   the 0.5 ns limit, so `make metal-slew-target` fails (record *MC1 to MC3*).
@@ -87,7 +100,9 @@ The integration notes give each in full (*Open items and known weaknesses*).
 The documents are in `doc/`, the run records in `runs/`.
 
 * *Bayadere-MCP specification*: function, schedule, memories, clocks and
-  resets, unit interfaces, floorplan and clocking, cell count, RTL freeze.
+  resets, unit interfaces, floorplan and clocking, cell count, RTL freeze,
+  and a section for each later revision, the low-power revision's power
+  tables and budget among them.
 * *Bayadere-MCP interface*: ports, registers and every access rule.
 * *Bayadere-MCP integration notes*: what chip integration needs to know, with
   each revision's figures, pictures and weaknesses.
@@ -110,12 +125,18 @@ with its burst test failing on the base RTL, the ECO reset check and slot
 checker, the fast revision's locked bench at 10 ns and its directed tests
 with their failing copies, the spare revision's flow through placement with
 its floorplan check, proof and early sign-off, and the metal revision's
-locked bench and MOTION_OFF test, which fails on the spare RTL. CI leaves
-out the trees, routing, the ECO and metal stages, the hand-off views and
-every whole sign-off run, which `make signoff` runs.
+locked bench and MOTION_OFF test, which fails on the spare RTL. For the
+low-power revision it runs synthesis with clock gating, the flow through
+placement with the floorplan check and its gate faults, the proof of the
+placed netlist against the metal RTL, the reset check on that netlist, scan
+shift with the gates open and the early sign-off (the metal bench covers its
+RTL), and it runs the restart-flag mutant's proof and its fault case. CI
+leaves out the trees, routing, the ECO and metal stages, the hand-off views,
+the clock report with the gates and every whole sign-off run, which `make
+signoff` runs.
 
-`make signoff` builds the five revisions and judges each (`make signoff-base`
-to `signoff-metal`) by its own checks (reset, slot checker, floorplan where
+`make signoff` builds the six revisions and judges each (`make signoff-base`
+to `signoff-metal` and `signoff-lp`) by its own checks (reset, slot checker, floorplan where
 it applies, clock insertion on extracted wires, scan shift, hand-off views of
 both modes against flat timing), by the proof of the ECO and metal changes
 and by the whole sign-off run of its configuration in `signoff/`. It also
@@ -123,8 +144,11 @@ lists the metal revision's changed masks (`make metal-masks`) and draws the
 ECO's changed cells, the spare islands and the metal change (`make
 eco-picture`, `make spare-picture` and `make metal-picture`), whose copies
 are in `doc/images`. `make metal-slew-target` checks the metal change's
-0.4 ns slew target, and `make handoff` writes the views of all five
-revisions to `build/handoff`. Each stage saves a database under `build/` and
+0.4 ns slew target, and `make handoff` writes the views of the first five
+revisions to `build/handoff` (`make handoff-lp` those of the low-power one).
+`make signoff-lp` ends with `make lp-power-table`, the power of the metal
+and low-power revisions by unit, class and gated group from their sign-off
+runs, and draws the gates (`make lp-picture`). Each stage saves a database under `build/` and
 reruns only when the content of its inputs changes.
 
 ## Tools
