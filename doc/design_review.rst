@@ -424,7 +424,7 @@ low-power revision.
      - The clock report with the gates at ss, tt and ff on extracted wires
        (``make lp-final-clock-report``, with gate load and slew limits and
        its fault targets) and the sign-off clocks and electrical checks;
-       runs LP1 (insertion 3.569 ns with gates behind the taps) to LP7.
+       runs LP1 (insertion 3.569 ns with gates behind the taps) to LP11.
    * - H2
      - An enable moved a cycle early into a new register has no
        counterpart in the metal revision's RTL, and the routed netlist could

@@ -9,7 +9,7 @@ syntheses chose the gating, and eleven layouts moved the tree, the gate
 copies and the routing until every item but two passed. LP11 is the layout
 of release 1.3, and its goal and three slew pins stay open. Each layout was judged by the sign-off
 power check alone (``signoff run ... --only power``) and the project's clock
-report on extracted wires, and LP6 to LP11 by the whole sign-off run.
+report on extracted wires, and LP6, LP7, LP8 and LP11 by the whole sign-off run.
 
 LS1 to LS3: trial syntheses
 ---------------------------
