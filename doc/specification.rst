@@ -1493,7 +1493,8 @@ and the tree spends 25.7 mW on driving those clock pins. Most flops load
 rarely: the median's tile vectors once a tile, the stream buffers a few
 beats in a hundred cycles, the tracker's SAD rows once a row of
 candidates. The figures of the low-power revision are those of run
-LP11 from the same workload.
+LP11 from the same workload, and the release build's run LP12 gave the same
+layout, byte for byte, and the same figures.
 
 .. list-table::
    :header-rows: 1

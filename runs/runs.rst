@@ -623,3 +623,57 @@ area without fill.
      - 0
      - 0.476
      - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - S8
+     - make signoff RECORD=1 in a clean clone of 57205e6 (release 1.3), base revision: SIGNOFF PASS (28 passed), DEF equal to S7
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.457
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - E10
+     - same build, ECO revision: SIGNOFF PASS (29 passed), DEF equal to E9
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.459
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - W5
+     - same build, fast revision: SIGNOFF PASS (28 passed), DEF equal to W4
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.521
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - A9
+     - same build, spare revision: SIGNOFF PASS (28 passed), DEF equal to A8
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - MC6
+     - same build, metal revision: SIGNOFF PASS (29 passed), DEF equal to MC5
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP12
+     - same build, low-power revision: SIGNOFF OPEN (26 passed; electrical and goals open), DEF equal to LP11, recorded
+     - 0.030
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 0.476
+     - LS1 to LP11: the low-power revision's synthesis and layouts

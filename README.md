@@ -49,16 +49,20 @@ estimates.
 
 ## Status
 
-Release 1.2 is signed off. `make signoff RECORD=1` in a clean clone of
-commit a531558 gave SIGNOFF PASS for the base (S7), ECO (E9), fast (W4),
-spare (A8) and metal (MC5) revisions, and their main figures are kept in
-`runs/signoff.csv`. The release runs V7 (spare) and V8 (metal) passed on the
-same layouts with nothing open. The base, ECO and fast final DEFs are
-byte-equal to release 1.1's, and their release runs are V2 and V3 (release
-1.0, on the same base and ECO layouts) and V4 (release 1.1). Each revision
-is one sign-off level, so flat timing across a hierarchy does not apply.
-`tb/pending` is empty. The records *Release 1.2 from a clean checkout* and
-*Release 1.2 with its records* give every verdict.
+Release 1.3 adds the low-power revision, which is not signed off. `make
+signoff RECORD=1` in a clean clone of commit 57205e6 gave SIGNOFF PASS for
+the base (S8), ECO (E10), fast (W5), spare (A9) and metal (MC6) revisions,
+whose final DEFs are byte-equal to release 1.2's, and SIGNOFF OPEN for the
+low-power revision (LP12, 26 items passed): its power goal (56.06 mW against
+56.0 mW) and three slew pins at ss are open in `tb/pending`. LP12's layout
+is byte-equal to run LP11's, whose figures the documents give, and its
+figures are kept in `runs/signoff.csv`. The release run of the low-power
+revision (V9, `--release`) is in the run table. Release 1.2 stands for the
+other five revisions: the release runs V7 (spare) and V8 (metal) passed with
+nothing open, and V2 to V4 cover the base, ECO and fast layouts. Each
+revision is one sign-off level, so flat timing across a hierarchy does not
+apply. The records *Release 1.2 with its records* and *LS1 to LP11* give
+every verdict.
 
 ## Open items and known weaknesses
 
