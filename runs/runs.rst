@@ -677,3 +677,12 @@ area without fill.
      - 0
      - 0.476
      - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - V9
+     - release run of the low-power revision on LP12 after the record: SIGNOFF FAIL (27 passed; electrical and goals fail, since a release run admits no open item)
+     - 0.030
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 0.476
+     - LS1 to LP11: the low-power revision's synthesis and layouts

@@ -57,7 +57,8 @@ low-power revision (LP12, 26 items passed): its power goal (56.06 mW against
 56.0 mW) and three slew pins at ss are open in `tb/pending`. LP12's layout
 is byte-equal to run LP11's, whose figures the documents give, and its
 figures are kept in `runs/signoff.csv`. The release run of the low-power
-revision (V9, `--release`) is in the run table. Release 1.2 stands for the
+revision (V9, `--release`, after the record) ends in SIGNOFF FAIL on the
+same two items, since a release run admits no open item. Release 1.2 stands for the
 other five revisions: the release runs V7 (spare) and V8 (metal) passed with
 nothing open, and V2 to V4 cover the base, ECO and fast layouts. Each
 revision is one sign-off level, so flat timing across a hierarchy does not
