@@ -89,3 +89,14 @@ restart-mutant-proof-fault: metal-sources
 	test "$$(grep -c '^[<>] ' $(RESTART_PROOF_ROOT)/fault/set_difference.txt)" = 2
 	grep -qx '> set 1 restart' $(RESTART_PROOF_ROOT)/fault/set_difference.txt
 	@echo "restart-mutant-proof-fault: the proof failed on the spoiled copy, at restart"
+
+# RESTART UNIT BENCH
+# One simulation for each length of the test reset, every register from 0. The status goes beside the log rather
+# than ending the recipe, because the fault target needs its failing run to finish.
+# $(1): the sources, $(2): the log folder, $(3): the reset lengths in cycles
+define restart_unit_runs
+	mkdir -p $(2)
+	$(foreach cycles,$(3),if poppy sim --x-initial 0 --timescale 1ns/1ps --top restart_unit_tb --seed 1 --threads 1 \
+	  --build-threads 1 $(1) +reset_cycles=$(cycles) > $(2)/reset_$(cycles).log 2>&1; \
+	  then echo 0; else echo $$?; fi > $(2)/reset_$(cycles).status &&) true
+endef
