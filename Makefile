@@ -389,6 +389,65 @@ SLOT_CHECK_JOBS := 4
 slot-check:
 	$(call slot_check,$(SLOT_CHECK_FILES),$(SLOT_CHECK_BUILD),design.json)
 
+# RESTART UNIT BENCH
+# The metal sequencer and the restart-flag mutant side by side, through a reset that begins at the edge that ends
+# a CONTINUOUS frame of 16 rows, once for each reset length (record X1). The mutated copy is renamed so that both
+# compile together. A run passes with status 0 and RESTART UNIT PASS as its last verdict.
+RESTART_UNIT_ROOT := $(BUILD)/restart_unit
+RESTART_UNIT_BENCH := tests/restart_unit/restart_unit_tb.sv
+RESTART_UNIT_RESETS := 1 2 4 6
+
+# $(1): the patch, $(2): the working folder, $(3) and $(4): the module names given to the metal and the mutated
+# sequencer
+define restart_unit_sources
+	rm -rf $(2)
+	mkdir -p $(2)/src/rtl
+	cp $(METAL_SOURCES)/rtl/sequencer.sv $(2)/src/rtl/
+	patch -p1 -F 0 -d $(2)/src --no-backup-if-mismatch < $(1)
+	sed 's/^module sequencer /module $(3) /' $(METAL_SOURCES)/rtl/sequencer.sv > $(2)/metal_sequencer.sv
+	sed 's/^module sequencer /module $(4) /' $(2)/src/rtl/sequencer.sv > $(2)/mutant_sequencer.sv
+	grep -q '^module $(3) ' $(2)/metal_sequencer.sv
+	grep -q '^module $(4) ' $(2)/mutant_sequencer.sv
+endef
+
+restart_unit_files = $(1)/metal_sequencer.sv $(1)/mutant_sequencer.sv $(RESTART_UNIT_BENCH)
+
+.PHONY: restart-unit-bench restart-unit-bench-fault
+
+restart-unit-bench: metal-sources
+	$(call restart_unit_sources,tests/cases/restart_mutant.patch,$(RESTART_UNIT_ROOT)/bench,sequencer,sequencer_mutant)
+	$(call restart_unit_runs,$(call restart_unit_files,$(RESTART_UNIT_ROOT)/bench),$(RESTART_UNIT_ROOT)/bench,\
+	  $(RESTART_UNIT_RESETS))
+	@failed=0; \
+	for cycles in $(RESTART_UNIT_RESETS); do \
+	  log=$(RESTART_UNIT_ROOT)/bench/reset_$$cycles.log; \
+	  grep '^reset [0-9]* cycles*:' $$log || echo "reset $$cycles cycles: no result"; \
+	  if [ "$$(cat $(RESTART_UNIT_ROOT)/bench/reset_$$cycles.status)" != 0 ] || \
+	     [ "$$(grep '^RESTART UNIT' $$log | tail -n 1)" != "RESTART UNIT PASS" ]; then \
+	    grep -o 'RESTART UNIT FAIL: .*' $$log || tail -n 5 $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "restart-unit-bench: $$(($(words $(RESTART_UNIT_RESETS)) - failed)) of $(words $(RESTART_UNIT_RESETS)) reset lengths as record X1 gives"; \
+	test $$failed = 0
+
+# The roles swapped, so that the metal sequencer stands where the mutant should. The run must fail, and first at
+# the flag in the reset's first cycle.
+RESTART_UNIT_FAULT_LINE := RESTART UNIT FAIL: cycle 0: restart is 1 in the metal sequencer and 0 in the mutant
+
+restart-unit-bench-fault: metal-sources
+	$(call restart_unit_sources,tests/cases/restart_mutant.patch,$(RESTART_UNIT_ROOT)/fault,sequencer_mutant,sequencer)
+	$(call restart_unit_runs,$(call restart_unit_files,$(RESTART_UNIT_ROOT)/fault),$(RESTART_UNIT_ROOT)/fault,4)
+	@log=$(RESTART_UNIT_ROOT)/fault/reset_4.log; \
+	if [ "$$(cat $(RESTART_UNIT_ROOT)/fault/reset_4.status)" = 0 ] || \
+	   [ "$$(grep '^RESTART UNIT' $$log | tail -n 1)" = "RESTART UNIT PASS" ]; then \
+	  echo "restart-unit-bench-fault: the bench passes with the roles swapped"; exit 1; fi; \
+	first=$$(grep -m 1 -o 'RESTART UNIT FAIL: .*' $$log || true); \
+	echo "$$first"; \
+	if [ "$$first" != "$(RESTART_UNIT_FAULT_LINE)" ]; then \
+	  tail -n 5 $$log; echo "restart-unit-bench-fault: the first failure is not the flag's"; exit 1; fi; \
+	echo "restart-unit-bench-fault: the bench failed with the roles swapped, at the flag"
+
 # CONTINUOUS INTEGRATION
 # Sources, then the flow through placement with its own checks, for the base revision, the fast one, the spare one
 # and the low-power one. Each target fails the run on a miss.
@@ -396,7 +455,7 @@ CI_STEPS := model-test function reset-check slot-check eco-bench eco-bench-base 
             fast-bench fast-mutant-test fast-mutant-faults fast-reset-check fast-slot-check fast-place fast-floorplan-check fast-scan-shift fast-equivalence fast-early \
             spare-place spare-floorplan-check spare-equivalence spare-early metal-bench-locked metal-test metal-test-spare \
             lp-place lp-floorplan-check lp-floorplan-gate-fault lp-equivalence lp-reset-check lp-scan-shift lp-early \
-            restart-mutant-proof restart-mutant-proof-fault
+            restart-mutant-proof restart-mutant-proof-fault restart-unit-bench restart-unit-bench-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

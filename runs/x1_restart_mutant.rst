@@ -29,18 +29,38 @@ for a pulse on ``rst_n`` that no edge sees and six for the specification's
 minimum of four cycles (a simulation of ``reset_sync`` alone). Only the
 test-mode bypass, in shift mode, passes a single edge.
 
-A unit bench of both sequencers side by side, which was not kept, ran a
-CONTINUOUS frame of 16 rows from a zero start and began a reset at the edge
-that ended it:
+The unit bench ``tests/restart_unit/restart_unit_tb.sv`` runs both
+sequencers side by side, the mutated copy renamed ``sequencer_mutant``, and
+``make restart-unit-bench`` runs it once for each length of reset. Each
+sequencer has its own model of the register file's START and
+``APPLY_PENDING`` bits, which the core reset leaves alone, and of the
+streams, which hold every row and send a tile row as soon as it is released.
+From every register at 0 and a reset of six cycles, the bench starts a
+CONTINUOUS frame of 16 rows with one weight set and writes a second set into
+the shadow registers during the frame. The test reset begins at the edge that
+ends the frame, and 64 cycles later the bench writes a third set and START.
+It compares every output in each cycle until both sequencers are idle. Cycle
+0 is the state after the reset's first edge.
 
-=======================  ==============  ===================  ===========================
-Reset at the sequencer   ``restart``     Other outputs        ``weights`` output
-=======================  ==============  ===================  ===========================
-4 cycles                 differs 1       equal                differs until the next
-                         cycle                                START, equal after it
-1 cycle, below minimum   stays set       differ from the      differs
-                                         next edge on
-=======================  ==============  ===================  ===========================
+=======================  ===================  =====================  ===========================
+Reset at the sequencer   ``restart``          Other outputs          ``weights`` output
+=======================  ===================  =====================  ===========================
+1 cycle, below minimum   differs in cycle 0   differ first in        differs in cycles 1 to
+                         alone, still set     cycle 1, at            14,407, until the copy
+                         when the reset ends  ``apply_ack``          takes the START after the
+                                                                     frame it began itself
+2, 4 or 6 cycles         differs in cycle 0   equal                  differs in cycles 1 to 65,
+                         alone, clear when                           equal from the START's copy
+                         the reset ends                              in cycle 66
+=======================  ===================  =====================  ===========================
+
+An earlier bench, which was not kept, gave the same rows for one and four
+cycles, except that it had the flag stay set after a reset of one cycle. The
+flag is still set when that reset ends, and the frame that the copy then
+starts clears it at the next edge. With two cycles or more, the second reset
+edge clears the flag and loads the shadow weights, as the reading above
+says. The bench fails on any other outcome, and also when a sequencer holds
+the other's flag or weights.
 
 With one cycle of reset the copy starts a frame on its own. The locked bench
 passes on the copy, as the sign-off runs show. The four-state reset check
@@ -62,9 +82,9 @@ After its reset the checker leaves ``rst_n`` free, and the witness holds it
 low again for one cycle at a frame end, which the specification does not
 allow and the synchronizer never gives. The sequencer alone has no
 synchronizer. A small model of the flag and the weight copy with
-``reset_sync`` in front, which was not kept, ended undecided in the same
-mode: no relation between the registers was found, since the flag differs
-for a cycle inside every reset that begins at a frame end. The fast
+``reset_sync`` in front, which was not kept either, ended undecided in the
+same mode: no relation between the registers was found, since the flag
+differs for a cycle inside every reset that begins at a frame end. The fast
 revision's reset-mode proofs of the whole block stopped undecided too
 (record *M1*).
 
@@ -111,18 +131,37 @@ the flag alone::
     > set 1 restart
     restart-mutant-proof-fault: the proof failed on the spoiled copy, at restart
 
+``make restart-unit-bench-fault`` runs the bench for a reset of four cycles
+with the roles swapped, the metal sequencer in the copy's place. It passes
+only if the bench fails, and first at the flag::
+
+    RESTART UNIT FAIL: cycle 0: restart is 1 in the metal sequencer and 0 in the mutant
+    restart-unit-bench-fault: the bench failed with the roles swapped, at the flag
+
+``make restart-unit-bench`` also failed on the spoiled copy, at all four
+reset lengths, since the flags differ from the power-on reset on, and with a
+missing bench file.
+
 =================================  ========  ============
 Target                             Result    Time
 =================================  ========  ============
 ``restart-mutant-proof``           passed    4.0 s
 ``restart-mutant-proof-fault``     passed    3.5 s
+``restart-unit-bench``             passed    0.6 s
+``restart-unit-bench-fault``       passed    0.5 s
 =================================  ========  ============
 
 Not covered
 -----------
 
 * The weight table's reset-time load and its later use are argued, not
-  proved.
+  proved. The unit bench shows them for one frame and four reset lengths.
+* The bench drives the sequencer's own reset, without the synchronizer. That
+  a legal reset on ``rst_n`` gives the sequencer at least two reset edges
+  rests on a simulation of ``reset_sync`` alone, and the model with
+  ``reset_sync`` in front ended undecided. Neither was kept, so it is
+  unproved that the block, rather than the sequencer, agrees with the metal
+  revision after every legal reset.
 * The reset listing is the checker's own analysis, without the certificate
   that its equivalence verdicts carry.
 * The sign-off draw still lists the mutant as a survivor. No test was added,
