@@ -1267,7 +1267,57 @@ signoff-lp: $(LP_LAYOUT_OUTPUTS) $(LP_SPEF) metal-bench-locked metal-test metal-
             lp-reset-check lp-equivalence lp-final-floorplan-check lp-final-clock-report lp-clock-gate-fault \
             lp-final-scan-shift lp-picture handoff-lp handoff-check-lp
 	$(call signoff_full,bayadere_lp)
-	$(MAKE) lp-power-table
+	$(MAKE) lp-power-table lp-long-nets lp-signoff-clock-report
+
+# LONG NETS
+# The low-power layout's long signal nets (pins spanning over 700 um) and any pins named in LP_SLEW_PINS, on the
+# flow's extraction and on sign-off's at ss_100C_1v60. It reads the sign-off run's SPEF, so make signoff-lp comes
+# first.
+LP_SIGNOFF_SPEF := $(BUILD)/signoff/bayadere_lp/parasitics/ss_100C_1v60.spef
+LP_SLEW_PINS :=
+
+.PHONY: lp-long-nets
+lp-long-nets: $(addprefix $(LP_BUILD)/,final.def final.v final_max.spef)
+	python3 scripts/long_nets.py --def $(LP_BUILD)/final.def --netlist $(LP_BUILD)/final.v \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(filter %.lef,$(VIEW_FILES))) \
+	  --flow-spef $(LP_BUILD)/final_max.spef --signoff-spef $(LP_SIGNOFF_SPEF) \
+	  --liberty $(CELL_LIBERTY) $(addprefix --macro-liberty ,$(filter %.lib,$(VIEW_FILES))) --sdc $(METAL_SDC_FUNC) \
+	  $(addprefix --pin ,$(LP_SLEW_PINS)) --title 'Long nets of the low-power layout' --out $(LP_BUILD)/long_nets.rst
+
+# CLOCKS ON SIGN-OFF'S PARASITICS
+# Each revision's final clock report with its own settings, on the SPEF of its sign-off run (one file per corner)
+# in place of the flow's. The revision's sign-off run comes first. Sign-off prices wide wires at the default width,
+# so the base and ECO trunks read faster there and the single-width trunks slower.
+signoff_spef_dir = $(BUILD)/signoff/$(1)/parasitics
+
+.PHONY: signoff-clock-report base-signoff-clock-report eco-signoff-clock-report fast-signoff-clock-report \
+        spare-signoff-clock-report metal-signoff-clock-report lp-signoff-clock-report
+signoff-clock-report: base-signoff-clock-report eco-signoff-clock-report fast-signoff-clock-report \
+                      spare-signoff-clock-report metal-signoff-clock-report lp-signoff-clock-report
+
+base-signoff-clock-report: $(FLOW_BUILD)/final.odb
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_signoff,$(FLOW_BUILD),CLOCK_DB=$(FLOW_BUILD)/final.odb \
+	  CLOCK_PARASITICS=extracted CLOCK_SPEF_DIR=$(call signoff_spef_dir,bayadere))
+
+eco-signoff-clock-report: $(ECO_BUILD)/final.odb
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_signoff,$(ECO_BUILD),CLOCK_DB=$(ECO_BUILD)/final.odb \
+	  CLOCK_PARASITICS=extracted CLOCK_SPEF_DIR=$(call signoff_spef_dir,bayadere_eco))
+
+fast-signoff-clock-report: $(FAST_BUILD)/final.odb
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_signoff,$(FAST_BUILD),$(fast_env) \
+	  CLOCK_DB=$(FAST_BUILD)/final.odb CLOCK_PARASITICS=extracted CLOCK_SPEF_DIR=$(call signoff_spef_dir,bayadere_fast))
+
+spare-signoff-clock-report: $(addprefix $(SPARE_BUILD)/,final.odb islands.txt)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_signoff,$(SPARE_BUILD),$(spare_clock_env) \
+	  CLOCK_DB=$(SPARE_BUILD)/final.odb CLOCK_PARASITICS=extracted CLOCK_SPEF_DIR=$(call signoff_spef_dir,bayadere_spare))
+
+metal-signoff-clock-report: $(METAL_BUILD)/final.odb
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_signoff,$(METAL_BUILD),$(spare_scan_env) \
+	  CLOCK_DB=$(METAL_BUILD)/final.odb CLOCK_PARASITICS=extracted CLOCK_SPEF_DIR=$(call signoff_spef_dir,bayadere_metal))
+
+lp-signoff-clock-report: $(addprefix $(LP_BUILD)/,final.odb islands.txt)
+	$(call check_run,scripts/clock_insertion.tcl,clock_insertion_signoff,$(LP_BUILD),$(lp_clock_env) \
+	  CLOCK_DB=$(LP_BUILD)/final.odb CLOCK_PARASITICS=extracted CLOCK_SPEF_DIR=$(call signoff_spef_dir,bayadere_lp))
 
 # The low-power layout at 800 pixels, with its gate copies and gate taps marked. openroad's GUI mode exits with
 # status 0 on a failure, so the picture is judged by its file alone.

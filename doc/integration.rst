@@ -669,6 +669,82 @@ each synchronizer in the functional mode have no timing check, and both
 timings read the same netlist and SPEF, so the extraction itself is not
 compared.
 
+Extraction of wide wires
+------------------------
+
+Every layout is extracted twice with the kit's max, nom and min rules and
+its cut resistances: by the flow on the routed database, which gives the
+hand-off SPEF and the project's own reports, and by sign-off from the
+layout's DEF in OpenROAD. The rules give one width per layer, and
+sign-off's extraction prices every wire at that width, whatever its drawn
+width. The block uses two wider rules:
+
+* ``wide_crossing``, twice the width on met1 to met4, on long signal nets
+  (48 in the low-power revision, one in the fast revision and 11 in the
+  spare and metal revisions) and on the pad net of ``axil_clk`` in the fast
+  and low-power revisions;
+* ``clock_trunk``, twice the width and spacing on met3 and met4, on the
+  trunk and ribs of the base and ECO revisions and on the pads of the
+  low-power revision's tree.
+
+On those wires sign-off reads twice the resistance of the drawn wire and
+about a tenth less capacitance. At the default width the two extractions
+agree within 0.5% on a wire alone. A chip flow that extracts the block's
+DEF with these rules in OpenROAD will see sign-off's figures, not those of
+the hand-off SPEF. Per um at the max rules, for a wire without neighbours
+(record *Extraction of long wires*):
+
+=====  ==========  ======================  ======================
+Layer  Width (um)  Sign-off, ohm / fF      Flow, ohm / fF
+=====  ==========  ======================  ======================
+met1   0.28        1.665 / 0.098           0.833 / 0.108
+met2   0.28        1.665 / 0.091           0.833 / 0.100
+met3   0.60        0.232 / 0.097           0.116 / 0.108
+met4   0.60        0.232 / 0.092           0.116 / 0.101
+=====  ==========  ======================  ======================
+
+At the default widths (0.14 um on met1 and met2, 0.3 um on met3 and met4)
+both read the sign-off column.
+
+* Long signal nets. Over the low-power revision's 48 wide nets sign-off
+  reads 1.03 to 1.91 times the flow's resistance from the driver to the
+  farthest load (median 1.64) and 0.69 to 0.96 times its capacitance
+  (median 0.88), run LP12. ``net26328`` reads 2,570 ohm and 0.221 pF
+  against 1,348 ohm and 0.233 pF, and its far pin ``load_slew26813/A``
+  0.645 ns of slew at ss against 0.475 ns. That pin is one of the three
+  open slew pins. The other two end repeater chains of ``scan_en`` on
+  default-width wire and read 0.574 and 0.482 ns at ss on the flow's SPEF
+  in OpenSTA, against 0.628 and 0.557 ns in sign-off. ``make lp-long-nets``
+  lists these pins and every signal net whose pins span more than 700 um
+  on both SPEFs.
+* Clock trees. Sign-off reads the base and ECO revisions' wide trunk and
+  ribs with 7% less capacitance, so their trees arrive 90 ps sooner at ss.
+  The other revisions route trunk and ribs at the default width, where
+  sign-off reads 8 to 11% more capacitance, and their trees arrive 25 to
+  93 ps later. The fast revision's clk insertion is then 3.525 ns at ss,
+  over the 3.5 ns limit. ``make <revision>-signoff-clock-report`` runs each
+  revision's final clock report on its sign-off run's SPEF.
+
+Insertion / skew in ns at ss_100C_1v60, all 20 SRAM clock pins among the
+sinks, on the flow's SPEF and on sign-off's (runs S8, E10, W5, A9, MC6 and
+LP12, estimates at the SRAM pins):
+
+==========  ===============  =================  ===============  ==================
+Revision    clk, flow        clk, sign-off      axil_clk, flow   axil_clk, sign-off
+==========  ===============  =================  ===============  ==================
+Base        3.411 / 0.452    3.321 / 0.445      3.078 / 0.025    3.094 / 0.020
+ECO         3.412 / 0.452    3.322 / 0.445      3.078 / 0.025    3.094 / 0.020
+Fast        3.454 / 0.334    3.525 / 0.372      3.102 / 0.036    3.069 / 0.035
+Spare       3.346 / 0.396    3.439 / 0.462      3.173 / 0.029    3.174 / 0.029
+Metal       3.356 / 0.394    3.445 / 0.462      3.176 / 0.030    3.177 / 0.029
+Low-power   3.417 / 0.465    3.442 / 0.457      3.062 / 0.024    3.038 / 0.033
+==========  ===============  =================  ===============  ==================
+
+At tt_025C_1v80 and ff_n40C_1v95 the two extractions differ by at most
+72 ps in insertion and 38 ps in skew, and every figure is within its
+limit. The block's timing models and the insertion delays in their
+constraints come from the flow's SPEF.
+
 Power
 -----
 
@@ -790,6 +866,12 @@ Nothing is open in ``tb/pending``. These weaknesses are known:
   (records *A1 to A6*). Its utilization is 47.0%, over the 45 to 46% that
   the plan expected and under the ceiling of 50%. Six of its islands stand
   by the median registers for the first planned change.
+* The fast revision's clk insertion is 3.525 ns at ss on sign-off's
+  extraction, over the 3.5 ns limit, and 3.454 ns on the flow's (run W5,
+  ``make fast-signoff-clock-report`` fails). Sign-off reads its
+  single-width ribs with 9% more capacitance. Sign-off records the mean
+  arrival (3.155 ns) and holds no limit on the latest one, so run W5
+  passed, and the layout is not rebuilt.
 * The fast revision's trunk and ribs route at single width. Their RMS
   current leaves 12% of the technology LEF's limit at ff in the 0.14 um met2
   pin access of the worst rib (the specification, *Current in the trunk and
@@ -828,8 +910,9 @@ Nothing is open in ``tb/pending``. These weaknesses are known:
   fast-slot-check``, in CI and in ``make signoff``) and not in the sign-off
   command's bench, gate simulation or mutants.
 * The base and ECO revisions' clock insertion margin is 0.09 ns on the
-  flow's own extraction, which reads clock wires up to 11% higher than
-  sign-off's. The capture registers of their prior banks 0 and 1 and current
+  flow's own extraction and 0.18 ns on sign-off's, which reads their wide
+  trunk and ribs with a tenth less capacitance (section *Extraction of wide
+  wires*). The capture registers of their prior banks 0 and 1 and current
   banks lie 770 to 1,200 um from the read pins (run S3). The fast revision
   holds them beside the pins.
 * The reset release paths that end at the synchronizers' test-mode bypass

@@ -20,6 +20,7 @@ foreach name {FLOW_BUILD SDC_FUNC VIEWS PLATFORM_DIR PDK_ROOT} {
 }
 set database [setting CLOCK_DB $::env(FLOW_BUILD)/5_cts.odb]
 set parasitics [setting CLOCK_PARASITICS estimated]
+set spef_dir [setting CLOCK_SPEF_DIR ""]
 set insertion_limit [setting INSERTION_LIMIT 3.5]
 set skew_limit [setting SKEW_LIMIT 0.6]
 set balance_limit [setting BALANCE_LIMIT 0.6]
@@ -47,6 +48,9 @@ switch $parasitics {
     fail "CLOCK_PARASITICS is $parasitics, expected estimated or extracted"
   }
 }
+if {$spef_dir ne "" && $parasitics ne "extracted"} {
+  fail "CLOCK_SPEF_DIR is set, so CLOCK_PARASITICS must be extracted, not $parasitics"
+}
 foreach name [concat $corners $limit_corners] {
   if {![dict exists $corner_rules $name]} {
     fail "no corner $name, expected one of [dict keys $corner_rules]"
@@ -57,10 +61,16 @@ foreach name $limit_corners {
     fail "insertion and skew are to be held at $name, which is not timed"
   }
 }
+# The flow's files lie beside the database, one per rule set. CLOCK_SPEF_DIR names a folder of other files
+# instead, one per corner (<corner>.spef), such as a sign-off run's parasitics.
 if {$parasitics eq "extracted"} {
   set spef_files [dict create]
   foreach name $corners {
-    set spef_file [file rootname $database]_[dict get $corner_rules $name].spef
+    if {$spef_dir ne ""} {
+      set spef_file $spef_dir/$name.spef
+    } else {
+      set spef_file [file rootname $database]_[dict get $corner_rules $name].spef
+    }
     if {![file exists $spef_file] || [file size $spef_file] == 0} {
       fail "no parasitics $spef_file for $name"
     }
@@ -79,11 +89,12 @@ if {[llength $corners] > 1 && ![info exists ::env(CLOCK_CORNER)]} {
       lappend failed $name
     }
   }
+  set spef_note [expr {$spef_dir eq "" ? "" : " from $spef_dir"}]
   if {[llength $failed] > 0} {
-    puts stderr "clock_insertion: FAIL at [join $failed {, }]"
+    puts stderr "clock_insertion: FAIL at [join $failed {, }]$spef_note"
     exit 1
   }
-  puts "clock_insertion: PASS on $parasitics parasitics at [join $corners {, }]"
+  puts "clock_insertion: PASS on $parasitics parasitics$spef_note at [join $corners {, }]"
   exit 0
 }
 set corner [setting CLOCK_CORNER [lindex $corners 0]]
@@ -606,11 +617,12 @@ if {$corner in $limit_corners} {
 if {$gate_check} {
   append checked ", gate load <= $gate_load_limit pF, gate slew <= $gate_slew_limit ns"
 }
+set spef_note [expr {$spef_dir eq "" ? "" : " on [dict get $spef_files $corner]"}]
 if {[llength $failures] > 0} {
   foreach failure $failures {
-    puts stderr "clock_insertion: FAIL: $corner, $failure"
+    puts stderr "clock_insertion: FAIL: $corner$spef_note, $failure"
   }
   exit 1
 }
-puts "clock_insertion: PASS at $corner ($checked)"
+puts "clock_insertion: PASS at $corner$spef_note ($checked)"
 exit 0
