@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Power tables of two sign-off power runs: by unit and cell class, and by gated register group."""
+"""Power tables of two sign-off power runs: by unit and cell class, the top-level cells by purpose, and by gated
+register group."""
 import argparse
 import collections
 import json
 import re
 import sys
 
-CLOCK_CELL = re.compile(r"__(clkbuf|clkinv|clkdlybuf|sdlclkp|dlclkp)_")
-FLOP_CELL = re.compile(r"__(sdf|df|edf|sedf)")
-MACRO_CELL = re.compile(r"sky130_sram_")
-CLOCK_NAME = re.compile(r"^(clock_|clkbuf_)")
+from flat_netlist import FLOP_CELL, MACRO_CELL, REPEATER_CELL, Netlist, NetlistError
+
 CLASSES = ("clock", "sequential", "combinational", "leakage")
+CLOCK_PORTS = ("clk", "axil_clk")
+CLASS_TOLERANCE = 0.005
 
 
 def fail(message):
@@ -39,23 +40,24 @@ def read_instances(path):
     return rows
 
 
-# A clock cell is one of the tree's buffers, inverters and gates, by master, or a cell named by the tree stage.
-# Register-driving rebuffers of the data paths that happen to use clock masters count as combinational.
-def cell_class(name, cell):
+# Classes as sign-off counts them: a cell whose output carries a clock is a clock cell, whatever its master or
+# name. The slew repairs of the tree and route stages put signal buffers (wire*) on gate tap nets, which names and
+# masters alone would miss.
+def cell_class(name, cell, clocks):
     if MACRO_CELL.search(cell):
         return "macro"
     if FLOP_CELL.search(cell):
         return "sequential"
-    if CLOCK_CELL.search(cell) and (CLOCK_NAME.match(name) or "sdlclkp" in cell or "dlclkp" in cell):
+    if name in clocks:
         return "clock"
     return "combinational"
 
 
-def unit_of(name):
+def unit_of(name, kind):
+    if kind == "clock":
+        return "clock tree"
     if "." in name:
         return name.split(".", 1)[0]
-    if CLOCK_NAME.match(name):
-        return "clock tree"
     return "top level"
 
 
@@ -67,12 +69,12 @@ def register_group(name):
     return re.sub(r"\$.*", "", re.sub(r"\[.*", "", name))
 
 
-def unit_table(rows):
+def unit_table(rows, clocks):
     table = collections.defaultdict(lambda: dict.fromkeys(CLASSES + ("macro",), 0.0))
     for name, cell, internal, switching, leakage, total in rows:
-        kind = cell_class(name, cell)
-        entry = table[unit_of(name)]
-        entry[kind] += total - leakage
+        kind = cell_class(name, cell, clocks)
+        entry = table[unit_of(name, kind)]
+        entry[kind] += total
         entry["leakage"] += leakage
     return table
 
@@ -91,24 +93,147 @@ def read_activity(path):
 
 
 def read_gates(netlist):
-    """Each gate instance with the registers on its GCLK net, from a flat netlist."""
-    text = open(netlist).read()
-    cells = re.findall(r"\n\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S)
-    if not cells:
-        fail(f"{netlist}: no cells read")
     gate_of_net = {}
-    for cell, name, pins in cells:
+    for name, (cell, pins) in netlist.cells.items():
         if "sdlclkp" in cell:
-            connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", pins))
-            gate_of_net[connections["GCLK"].strip()] = name.lstrip("\\")
+            gate_of_net[pins["GCLK"][0]] = name
     registers = collections.defaultdict(list)
-    for cell, name, pins in cells:
-        if FLOP_CELL.search(cell):
-            connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", pins))
-            net = connections.get("CLK", "").strip()
-            if net in gate_of_net:
-                registers[gate_of_net[net]].append(name.lstrip("\\"))
+    for name, (cell, pins) in netlist.cells.items():
+        if FLOP_CELL.search(cell) and pins.get("CLK", [None])[0] in gate_of_net:
+            registers[gate_of_net[pins["CLK"][0]]].append(name)
     return registers
+
+
+# TOP-LEVEL CELLS
+# Each top-level cell falls under exactly one rule, by the name that the flow step gave it and, for tie cells, by
+# master. The repair steps' plain repeaters are split further by the units at the ends of their buffer chains.
+REPAIR_REPEATER = "repeaters"
+OFF_NETLIST = "tap and filler cells"
+OFF_NETLIST_NAME = r"(TAP_TAPCELL_ROW|FILLER)_[\d_]+"
+PURPOSES = (
+    (REPAIR_REPEATER, r"(rebuffer|load_slew|max_cap)\d+", r"."),
+    ("hold buffers", r"hold\d+", r"."),
+    ("input port buffers", r"input\d+|\w+_port_buffer\d*", r"."),
+    ("output port buffers", r"output\d+|scan_out_buffer_\d+", r"."),
+    ("bank input buffers", r"macro_input_buffer\d*", r"."),
+    ("700 um wire cuts after the tree's repair", r"max_length\d+", r"."),
+    ("long-wire repeaters of the route stage", r"wire\d+", r"."),
+    ("crossing repeaters of the ECO stage", r"crossing_repeater_\d+", r"."),
+    ("antenna buffers and loads", r"ant(buf|load)\d+", r"."),
+    ("antenna diodes", r"ANTENNA_\d+", r"__diode_"),
+    ("tie cells", r".*", r"__conb_"),
+    ("logic remapped by timing repair", r"remap\d+", r"."),
+    ("top-level logic from synthesis", r"_\d+_", r"^(?!.*__conb_)"),
+    ("spare cells", r"spare_\d+_\d+", r"^(?!.*__conb_)"),
+    (OFF_NETLIST, OFF_NETLIST_NAME, r"."),
+)
+# Repeater rows under this power in both layouts are pooled
+ROW_LIMIT = 0.1
+
+
+def purpose_of(name, cell):
+    found = [label for label, name_rule, cell_rule in PURPOSES
+             if re.fullmatch(name_rule, name) and re.search(cell_rule, cell)]
+    if len(found) != 1:
+        fail(f"top-level cell {name} ({cell}) falls under {len(found)} naming rules: {', '.join(found) or 'none'}")
+    return found[0]
+
+
+class ChainEnds:
+    def __init__(self, netlist, clocks):
+        self.netlist = netlist
+        self.clocks = clocks
+        self.homes = {}
+
+    def through(self, name):
+        cell = self.netlist.cells[name][0]
+        return ("." not in name and name not in self.clocks and REPEATER_CELL.search(cell) is not None
+                and len(self.netlist.inputs(name)) == 1 and len(self.netlist.outputs(name)) == 1)
+
+    def unit_at(self, end):
+        kind, name = end
+        if kind == "port":
+            return "ports"
+        if kind == "open" or not self.netlist.outputs(name):
+            return None
+        if "." in name:
+            return name.split(".", 1)[0]
+        if name.startswith("clock_gate_copy_"):
+            return "clock gates"
+        if name.startswith("spare_"):
+            return "spare cells"
+        return self.home(name)
+
+    # Top-level logic belongs to the unit whose nets it touches, or else to the one unit that it drives or that
+    # drives it
+    def home(self, name):
+        if name not in self.homes:
+            netlist = self.netlist
+            touched = [net for nets in netlist.cells[name][1].values() for net in nets]
+            driven = [end for net in netlist.outputs(name) for kind, end in netlist.sinks(net, self.through)
+                      if kind == "cell"]
+            driving = [end for kind, end in (netlist.source(net, self.through) for net in netlist.inputs(name))
+                       if kind == "cell"]
+            self.homes[name] = "top-level logic"
+            for names in (touched, driven, driving):
+                units = {item.split(".", 1)[0] for item in names if "." in item}
+                if len(units) == 1:
+                    self.homes[name] = units.pop()
+                    break
+        return self.homes[name]
+
+    def row(self, name):
+        netlist = self.netlist
+        source = self.unit_at(netlist.source(netlist.inputs(name)[0], self.through))
+        if source is None:
+            raise NetlistError(f"{netlist.path}: the buffer chain through {name} has no driver")
+        loads = collections.Counter(self.unit_at(end) for net in netlist.outputs(name)
+                                    for end in netlist.sinks(net, self.through))
+        loads.pop(None, None)
+        others = collections.Counter({unit: count for unit, count in loads.items() if unit != source})
+        if source == "ports" or "ports" in loads:
+            return "repeaters on port nets"
+        if not others:
+            return f"repeaters inside {source}"
+        if source == "u_word_rotator":
+            return "the word rotator's fan-out"
+        return f"repeaters from {source} to {others.most_common(1)[0][0]}"
+
+
+def top_level_split(rows, netlist, clocks):
+    try:
+        ends = ChainEnds(netlist, clocks)
+        split = collections.defaultdict(lambda: [0, 0.0])
+        for name, cell, internal, switching, leakage, total in rows:
+            kind = cell_class(name, cell, clocks)
+            if unit_of(name, kind) != "top level" or kind != "combinational":
+                continue
+            purpose = purpose_of(name, cell)
+            if (name in netlist.cells) == (purpose == OFF_NETLIST):
+                fail(f"{name} ({purpose}) is {'missing from' if purpose != OFF_NETLIST else 'in'} the netlist")
+            if purpose == REPAIR_REPEATER:
+                purpose = ends.row(name)
+            split[purpose][0] += 1
+            split[purpose][1] += total
+    except NetlistError as error:
+        fail(str(error))
+    return split
+
+
+def pool_rows(splits):
+    pooled = [collections.defaultdict(lambda: [0, 0.0]) for _ in splits]
+    for label in set().union(*splits):
+        small = all(split.get(label, [0, 0.0])[1] < ROW_LIMIT for split in splits)
+        target = label
+        if small and label.startswith("repeaters inside "):
+            target = "repeaters inside other units"
+        elif small and label.startswith("repeaters from "):
+            target = "repeaters between other units"
+        for split, pool in zip(splits, pooled):
+            if label in split:
+                pool[target][0] += split[label][0]
+                pool[target][1] += split[label][1]
+    return pooled
 
 
 def main():
@@ -128,10 +253,20 @@ def main():
     before = read_instances(args.before)
     after = read_instances(args.after)
     reports = [json.load(open(path))["figures"] for path in (args.before_report, args.after_report)]
+    try:
+        netlists = [Netlist(args.before_netlist), Netlist(args.netlist)]
+        clocks = [netlist.clock_cells(CLOCK_PORTS) for netlist in netlists]
+    except NetlistError as error:
+        fail(str(error))
+    for rows, netlist in zip((before, after), netlists):
+        placed = {name for name, cell, *_ in rows if not re.fullmatch(OFF_NETLIST_NAME, name)}
+        if placed != set(netlist.cells):
+            fail(f"{netlist.path} and the instance list differ in {len(placed ^ set(netlist.cells))} cells, "
+                 f"such as {sorted(placed ^ set(netlist.cells))[0]}")
     lines = []
 
     # UNITS AND CLASSES
-    tables = [unit_table(before), unit_table(after)]
+    tables = [unit_table(before, clocks[0]), unit_table(after, clocks[1])]
     units = sorted(set(tables[0]) | set(tables[1]),
                    key=lambda unit: -sum(v for k, v in tables[0].get(unit, {}).items() if k != "macro"))
     lines.append("Power by unit and class (mW)")
@@ -156,23 +291,66 @@ def main():
     for kind in CLASSES:
         lines.append(f"{kind:22s} {sums[0][kind]:10.3f} {sums[1][kind]:10.3f} "
                      f"{reports[0][figure_names[kind]]:16.3f} {reports[1][figure_names[kind]]:16.3f}")
-    for index in range(2):
-        own = sum(sums[index][kind] for kind in CLASSES)
-        signoff = reports[index]["power_mw"] - reports[index]["macro_power_mw"]
-        if abs(own - signoff) > 0.05 * signoff:
-            fail(f"the instances' standard-cell power {own:.3f} mW differs from sign-off's {signoff:.3f} mW by over 5%")
-    lines.append(f"{'standard cells':22s} {sum(sums[0][k] for k in CLASSES):10.3f} {sum(sums[1][k] for k in CLASSES):10.3f} "
-                 f"{reports[0]['power_mw'] - reports[0]['macro_power_mw']:16.3f} "
-                 f"{reports[1]['power_mw'] - reports[1]['macro_power_mw']:16.3f}")
+    cells_power = [sum(sums[index][kind] for kind in CLASSES[:3]) for index in range(2)]
+    signoff_cells = [report["power_mw"] - report["macro_power_mw"] for report in reports]
+    lines.append(f"{'standard cells':22s} {cells_power[0]:10.3f} {cells_power[1]:10.3f} "
+                 f"{signoff_cells[0]:16.3f} {signoff_cells[1]:16.3f}")
+    lines.append("")
+    lines.append("Each class holds its cells' leakage, as sign-off's classes do. The leakage row adds the macros' and")
+    lines.append("is no part of the standard cells.")
+    lines.append("")
+    for index, name in enumerate((before_name, after_name)):
+        for kind in CLASSES[:3]:
+            difference = sums[index][kind] - reports[index][figure_names[kind]]
+            if abs(difference) > CLASS_TOLERANCE:
+                fail(f"{name}: {kind} power {sums[index][kind]:.3f} mW against sign-off's "
+                     f"{reports[index][figure_names[kind]]:.3f} mW ({difference:+.3f})")
+        if abs(cells_power[index] - signoff_cells[index]) > CLASS_TOLERANCE:
+            fail(f"{name}: standard cells {cells_power[index]:.3f} mW against sign-off's {signoff_cells[index]:.3f} mW")
+
+    # TOP-LEVEL SPLIT
+    layouts = ((before_name, before, clocks[0]), (after_name, after, clocks[1]))
+    splits = pool_rows([top_level_split(rows, netlist, clock_set)
+                        for (name, rows, clock_set), netlist in zip(layouts, netlists)])
+    for index, (name, rows, clock_set) in enumerate(layouts):
+        counted_cells = sum(count for count, power in splits[index].values())
+        counted_power = sum(power for count, power in splits[index].values())
+        row_cells = sum(1 for cell_name, cell, *_ in rows
+                        if cell_class(cell_name, cell, clock_set) == "combinational" and "." not in cell_name)
+        row_power = tables[index]["top level"]["combinational"]
+        if counted_cells != row_cells or abs(counted_power - row_power) > 1e-6:
+            fail(f"{name}: the purposes hold {counted_cells} cells and {counted_power:.6f} mW, the top-level row "
+                 f"{row_cells} cells and {row_power:.6f} mW")
+    lines.append("Top-level combinational cells by purpose (count, mW)")
+    lines.append("")
+    lines.append(f"{'purpose':52s} {before_name:>7s} {before_name:>8s} {after_name:>7s} {after_name:>8s}")
+    pooled = ("repeaters inside other units", "repeaters between other units")
+    named = {label for label, *_ in PURPOSES}
+    labels = sorted(set(splits[0]) | set(splits[1]),
+                    key=lambda label: (label in named, label in pooled,
+                                       -max(split.get(label, [0, 0.0])[1] for split in splits)))
+    for label in labels:
+        (count_before, power_before), (count_after, power_after) = (split.get(label, [0, 0.0]) for split in splits)
+        lines.append(f"{label:52s} {count_before:7d} {power_before:8.3f} {count_after:7d} {power_after:8.3f}")
+    lines.append(f"{'top level':52s} {sum(v[0] for v in splits[0].values()):7d} "
+                 f"{tables[0]['top level']['combinational']:8.3f} {sum(v[0] for v in splits[1].values()):7d} "
+                 f"{tables[1]['top level']['combinational']:8.3f}")
+    lines.append("")
+    for name, rows, clock_set in layouts:
+        flops = [(cell_name, total) for cell_name, cell, *_, total in rows
+                 if FLOP_CELL.search(cell) and "." not in cell_name]
+        spares = sum(1 for cell_name, total in flops if cell_name.startswith("spare_"))
+        lines.append(f"The {name} top-level row's sequential column holds {len(flops)} flops ({spares} spares), "
+                     f"{sum(total for cell_name, total in flops):.3f} mW.")
     lines.append("")
 
     # TREE CELLS
     lines.append("Clock cells by kind (count, mW)")
     lines.append("")
-    for label, rows in ((before_name, before), (after_name, after)):
+    for label, rows, clock_set in ((before_name, before, clocks[0]), (after_name, after, clocks[1])):
         kinds = collections.defaultdict(lambda: [0, 0.0])
         for name, cell, internal, switching, leakage, total in rows:
-            if cell_class(name, cell) != "clock":
+            if cell_class(name, cell, clock_set) != "clock":
                 continue
             kind = re.sub(r"[_\d]+$", "", re.sub(r"\d+", "#", name)) + " " + cell.split("__")[1]
             kinds[kind][0] += 1
@@ -186,10 +364,10 @@ def main():
 
     # GATED GROUPS
     activity = read_activity(args.activity)
-    gates = read_gates(args.netlist)
+    gates = read_gates(netlists[1])
     flop_before = {register_key(name): total for name, cell, *_, total in before if FLOP_CELL.search(cell)}
     flop_after = {register_key(name): total for name, cell, *_, total in after if FLOP_CELL.search(cell)}
-    gated_before = {register_key(register) for registers in read_gates(args.before_netlist).values()
+    gated_before = {register_key(register) for registers in read_gates(netlists[0]).values()
                     for register in registers}
     gate_power = {name: total for name, cell, *_, total in after if "sdlclkp" in cell}
     groups = collections.defaultdict(lambda: {"flops": 0, "gates": set(), "on": [], "before": 0.0, "after": 0.0,
