@@ -35,11 +35,13 @@ endef
 # functional and shift constraints
 define revision_layout_run
 	mkdir -p $(3)/logs
-	FLOW_BUILD=$(3) BASE_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(4) SDC_FUNC=$(5) SDC_SHIFT=$(6) \
+	FLOW_BUILD=$(3) BASE_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(4) SDC_FUNC=$(5) SDC_SHIFT=$(6) ROUTER_HOOK=$(ROUTER_HOOK) \
 	  laypnr -no_init -no_splash -exit $(1) 2>&1 | tee $(3)/logs/$(2).log
 endef
 
-# LAYOUT
+# Commands of the router's own that layout scripts call by name
+ROUTER_HOOK := tools/router_hook.tcl
+
 # $(1): a script run from the repository root, $(2): its log
 define layout_run
 	mkdir -p $(FLOW_BUILD)/logs
