@@ -1136,8 +1136,8 @@ $(eval $(call lp_layout_stage,lp-pdn,flow/pdn.tcl,$(LP_BUILD)/2_pdn.odb,$(LP_BUI
 $(eval $(call lp_layout_stage,lp-scan,flow/lp/scan_replace.tcl,$(LP_BUILD)/3_scan.odb,$(LP_BUILD)/2_pdn.odb flow/fast/scan_replace.tcl flow/scan_replace.tcl flow/fast/bands.tcl))
 $(eval $(call lp_layout_stage,lp-place,flow/spare/place.tcl,$(addprefix $(LP_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt islands.txt),$(LP_BUILD)/3_scan.odb flow/fast/place.tcl flow/place.tcl flow/spare/islands.tcl scripts/spare_islands.py))
 $(eval $(call lp_layout_stage,lp-cts,flow/lp/cts.tcl,$(addprefix $(LP_BUILD)/,5_cts.odb 5_cts.def),$(LP_BUILD)/4_place.odb))
-$(eval $(call lp_layout_stage,lp-route,flow/lp/route.tcl,$(LP_BUILD)/6_route.odb,$(LP_BUILD)/5_cts.odb))
-$(eval $(call lp_layout_stage,lp-eco,flow/fast/eco.tcl,$(LP_BUILD)/7_eco.odb,$(LP_BUILD)/6_route.odb flow/eco.tcl))
+$(eval $(call lp_layout_stage,lp-route,flow/lp/route.tcl,$(LP_BUILD)/6_route.odb,$(LP_BUILD)/5_cts.odb flow/lp/routing.tcl $(ROUTER_HOOK)))
+$(eval $(call lp_layout_stage,lp-eco,flow/lp/eco.tcl,$(LP_BUILD)/7_eco.odb,$(LP_BUILD)/6_route.odb flow/lp/routing.tcl $(ROUTER_HOOK)))
 $(eval $(call lp_layout_stage,lp-finish,flow/finish.tcl,$(addprefix $(LP_BUILD)/,final.odb final.def final.v final.gds final.png),$(LP_BUILD)/7_eco.odb scripts/stream_gds.py))
 $(eval $(call lp_layout_stage,lp-extract,flow/extract.tcl,$(LP_SPEF),$(LP_BUILD)/final.odb $(EXTRACTION_RULES)))
 

@@ -731,39 +731,54 @@ set ::clock_tree_built 1
 load_modes
 estimate_parasitics -placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# BANK INPUTS
+# Repair can join the data inputs of two banks on one net, which the placement stage had split, and the finish
+# stage's diodes then left a bank pin over the antenna rule after three rounds (run LP9). Each such pin gets its own
+# buffer at the pin. Split after repair, these buffers took setup to +0.03 ns (run LP11), so the split comes first
+# and repair times it, and a second pass takes the nets that repair joins again.
+proc split_bank_inputs {label} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set macro_inputs {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        lappend macro_inputs $iterm
+      }
+    }
+    if {[llength [lsort -unique [lmap iterm $macro_inputs {[$iterm getInst] getName}]]] < 2} {
+      continue
+    }
+    foreach iterm $macro_inputs {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [um $x] [um $y]] -buffer_name macro_input_buffer -net_name macro_input_net
+      incr buffered
+    }
+  }
+  puts "cts: $buffered bank input pins on nets of several banks got a buffer $label"
+}
+split_bank_inputs "before repair"
+
+# REPAIR
+# Setup is repaired to a margin that covers the loss seen from this stage to global routing (0.9 ns in run LP11).
+set setup_margin 1.0
 set hold_margin 0.1
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Long single wires from repair's repeaters read up to twice their estimated slew on sign-off's extraction (0.588 ns
 # against 0.29 ns at the far end of a 0.27 pF scan enable wire, run LP6), so no wire runs over 700 um.
 repair_design_with_free_controls -max_wire_length 700
-
-# Repair can join the data inputs of two banks on one net again, which the placement stage had split, and the
-# finish stage's diodes then left a bank pin over the antenna rule after three rounds (run LP9). Each such pin
-# gets its own buffer beside it once more.
-set buffered 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set macro_inputs {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
-      lappend macro_inputs $iterm
-    }
-  }
-  if {[llength [lsort -unique [lmap iterm $macro_inputs {[$iterm getInst] getName}]]] < 2} {
-    continue
-  }
-  foreach iterm $macro_inputs {
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-      -location [list [um $x] [um $y]] -buffer_name macro_input_buffer -net_name macro_input_net
-    incr buffered
-  }
+split_bank_inputs "after repair"
+if {[sta::worst_slack -corner slow -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
-puts "cts: $buffered bank input pins on nets of several banks got a buffer after repair"
 
 # Setup repair also moves cells off sagging supply rails, tree cells among
 # them, so these go back to where the padding left them.
@@ -789,12 +804,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# TRUNK AND RIB LAYERS
+# WIRE RULES
 # As in the spare revision, the trunk and ribs go without the wide rule, which would take them down to met1 and
-# met2 beside the north bank row.
-foreach net_name $trunk_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL"} {
+# met2 beside the north bank row. The pad nets took the rule from the rib nets that they were put on, and lose it
+# too, since sign-off's extraction gives a wire of a wide rule the default width's resistance.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -19,6 +19,17 @@ proc report_slacks {label} {
 }
 file delete $build_dir/route.rpt
 
+# LONG NETS
+# A signal net whose pins lie over 400 um apart is kept to met3 and met4, and repair's repeaters on it take the same
+# range. On met1 such a net has 1.67 ohm/um of wire, and 800 um of it (a span of 400 um with a detour round a bank)
+# adds about 0.2 ns of slew at its far end at ss, where met3 and met4 add about 0.02 ns. The long nets were routed
+# wide on met1 and met2 instead, from run LP7 to LP11, and sign-off's extraction read them twice as resistive as the
+# flow did, since it gives a wire of a wide rule the default width's resistance.
+source [file join [file dirname [info script]] routing.tcl]
+source $::env(ROUTER_HOOK)
+keep_to_layers $long_nets met3 met4
+puts "route: [llength $long_nets] signal nets over $long_net_span um kept to met3 and met4, $crossing_long_nets across banks left free"
+
 # GLOBAL ROUTE
 # No capacity is held back. The bands beside the current banks need every
 # horizontal track at their inner ends, and a reserve of 10% on met1 alone
@@ -31,12 +42,16 @@ estimate_parasitics -global_routing
 report_slacks "global route"
 
 # REPAIR ON GLOBAL ROUTES
+# Slew repair's buffers took setup from 1.0 ns to 0.005 ns on the prior
+# banks' ordered reads (run LP13), so setup is repaired after it to a margin,
+# which hold repair keeps too.
+set setup_margin 0.6
 global_route -start_incremental
 repair_design_with_free_controls -slew_margin 20
-if {[sta::worst_slack -corner slow -max] < 0} {
-  repair_timing -setup
+if {[sta::worst_slack -corner slow -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_file
@@ -45,22 +60,25 @@ report_slacks "repaired"
 
 # ANTENNAS
 # The margin keeps wires that the detailed router lengthens within the rule.
-repair_antennas $diode_cell -ratio_margin 30
+repair_antennas_on_all_nets $diode_cell diodes
 check_antennas -report_file $build_dir/6_route_antenna_global.rpt
 
 # DETAILED ROUTE
 # Each reroute can break the antenna rule on nets that it lengthens, so the
-# route ends only once check_antennas finds nothing, repairing in between.
+# route ends only once check_antennas finds nothing, with bridges and diodes
+# by turns in between and diodes alone from the fourth round. Bridges left
+# eight nets of 341 after three rounds (run LP13).
 proc route_in_detail {} {
   global build_dir diode_cell
   detailed_route -output_drc $build_dir/6_route_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
   for {set round 1} {[check_antennas -report_file $build_dir/6_route_antenna.rpt] > 0} {incr round} {
-    if {$round > 3} {
-      puts stderr "route: antenna violations remain after three repairs, see $build_dir/6_route_antenna.rpt"
+    if {$round > 6} {
+      puts stderr "route: antenna violations remain after six repairs, see $build_dir/6_route_antenna.rpt"
+      save_stage 6_route_failed
       exit 1
     }
-    repair_antennas $diode_cell -ratio_margin 30
+    repair_antennas_on_all_nets $diode_cell [expr {$round in {1 3} ? "bridges" : "diodes"}]
     detailed_route -output_drc $build_dir/6_route_drc.rpt \
       -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
   }
@@ -88,87 +106,48 @@ report_slacks "routed"
 
 # REPAIR ON EXTRACTED WIRES
 # Long nets through the gaps between banks read slower extracted than on
-# global routes. Those that come within a fifth of the slew limit, the spread
-# seen against sign-off's extraction, are repaired here, and only
-# the wires of the nets that changed are routed again.
-proc repair_extracted {} {
+# global routes. Pins that come within a fifth of the slew limit are repaired
+# here, and only the wires of the nets that changed are routed again. Each
+# round's diodes and reroutes can slow other nets, so the rounds go on until
+# no pin is over the target, three at most. On routed wires repair stacks
+# buffers ahead of a long wire that it cannot cut, which put 30 buffers on
+# one SRAM read path (-3.5 ns, runs LP14 and LP15). Nets with over 1 mm of
+# wire are therefore kept from this repair and go to the ECO stage, which
+# puts repeaters at the mouths of the gap or row end that they pass. A round
+# that fails to halve the count ends the rounds. Three rounds of slew repair
+# alone took setup from +1.2 ns to -1.3 ns (run LP13), so each round repairs
+# setup to the margin.
+set slew_target 0.4
+set previous_slow ""
+for {set round 1} {$round <= 3} {incr round} {
+  set slow [llength [slow_pins $slew_target]]
+  puts "route: round $round, $slow pins over $slew_target ns with the test controls free"
+  if {$slow == 0 || ($previous_slow ne "" && $slow > $previous_slow / 2)} {
+    break
+  }
+  set previous_slow $slow
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL" &&
+        [[$net getWire] getLength] > 1000 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
   global_route -start_incremental
   repair_design_with_free_controls -slew_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if {[sta::worst_slack -corner slow -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
   route_in_detail
   read_extraction
 }
-repair_extracted
-
-# WIDE CROSSINGS
-# The nets that stay slow after that cross the bank rows and have detoured
-# round a full gap on thin wires, where no buffer can stand. They are routed
-# again at twice the width. Nets are chosen against a slew target below the
-# constraints' 0.5 ns, since sign-off's extraction reads up to a fifth slower.
-# A long signal net also goes wide from a lower target. Two such nets of 0.27 pF read 0.29 ns here and 0.59 to
-# 0.63 ns on sign-off's extraction (runs LP6 and LP7). Widened ribs of the tree loaded their inverters to 0.71 ns
-# (run LP8), so clock nets and, to keep the banks' antenna margin, nets into the banks go wide only from the common
-# target.
-set slew_target 0.4
-set long_slew_target 0.25
-set long_net_span 700.0
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 0.0
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs [um $x]
-      lappend ys [um $y]
-    }
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-proc slow_nets {} {
-  global slew_target long_net_span
-  set block [ord::get_db_block]
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set nets {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin slew]} {
-      # A violator can be a port, whose net the router widens like any other.
-      set objects [get_pins -quiet $pin]
-      if {[llength $objects] == 0} {
-        set objects [get_ports $pin]
-      }
-      set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
-      if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL" &&
-          ($slew > $slew_target || ([$net getSigType] ne "CLOCK" && [net_span $net] > $long_net_span))} {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-set_max_transition $long_slew_target [current_design]
-set wide_nets [slow_nets]
-set_max_transition 0.5 [current_design]
-puts "route: [llength $wide_nets] nets routed again at twice the width"
-create_ndr -name wide_crossing -width {met1 *2 met2 *2 met3 *2 met4 *2}
-global_route -start_incremental
-foreach net $wide_nets {
-  assign_ndr -ndr wide_crossing -net [$net getName]
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-route_in_detail
-read_extraction
-
-# The wider wires load their drivers more, so slew is repaired once more.
-repair_extracted
 
 save_stage 6_route
 report_slacks "repaired"
