@@ -686,3 +686,48 @@ area without fill.
      - 0
      - 0.476
      - LS1 to LP11: the low-power revision's synthesis and layouts
+   * - LP13
+     - low-power ECO stage: long nets on met3 and met4, slew repair stacks buffers, stopped
+     - -3.35
+     - n/a
+     - 0.088
+     - 0
+     - 0
+     - n/a
+     - LP13 to LP17: closing the low-power revision
+   * - LP14
+     - low-power ECO stage: nets across banks free, 36 pins over 0.4 ns, stopped
+     - -4.39
+     - n/a
+     - 0.093
+     - 0
+     - 0
+     - n/a
+     - LP13 to LP17: closing the low-power revision
+   * - LP15
+     - low-power ECO stage: row ends as gaps, 2 pins over 0.4 ns, stopped
+     - -3.19
+     - n/a
+     - 0.093
+     - 0
+     - 0
+     - n/a
+     - LP13 to LP17: closing the low-power revision
+   * - LP16
+     - low-power layout, long wires to the ECO stage's repeaters: sign-off electrical and slack pass, goal open (56.80 mW), own clock report 3.516 ns
+     - 0.730
+     - 0
+     - 0.087
+     - 0
+     - 0
+     - 0.482
+     - LP13 to LP17: closing the low-power revision
+   * - LP17
+     - LP16 with gate taps sized up: own clock report 3.508 ns, not kept
+     - 0.67
+     - n/a
+     - 0.094
+     - 0
+     - 0
+     - n/a
+     - LP13 to LP17: closing the low-power revision
