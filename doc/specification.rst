@@ -1508,7 +1508,7 @@ layout, byte for byte, and the same figures.
      - Combinational, lp
    * - clock tree
      - 25.705
-     - 19.206
+     - 19.634
      - 0.000
      - 0.000
      - 0.000
@@ -1526,7 +1526,7 @@ layout, byte for byte, and the same figures.
      - 0.346
      - 0.351
      - 12.780
-     - 13.114
+     - 12.685
    * - ``u_prior_strip``
      - 0.000
      - 0.000
@@ -1613,13 +1613,13 @@ layout, byte for byte, and the same figures.
      - Low-power (LP11)
    * - clock
      - 25.705
-     - 19.206
+     - 19.634
    * - sequential
      - 24.556
      - 17.274
    * - combinational
      - 19.718
-     - 19.580
+     - 19.152
    * - leakage
      - 0.112
      - 0.112
@@ -2077,9 +2077,257 @@ are ``clkbuf_4``. The table counts the clock cells of both revisions.
      - 5
      - 0.074
    * - lp
+     - wire# buf_6 and buf_4, between gate taps and gate copies
+     - 14
+     - 0.428
+   * - lp
      - all clock cells
-     - 1758
-     - 19.206
+     - 1772
+     - 19.634
+
+Top-level cells
+~~~~~~~~~~~~~~~
+
+The top-level row of the unit table holds the cells that the layout steps
+add outside the units. It takes 12.780 mW of combinational power in the
+metal revision and 12.685 mW in the low-power revision, where the row held
+13.114 mW until the 14 buffers on gate tap nets moved to the clock class
+(below). The repair steps' repeaters (``rebuffer*``, ``load_slew*`` and
+``max_cap*``) take most of it, 13579 cells and 12.43 mW in the metal
+revision and 13406 cells and 12.21 mW in the low-power one. Each of them
+is traced through the top-level buffers and inverters of its chain to the
+real driver and loads. It counts as inside a unit when every end lies in that unit, and
+otherwise under the driving unit and the unit that holds most of its loads.
+The word rotator's window registers feed the SAD array's rows and the warp,
+and those chains are given as the rotator's fan-out. Repeater rows under
+0.1 mW in both revisions are pooled. All other cells are sorted by the name
+that their flow step gives them. The figures are those of runs MC6 and LP12
+of the release 1.3 build, whose layouts are those of runs MC5 and LP11, and
+the table is written by ``make lp-power-table``. The row's sequential
+column holds the 108 spare flops (0.346 and 0.351 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top-level cells
+     - Count, metal
+     - mW, metal
+     - Count, lp
+     - mW, lp
+   * - the word rotator's fan-out
+     - 671
+     - 2.389
+     - 651
+     - 2.192
+   * - repeaters inside ``u_sad_array``
+     - 996
+     - 2.076
+     - 1088
+     - 2.217
+   * - repeaters from ``u_prior_strip`` to ``u_word_rotator``
+     - 796
+     - 2.184
+     - 747
+     - 2.170
+   * - repeaters inside ``u_cur_strip``
+     - 1150
+     - 1.478
+     - 1225
+     - 1.572
+   * - repeaters from ``u_cur_strip`` to ``u_sad_array``
+     - 390
+     - 1.345
+     - 384
+     - 1.248
+   * - repeaters from ``u_sad_array`` to ``u_min_tracker``
+     - 282
+     - 0.947
+     - 275
+     - 0.945
+   * - repeaters inside ``u_prior_strip``
+     - 2542
+     - 0.526
+     - 2417
+     - 0.517
+   * - repeaters from ``u_sequencer`` to ``u_prior_strip``
+     - 147
+     - 0.322
+     - 132
+     - 0.319
+   * - repeaters inside ``u_warp_blend``
+     - 1135
+     - 0.186
+     - 1191
+     - 0.142
+   * - repeaters on port nets
+     - 1700
+     - 0.175
+     - 1938
+     - 0.132
+   * - repeaters inside ``u_min_tracker``
+     - 498
+     - 0.168
+     - 510
+     - 0.137
+   * - repeaters inside ``u_word_rotator``
+     - 237
+     - 0.111
+     - 254
+     - 0.101
+   * - repeaters from ``u_sad_array`` to ``u_warp_blend``
+     - 37
+     - 0.093
+     - 42
+     - 0.104
+   * - repeaters between other units
+     - 1307
+     - 0.360
+     - 1308
+     - 0.340
+   * - repeaters inside other units
+     - 1691
+     - 0.069
+     - 1244
+     - 0.071
+   * - logic remapped by timing repair
+     - 972
+     - 0.202
+     - 1099
+     - 0.253
+   * - hold buffers
+     - 353
+     - 0.044
+     - 1211
+     - 0.106
+   * - top-level logic from synthesis
+     - 53
+     - 0.065
+     - 17
+     - 0.021
+   * - 700 um wire cuts after the tree's repair
+     - 0
+     - 0.000
+     - 127
+     - 0.033
+   * - output port buffers
+     - 88
+     - 0.015
+     - 98
+     - 0.025
+   * - long-wire repeaters of the route stage
+     - 17
+     - 0.003
+     - 35
+     - 0.016
+   * - antenna buffers and loads
+     - 38
+     - 0.012
+     - 63
+     - 0.004
+   * - bank input buffers
+     - 45
+     - 0.004
+     - 159
+     - 0.010
+   * - input port buffers
+     - 164
+     - 0.004
+     - 188
+     - 0.008
+   * - crossing repeaters of the ECO stage
+     - 6
+     - 0.002
+     - 8
+     - 0.002
+   * - spare cells
+     - 1100
+     - 0.000
+     - 1080
+     - 0.000
+   * - antenna diodes
+     - 37
+     - 0.000
+     - 70
+     - 0.000
+   * - tie cells
+     - 57
+     - 0.000
+     - 56
+     - 0.000
+   * - tap and filler cells
+     - 97431
+     - 0.000
+     - 97251
+     - 0.000
+   * - top level
+     - 113940
+     - 12.780
+     - 114868
+     - 12.685
+
+Six groups of chains take 10.3 mW of the low-power row: the rotator's
+fan-out (2.19 mW), the chains inside the SAD array (2.22 mW), from the prior
+strip's bank registers to the rotator (2.17 mW), inside the current strip
+(1.57 mW), from the current strip's kernel data to the SAD array (1.25 mW)
+and from the SAD array to the minimum tracker (0.95 mW). The two revisions
+differ little here. Of the repeaters' power, 82% is the switching of the
+nets that they drive (wires and load pins), which any driver of those nets
+would spend. The low-power layout has 1211 hold buffers against 353,
+127 wire cuts at 700 um and 159 bank input buffers against 45, which add
+0.10 mW in all.
+
+Clock class
+~~~~~~~~~~~
+
+Sign-off counts every cell whose output carries a clock as a clock cell.
+The project's tables once took the clock cells by master and name, and so
+counted 14 signal buffers on gate tap nets as combinational: ``wire*``
+cells (12 ``buf_6`` and 2 ``buf_4``) between a gate tap and the CLK pins of
+its gate copies, two from the tree stage's repair and twelve from the route
+stage's slew repair. They take 0.428 mW, which is the 0.43 mW by which the
+classes differed. The tables now trace the clock through the netlist from
+``clk`` and ``axil_clk``, through every combinational cell and each gate's
+CLK to GCLK, and count a cell as clock when it drives a clock net. This
+gives exactly sign-off's 1772 and 1085 clock cells. The low-power revision
+then reads 19.634 mW of clock and 19.152 mW of combinational power, as
+sign-off does. The clock tree row and the clock cells table gain the 14
+buffers (12 ``wire# buf_6``, 0.375 mW, and 2 ``wire# buf_4``, 0.054 mW).
+Every class includes its cells' leakage, as sign-off's classes do, so the
+standard cells add up to 56.060 mW and no longer take in the 0.112 mW of
+macro leakage. ``make lp-power-table`` fails when a class of either
+revision differs from sign-off's by more than 0.005 mW. The budget's figures
+were sign-off's and stand.
+
+Levers after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levers tried in the layouts that closed slew and setup (record *LP13 to
+LP17*), each with its budget and the saving measured in run LP16 against
+run LP11. The repeaters' pools above are the largest, and 82% of their
+power is the switching of the nets that they drive, which only shorter
+wires would cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Budget (mW)
+     - Measured (mW)
+   * - Half the ECO stage's hold margin (0.05 ns), fewer hold buffers
+     - 0.075
+     - 0.073 (1,211 to 557 buffers)
+   * - Repeaters and gates sized down where setup slack exceeds 0.6 ns
+     - 0.5 (2.8% of combinational power in a trial on LP11's routed layout)
+     - about 0 (196 cells, held by the 0.4 ns slew target)
+   * - Long nets off met1 and met2, no wide rules, repeaters at gaps
+     - none (a slew and setup repair)
+     - -0.57 of combinational power, with 987 antenna diodes
+   * - Gate copies of up to 16 registers with sharper leaves (LP4's)
+     - 1.0
+     - not run
+
+Logic power in run LP16 is 56.80 mW (clock 19.78, sequential 17.31,
+combinational 19.72), 0.74 mW over run LP11, so the goal stays open.
 
 Budget
 ~~~~~~
