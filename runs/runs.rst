@@ -731,3 +731,66 @@ area without fill.
      - 0
      - n/a
      - LP13 to LP17: closing the low-power revision
+   * - S9
+     - release 1.3.1 build of 8100ae8, base revision: SIGNOFF PASS (28 passed), DEF equal to S8
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.457
+     - Release 1.3.1
+   * - E11
+     - same build, ECO revision: SIGNOFF PASS (29 passed), DEF equal to E10
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.459
+     - Release 1.3.1
+   * - W6
+     - same build, fast revision: SIGNOFF PASS (28 passed), DEF equal to W5
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.521
+     - Release 1.3.1
+   * - A10
+     - same build, spare revision: SIGNOFF PASS (28 passed), DEF equal to A9
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.3.1
+   * - MC7
+     - same build, metal revision: SIGNOFF PASS (29 passed), DEF equal to MC6
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.3.1
+   * - LP18
+     - same build, low-power revision: SIGNOFF OPEN (27 passed; goals open, 56.80 mW), DEF equal to LP16, recorded; own clock report 3.516 ns, 3.578 ns on sign-off's SPEF
+     - 0.730
+     - 0
+     - 0.087
+     - 0
+     - 0
+     - 0.482
+     - Release 1.3.1
+   * - V10
+     - release run of the low-power revision on LP18 after the record: SIGNOFF FAIL (28 passed; goals fail)
+     - 0.730
+     - 0
+     - 0.087
+     - 0
+     - 0
+     - 0.482
+     - Release 1.3.1
