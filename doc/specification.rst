@@ -2371,17 +2371,14 @@ sinks per zone), and the sign-off run.
 Result
 ~~~~~~
 
-In run LP11 the standard cells take 56.06 mW, 13.92 mW below the metal
-revision and 0.06 mW over the goal, so the goal stays open. The tree holds
-its targets with the gates: clk insertion 3.417 ns and skew 0.465 ns at ss
-(1.903 / 0.263 ns at tt, 1.271 / 0.191 ns at ff) on extracted wires, macro
-clock pins and spare flops included, and axil_clk 3.062 / 0.024 ns. The
-worst gate load is 0.037 pF with 0.200 ns of slew at ss. Utilization is
-46.4% of the free area. Setup slack is +0.030 ns at ss, where the bank
-input buffers that the tree stage puts back after its repair took most of
-the margin, and hold +0.131 ns. Three pins at the far ends of long
-repeater wires read 0.56 to 0.64 ns of slew on sign-off's extraction
-against the 0.5 ns limit, where the flow's own extraction reads 0.38 to
-0.48 ns, and stay open too. The project's classes count 0.43 mW of cells as
-combinational that sign-off counts as clock. The macro power, 77.0 mW, is an
-estimate on the SRAMs' typical views.
+In run LP11 the standard cells took 56.06 mW, 13.92 mW below the metal
+revision and 0.06 mW over the goal, with three slew pins over the limit and
++0.030 ns of setup slack. Release 1.3.1 closes the slew pins and setup (run
+LP18, byte-equal to LP16): no net has a wide rule, long nets keep off met1
+and met2, and the ECO stage cuts long wires at the gaps and row ends they
+pass. Setup slack is +0.730 ns at ss and hold +0.087 ns at ff. The standard
+cells take 56.80 mW, so the goal stays open. The tree holds skew (0.494 ns
+at ss on sign-off's extraction, macro clock pins and spare flops included)
+and misses insertion at ss: 3.578 ns there and 3.516 ns on the flow's own.
+axil_clk reads 3.022 / 0.025 ns. Utilization is 46.9% of the free area.
+The macro power, 77.0 mW, is an estimate on the SRAMs' typical views.

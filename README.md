@@ -16,67 +16,77 @@ CTRL bit 4 (`MOTION_OFF`) to its layout with spares and new metal alone. The
 low-power revision lays the metal revision's function out afresh with 268
 register-level clock gates and a tree built for them.
 
-![The low-power revision's SRAMs and its 657 gate copies and gate taps](doc/images/lp_gates.png)
+![The low-power revision's SRAMs, its 657 gate copies (yellow) and its 66 gate taps (cyan)](doc/images/lp_gates.png)
 
 ## Targets and results
 
 Limits are the specification's. Figures are the release 1.2 build's for the
-first five revisions and the release 1.3 build's for the low-power one, from
+first five revisions and the release 1.3.1 build's for the low-power one, from
 the sign-off command or, where marked *own*, from the project's scripts. The
 SRAMs have typical views only, so slacks at macro pins, power and IR drop are
 estimates.
 
-| Target | Limit | Base (S7) | ECO (E9) | Fast (W4) | Spare (A8) | Metal (MC5) | Low-power (LP12) |
+| Target | Limit | Base (S7) | ECO (E9) | Fast (W4) | Spare (A8) | Metal (MC5) | Low-power (LP18) |
 |---|---|---|---|---|---|---|---|
 | Clock period, clk / axil_clk | 12.0 / 24.0 ns; fast grade 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns |
-| Setup slack, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns | +1.076 ns | +1.075 ns | +0.030 ns |
-| Hold slack, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns | +0.093 / +0.388 ns | +0.093 / +0.388 ns | +0.131 / +0.465 ns |
-| Setup / hold slack, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns | +14.609 / +0.093 ns | +14.610 / +0.093 ns | +13.264 / +0.143 ns |
-| Insertion delay, clk / axil_clk, ss, extracted, macro clock pins included (own) | <= 3.5 ns | 3.411 / 3.078 ns | 3.412 / 3.078 ns | 3.454 / 3.102 ns | 3.346 / 3.173 ns | 3.356 / 3.176 ns | 3.417 / 3.062 ns |
-| Skew, clk / axil_clk, as above (own) | <= 0.6 ns | 0.452 / 0.025 ns | 0.452 / 0.025 ns | 0.334 / 0.036 ns | 0.396 / 0.029 ns | 0.394 / 0.030 ns | 0.465 / 0.024 ns |
-| Utilization of the free area (own) | 45%; at most 50% for the fast and spare revisions | 44.6% | 44.7% | 49.0% | 47.0% | unchanged | 46.4% |
-| Static IR drop per rail | <= 2% | 0.42% (7.6 mV) | 0.42% (7.5 mV) | 0.51% (9.1 mV) | 0.41% (7.3 mV) | 0.41% (7.3 mV) | 0.36% (6.5 mV) |
-| Power, sustained workload | none | 143.9 mW | 143.9 mW | 181.5 mW | 147.0 mW | 147.0 mW | 133.1 mW |
-| Cells, synthesized / placed | synthesized <= 74,000 | 26,360 / 40,916 | 26,585 / 41,023 | 30,393 / 46,231 | 26,585 / 43,022 | 26,464 / 43,022 | 24,824 / 42,988 |
+| Setup slack, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns | +1.076 ns | +1.075 ns | +0.730 ns |
+| Hold slack, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns | +0.093 / +0.388 ns | +0.093 / +0.388 ns | +0.087 / +0.463 ns |
+| Setup / hold slack, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns | +14.609 / +0.093 ns | +14.610 / +0.093 ns | +13.890 / +0.087 ns |
+| Insertion delay, clk / axil_clk, ss, extracted, macro clock pins included (own) | <= 3.5 ns | 3.411 / 3.078 ns | 3.412 / 3.078 ns | 3.454 / 3.102 ns | 3.346 / 3.173 ns | 3.356 / 3.176 ns | 3.578 (fails) / 3.022 ns on sign-off's SPEF; 3.516 / 3.008 ns on the flow's |
+| Skew, clk / axil_clk, as above (own) | <= 0.6 ns | 0.452 / 0.025 ns | 0.452 / 0.025 ns | 0.334 / 0.036 ns | 0.396 / 0.029 ns | 0.394 / 0.030 ns | 0.494 / 0.025 ns on sign-off's SPEF |
+| Utilization of the free area (own) | 45%; at most 50% for the fast and spare revisions | 44.6% | 44.7% | 49.0% | 47.0% | unchanged | 46.9% |
+| Static IR drop per rail | <= 2% | 0.42% (7.6 mV) | 0.42% (7.5 mV) | 0.51% (9.1 mV) | 0.41% (7.3 mV) | 0.41% (7.3 mV) | 0.36% (6.6 mV) |
+| Power, sustained workload | none | 143.9 mW | 143.9 mW | 181.5 mW | 147.0 mW | 147.0 mW | 133.8 mW |
+| Cells, synthesized / placed | synthesized <= 74,000 | 26,360 / 40,916 | 26,585 / 41,023 | 30,393 / 46,231 | 26,585 / 43,022 | 26,464 / 43,022 | 24,824 / 43,250 |
 | Die, 2,207.08 x 1,577.60 um | <= 3,482,000 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 |
 | Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles |
-| Standard-cell power, sustained workload (`logic_power_mw`) | <= 56.0 mW for the low-power revision | | | | 70.0 mW | 70.0 mW | 56.06 mW (open) |
+| Standard-cell power, sustained workload (`logic_power_mw`) | <= 56.0 mW for the low-power revision | | | | 70.0 mW | 70.0 mW | 56.80 mW (open) |
 | Clock gates, gated flops (own) | | 2 unit gates | 2 | 2 | 2 | 2 | 268 gates in 657 copies, 2,246 flops |
 | ECO cells added / moved | <= 150 / 300 | | 137 / 36 | | | | |
-| Spares, share of placed cells (own) | about 2 to 3% | | | | 1,265 (2.94%) in 55 islands | 39 used, 1,226 left | 1,242 (2.89%) in 54 islands |
+| Spares, share of placed cells (own) | about 2 to 3% | | | | 1,265 (2.94%) in 55 islands | 39 used, 1,226 left | 1,242 (2.87%) in 54 islands |
 | Farthest control / other register from an island (own) | 100 / 150 um | | | | 96.0 / 147.7 um | | 97.9 / 147.0 um |
 | Slew of the metal change's nets, extracted (own) | 0.4 ns target, 0.5 ns limit | | | | | 0.471 ns, 14 pins over 0.4 ns | |
 
 ## Status
 
-Release 1.3 adds the low-power revision, which is not signed off. `make
-signoff RECORD=1` in a clean clone of commit 57205e6 gave SIGNOFF PASS for
-the base (S8), ECO (E10), fast (W5), spare (A9) and metal (MC6) revisions,
-whose final DEFs are byte-equal to release 1.2's, and SIGNOFF OPEN for the
-low-power revision (LP12, 26 items passed): its power goal (56.06 mW against
-56.0 mW) and three slew pins at ss are open in `tb/pending`. LP12's layout
-is byte-equal to run LP11's, whose figures the documents give, and its
-figures are kept in `runs/signoff.csv`. The release run of the low-power
-revision (V9, `--release`, after the record) ends in SIGNOFF FAIL on the
-same two items, since a release run admits no open item. Release 1.2 stands for the
-other five revisions: the release runs V7 (spare) and V8 (metal) passed with
-nothing open, and V2 to V4 cover the base, ECO and fast layouts. Each
-revision is one sign-off level, so flat timing across a hierarchy does not
-apply. The records *Release 1.2 with its records* and *LS1 to LP11* give
-every verdict.
+Release 1.3.1 lays the low-power revision out again and is not signed off
+for it. `make -k signoff RECORD=1` in a clean clone of commit 8100ae8 gave
+SIGNOFF PASS for the base (S9), ECO (E11), fast (W6), spare (A10) and metal
+(MC7) revisions, whose final DEFs are byte-equal to release 1.2's, and
+SIGNOFF OPEN for the low-power revision (LP18, 27 passed): every item passes
+but its power goal, 56.80 mW against 56.0 mW, which stays open in
+`tb/pending`. Its slew pins and setup slack (+0.730 ns) are closed. The
+project's own clock report fails on it at ss, where the latest clk pin
+comes at 3.516 ns on the flow's extraction and 3.578 ns on sign-off's
+against 3.5 ns, so `make signoff-lp` stops there and its
+sign-off run was started by hand (record *Release 1.3.1*). LP18's layout is
+byte-equal to run LP16's. The release run of the low-power revision (V10,
+`--release`, after the record) ends in SIGNOFF FAIL on the goal, since a
+release run admits no open item. Release 1.2 stands for the other five
+revisions (runs V2 to V4, V7 and V8). Each revision is one sign-off level,
+so flat timing across a hierarchy does not apply. The records *Release 1.2
+with its records*, *LP13 to LP17* and *Release 1.3.1* give every verdict.
 
 ## Open items and known weaknesses
 
 The integration notes give each in full (*Open items and known weaknesses*).
 
 * The low-power revision is not signed off. Its standard cells take
-  56.06 mW against the goal of 56.0 mW, and three pins at the far ends of
-  long repeater wires read 0.56 to 0.64 ns of slew at ss against 0.5 ns.
-  Both are rows of `tb/pending`, every other sign-off item passes, and its
-  setup slack is +0.030 ns (record *LS1 to LP11*).
-* The project's power tables count 0.43 mW of the low-power revision's
-  cells as combinational that sign-off counts as clock.
-
+  56.80 mW against the goal of 56.0 mW (`tb/pending`), 0.74 mW more than
+  release 1.3's layout: the long nets kept off met1 and met2, their antenna
+  diodes and the ECO stage's repeaters, which closed the slew pins and
+  setup, cost 0.57 mW of combinational power (record *LP13 to LP17*).
+* Its latest clk pin comes at 3.578 ns at ss against 3.5 ns on the
+  project's clock report on sign-off's SPEF, and 3.516 ns on the flow's
+  (3.417 ns in release 1.3), so `make lp-final-clock-report` and `make
+  lp-signoff-clock-report` fail. The trunk and ribs share met3 and met4 with
+  the long nets and arrive 83 ps later. Skew (0.494 ns) and the tt and ff
+  figures pass.
+* Sign-off's extraction prices a wire of a wide rule at the default width
+  (record *Extraction of long wires*). On sign-off's SPEF the fast
+  revision's clk insertion is 3.525 ns at ss, over the 3.5 ns limit, so
+  `make fast-signoff-clock-report` fails; the layout is not rebuilt. The
+  base and ECO revisions' wide trunks read 90 ps faster there.
 * The metal change misses its own 0.4 ns slew target on 14 pins, all under
   the 0.5 ns limit, so `make metal-slew-target` fails (record *MC1 to MC3*).
 * The metal revision's two new registers are renamed spare flops, the frozen
@@ -84,7 +94,7 @@ The integration notes give each in full (*Open items and known weaknesses*).
 * The spare revision takes the fast revision's stages up to placement, with
   single-width trunk and ribs and 47.0% utilization (records *A1 to A6*).
 * The fast revision's single-width trunk and ribs leave 12% of the current
-  limit and 46 ps of insertion margin (run L12). Its `ord_rdata` register is
+  limit and 46 ps of insertion margin on the flow's extraction (run L12). Its `ord_rdata` register is
   left to the placer (record *L1 to L14*), and 49.0% utilization leaves
   little room for a change.
 * The fast RTL's equality with the ECO RTL rests on the locked bench, not on
@@ -94,7 +104,7 @@ The integration notes give each in full (*Open items and known weaknesses*).
 * The strip slot checker runs in its own builds, outside the sign-off bench,
   gate simulation and mutants.
 * The base and ECO revisions keep 0.09 ns of insertion margin on the flow's
-  extraction (run S3).
+  extraction and 0.18 ns on sign-off's (run S3).
 * Reset release paths that end at the synchronizers' test-mode bypass are not
   timed in the functional models, and the IR drop assumes ideal supplies.
 * The ECO's flops all join chain 2 (957 shift cycles instead of 941), and its
@@ -135,7 +145,8 @@ low-power revision it runs synthesis with clock gating, the flow through
 placement with the floorplan check and its gate faults, the proof of the
 placed netlist against the metal RTL, the reset check on that netlist, scan
 shift with the gates open and the early sign-off (the metal bench covers its
-RTL), and it runs the restart-flag mutant's proof and its fault case. CI
+RTL), and it runs the restart-flag mutant's proof, its unit bench and their
+fault cases. CI
 leaves out the trees, routing, the ECO and metal stages, the hand-off views,
 the clock report with the gates and every whole sign-off run, which `make
 signoff` runs.
@@ -152,8 +163,11 @@ are in `doc/images`. `make metal-slew-target` checks the metal change's
 0.4 ns slew target, and `make handoff` writes the views of the first five
 revisions to `build/handoff` (`make handoff-lp` those of the low-power one).
 `make signoff-lp` ends with `make lp-power-table`, the power of the metal
-and low-power revisions by unit, class and gated group from their sign-off
-runs, and draws the gates (`make lp-picture`). Each stage saves a database under `build/` and
+and low-power revisions by unit, class, gated group and top-level purpose
+from their sign-off runs, `make lp-long-nets`, the long nets on both
+extractions, and `make lp-signoff-clock-report`, and draws the gates (`make
+lp-picture`). `make signoff-clock-report` runs each revision's clock report
+on its sign-off run's SPEF. Each stage saves a database under `build/` and
 reruns only when the content of its inputs changes.
 
 ## Tools
