@@ -416,13 +416,92 @@ foreach net [$block getNets] {
   }
 }
 
+# GATE TAPS
+# The gate copies near each plain tap are fed by gate taps of up to gate_tap_copies copies, which hang on the ribs
+# like plain taps. A gate tap drives no tree, and it is padded like any tap, by the mean arrival at its gated
+# registers. Gate taps that shared their plain tap's input loaded its rib stage unseen by the rib tree (run LP19).
+# Gate taps of eight copies on clkbuf_8 took 1.9 mW in 91 cells (run LP8), so each drives up to 12 copies, about
+# 0.1 pF. On clkbuf_4, routed gate tap nets reached 0.5 ns of slew in the channels, and clkbuf_8 put in by the ECO
+# stage took their registers 0.15 ns ahead of the padding, to 0.618 ns of skew (run LP22), so they are clkbuf_8.
+set gate_tap_cell sky130_fd_sc_hd__clkbuf_8
+set gate_tap_copies 12
+set plain_taps {}
+dict for {index tap_entry} $taps {
+  lassign $tap_entry tap input
+  if {$input eq "A"} {
+    lappend plain_taps $tap
+  }
+}
+set copies_by_tap [dict create]
+foreach entry $leaf_copies {
+  lassign $entry copy x y
+  set best ""
+  set best_length ""
+  foreach tap $plain_taps {
+    lassign [centre_of $tap] tap_x tap_y
+    if {[zone_of $tap_y] ne [zone_of $y]} {
+      continue
+    }
+    set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $length < $best_length} {
+      set best $tap
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    error "no plain tap in the zone of [$copy getName]"
+  }
+  dict lappend copies_by_tap [$best getName] [$copy getName]
+}
+
+set gate_taps 0
+set gate_tap_nets {}
+set farthest_tap 0.0
+dict for {tap_name copy_names} $copies_by_tap {
+  set copies [lmap name $copy_names {$block findInst $name}]
+  set points [lsort -real -index 0 [lmap copy $copies {concat [centre_of $copy] [list $copy]}]]
+  set chunks [expr {int(ceil([llength $points] / double($gate_tap_copies)))}]
+  set size [expr {int(ceil([llength $points] / double($chunks)))}]
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set chunk [lrange $points $first [expr {$first + $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $chunk {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    lassign [placeable_near [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]] x y
+    set gate_tap [new_cell $gate_tap_cell "clock_gate_tap_$gate_taps" $x $y]
+    dict lappend feeds [nearest_trunk $x $y] [list [$gate_tap findITerm A] $x $y]
+    set gate_tap_net [odb::dbNet_create $block "clock_gate_tap_net_$gate_taps"]
+    [$gate_tap findITerm X] connect $gate_tap_net
+    $gate_tap_net setSigType CLOCK
+    lappend gate_tap_nets [$gate_tap_net getName]
+    set pins {}
+    foreach point $chunk {
+      set copy [lindex $point 2]
+      [$copy findITerm CLK] connect $gate_tap_net
+      foreach iterm [sink_pins [[$copy findITerm GCLK] getNet]] {
+        lappend pins [pin_name $iterm]
+      }
+      set farthest_tap [expr {max($farthest_tap, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    dict set taps "gate_$gate_taps" [list $gate_tap A $pins]
+    incr gate_taps
+  }
+}
+
 # RIBS
-# Taps hang on ribs from their trunk stage. At the trunk, a small tree of
-# rib stages with a fanout of at most branch_fanout keeps the load on the
-# trunk light. A tap further than one trunk step away gets rib stages along
-# its way, one trunk step apart.
-set branch_fanout 5
+# Taps hang on ribs from their trunk stage. Rib stages stand one trunk step
+# apart along each tap's route, and taps whose routes run together share
+# them: a route takes an existing stage when its point one step further lies
+# within rib_share of it. Separate ribs for each tap ran up to 29 wires side
+# by side along the middle band and put the farthest taps behind two branch
+# stages at the trunk (run LP16).
+set branch_fanout 10
+set rib_share 100.0
 set rib_count 0
+set node_count 0
 
 proc new_rib {x y input_net} {
   global rib_count
@@ -431,59 +510,310 @@ proc new_rib {x y input_net} {
   return $net
 }
 
-proc connect_tap {net point entry} {
-  global trunk_step
-  lassign $entry length iterm x y
-  set path [route_path {*}$point $x $y]
-  set repeats [expr {int(floor($length / $trunk_step))}]
-  for {set repeat 1} {$repeat <= $repeats} {incr repeat} {
-    set net [new_rib {*}[placeable_along $path [expr {$length * $repeat / ($repeats + 1)}]] $net]
-  }
-  $iterm connect $net
+proc new_node {point} {
+  global node_count node_point node_children node_taps
+  incr node_count
+  set node_point($node_count) $point
+  set node_children($node_count) {}
+  set node_taps($node_count) {}
+  return $node_count
 }
 
-# The wire that a stage drives up to the next stages or taps
-proc first_wire {entries} {
-  global trunk_step
-  set total 0.0
-  foreach entry $entries {
-    set length [lindex $entry 0]
-    set total [expr {$total + $length / (floor($length / $trunk_step) + 1)}]
-  }
-  return $total
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
-# No stage drives more than 2.5 trunk steps of wire in all, since three long
-# branches on one stage broke the slew limit on extracted wires.
-set stage_wire [expr {2.5 * $trunk_step}]
-proc spread_taps {net point entries} {
-  global branch_fanout stage_wire
-  if {[llength $entries] == 1 ||
-      ([llength $entries] <= $branch_fanout && [first_wire $entries] <= $stage_wire)} {
-    foreach entry $entries {
-      connect_tap $net $point $entry
+# The ways from a point to a tap: one within a zone, one by each crossing
+# between zones
+proc route_paths {x1 y1 x2 y2} {
+  global crossings
+  if {[zone_of $y1] eq [zone_of $y2]} {
+    return [list [route_path $x1 $y1 $x2 $y2]]
+  }
+  return [lmap crossing $crossings {
+    list [list $x1 $y1] [list $crossing $y1] [list $crossing $y2] [list $x2 $y2]
+  }]
+}
+
+# The stage that a route takes after a node, if one stands there
+proc next_node {node target} {
+  global node_point node_children rib_share
+  foreach child $node_children($node) {
+    if {[distance $node_point($child) $target] <= $rib_share} {
+      return $child
     }
+  }
+  return ""
+}
+
+# Taps in the trunk stage's zone are placed first, far ones first, so that
+# they lay the shared stages. A tap across a crossing then takes the way that
+# shares most stages among those up to a tenth longer than its shortest.
+set route_slack 1.1
+proc rib_tree {point entries} {
+  global trunk_step route_slack node_children node_taps
+  set root [new_node $point]
+  set ordered [lsort -real -decreasing -index 0 [lmap entry $entries {
+    list [path_length [route_path {*}$point {*}[lrange $entry 1 2]]] $entry
+  }]]
+  set local {}
+  set across {}
+  foreach pair $ordered {
+    if {[zone_of [lindex $pair 1 2]] eq [zone_of [lindex $point 1]]} {
+      lappend local $pair
+    } else {
+      lappend across $pair
+    }
+  }
+  foreach pair [concat $local $across] {
+    lassign $pair shortest entry
+    lassign $entry iterm x y
+    set best ""
+    foreach path [route_paths {*}$point $x $y] {
+      set length [path_length $path]
+      if {$length > $route_slack * $shortest} {
+        continue
+      }
+      set stages [expr {int(ceil($length / $trunk_step)) - 1}]
+      set shared 0
+      set node $root
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set node [next_node $node [point_at $path [expr {$stage * $trunk_step}]]]
+        if {$node eq ""} {
+          break
+        }
+        incr shared
+      }
+      if {$best eq "" || $shared > $best_shared || ($shared == $best_shared && $length < $best_length)} {
+        set best $path
+        set best_shared $shared
+        set best_length $length
+      }
+    }
+    set stages [expr {int(ceil($best_length / $trunk_step)) - 1}]
+    set node $root
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set target [point_at $best [expr {$stage * $trunk_step}]]
+      set next [next_node $node $target]
+      if {$next eq ""} {
+        set next [new_node $target]
+        lappend node_children($node) $next
+      }
+      set node $next
+    }
+    lappend node_taps($node) $entry
+  }
+  return $root
+}
+
+# What a stage drives: its next stages and its taps, each with its place
+proc node_items {node} {
+  global node_point node_children node_taps
+  set items {}
+  foreach child $node_children($node) {
+    lappend items [list [node_depth $child] stage $child {*}$node_point($child)]
+  }
+  foreach entry $node_taps($node) {
+    lassign $entry iterm x y
+    lappend items [list 0 tap $iterm $x $y]
+  }
+  return $items
+}
+
+# The stages from a node's input to its farthest tap, as the items would be
+# distributed
+proc node_depth {node} {
+  global node_point node_depths stage_wire branch_fanout
+  if {![info exists node_depths($node)]} {
+    set node_depths($node) [expr {[distribute "" $node_point($node) [node_items $node] $stage_wire $branch_fanout] + 1}]
+  }
+  return $node_depths($node)
+}
+
+# A stage's input loads its driver like 100 um of wire, a tap's like 15 um
+proc item_wire {point item} {
+  lassign $item rank kind object x y
+  if {$kind eq "tap"} {
+    return [expr {[path_length [route_path {*}$point $x $y]] + 15.0}]
+  }
+  return [expr {[distance $point [list $x $y]] + 100.0}]
+}
+
+proc attach {net item} {
+  global node_point stage_wire branch_fanout
+  lassign $item rank kind object
+  if {$kind eq "tap"} {
+    $object connect $net
     return
   }
-  set groups [expr {[llength $entries] > $branch_fanout ? $branch_fanout : 2}]
-  set size [expr {int(ceil([llength $entries] / double($groups)))}]
-  for {set first 0} {$first < [llength $entries]} {incr first $size} {
-    spread_taps [new_rib {*}$point $net] $point [lrange $entries $first [expr {$first + $size - 1}]]
+  if {$kind eq "trunk"} {
+    [[[ord::get_db_block] findInst clock_trunk_${object}_a] findITerm A] connect $net
+    return
   }
+  set point [placeable_near {*}$node_point($object)]
+  distribute [new_rib {*}$point $net] $point [node_items $object] $stage_wire $branch_fanout
 }
 
-dict for {trunk_index tap_inputs} $feeds {
+# Items split into groups of about equal size, each halved across its wider side
+proc split_items {items count} {
+  set groups [list $items]
+  while {[llength $groups] < $count} {
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set largest [lindex $groups 0]
+    if {[llength $largest] < 2} {
+      break
+    }
+    set xs [lmap item $largest {lindex $item 3}]
+    set ys [lmap item $largest {lindex $item 4}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 3 : 4}]
+    set sorted [lsort -real -index $axis $largest]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups 0 0 [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  return $groups
+}
+
+# A second large inverter on a stage's input drives half of its items. It
+# doubles the stage's wire at the cost of one inverter, where a branch stage
+# would add a stage's delay.
+set twin_count 0
+proc twin_output {net} {
+  global trunk_cell trunk_cells trunk_nets twin_count
+  incr twin_count
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set name [string range [$driver getName] 0 end-2]
+  lassign [$driver getLocation] x y
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] "${name}_c"]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set output_net [odb::dbNet_create $block "${name}_net_c"]
+  [$twin findITerm Y] connect $output_net
+  $output_net setSigType CLOCK
+  lappend trunk_cells $twin
+  lappend trunk_nets [$output_net getName]
+  return $output_net
+}
+
+# No stage drives more than 2 trunk steps of wire in all, since three long
+# branches on one stage broke the slew limit on extracted wires, and shared
+# stages with 2.5 steps reached 0.48 ns at ss (run LP19). Where a
+# stage's items exceed that or branch_fanout, the items with most stages
+# beyond them stay on the stage, and the rest go in groups of neighbours to
+# branch stages. A branch stage stands at its group's centre, or as far
+# towards it as the stage's wire allows, so that the group's wires are short.
+set stage_wire [expr {2.0 * $trunk_step}]
+proc distribute {net point items wire_budget fanout {twin 1}} {
+  global branch_fanout stage_wire
+  set total 0.0
+  set depth 0
+  foreach item $items {
+    set total [expr {$total + [item_wire $point $item]}]
+    set depth [expr {max($depth, [lindex $item 0])}]
+  }
+  if {[llength $items] == 1 || ([llength $items] <= $fanout && $total <= $wire_budget)} {
+    if {$net ne ""} {
+      foreach item $items {
+        attach $net $item
+      }
+    }
+    return $depth
+  }
+  if {$twin} {
+    lassign [split_items $items 2] first second
+    set twin_net ""
+    if {$net ne ""} {
+      set twin_net [twin_output $net]
+    }
+    return [expr {max([distribute $net $point $first $wire_budget $fanout 0],
+                      [distribute $twin_net $point $second $wire_budget $fanout 0])}]
+  }
+  set ranked [lsort -real -decreasing -index 0 [lmap item $items {list [item_wire $point $item] $item}]]
+  set ranked [lmap pair $ranked {lindex $pair 1}]
+  set ranked [lsort -integer -decreasing -index 0 $ranked]
+  set direct {}
+  set rest {}
+  set used 0.0
+  set depth 0
+  foreach item $ranked {
+    set wire [item_wire $point $item]
+    if {[llength $rest] == 0 && [lindex $item 0] > 0 && [llength $direct] + 2 <= $fanout &&
+        $used + $wire <= $wire_budget} {
+      lappend direct $item
+      set used [expr {$used + $wire}]
+      set depth [expr {max($depth, [lindex $item 0])}]
+    } else {
+      lappend rest $item
+    }
+  }
+  if {$net ne ""} {
+    foreach item $direct {
+      attach $net $item
+    }
+  }
+  set count [expr {min($fanout - [llength $direct], int(ceil([llength $rest] / double($branch_fanout))))}]
+  # A stage whose taps alone exceed its wire splits them, or it would only pass them on
+  if {[llength $direct] == 0} {
+    set count [expr {max(2, $count)}]
+  }
+  set groups [split_items $rest [expr {max(1, $count)}]]
+  set centres {}
+  set reach 0.0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 3}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 4}]] / [llength $group]}]
+    lappend centres [list $x $y]
+    set reach [expr {$reach + [distance $point [list $x $y]]}]
+  }
+  set share [expr {$reach > 0 ? max(0.0, min(1.0, ($wire_budget - $used) / $reach)) : 0.0}]
+  foreach group $groups centre $centres {
+    lassign $point x0 y0
+    lassign $centre x1 y1
+    set branch [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    set branch_net ""
+    if {$net ne ""} {
+      set branch [placeable_near {*}$branch]
+      set branch_net [new_rib {*}$branch $net]
+    }
+    if {[llength $group] == 1} {
+      if {$net ne ""} {
+        attach $branch_net [lindex $group 0]
+      }
+      set depth [expr {max($depth, [lindex $group 0 0] + 1)}]
+    } else {
+      set depth [expr {max($depth, [distribute $branch_net $branch $group $stage_wire $branch_fanout] + 1)}]
+    }
+  }
+  return $depth
+}
+
+# The next trunk stage is one more item of a trunk stage, ranked like a rib
+# stage by the stages beyond it
+set last_used [tcl::mathfunc::max {*}[dict keys $feeds]]
+for {set trunk_index $last_used} {$trunk_index >= 0} {incr trunk_index -1} {
   set trunk_point [lindex $trunk_points $trunk_index]
-  set by_distance [lsort -real -index 0 [lmap entry $tap_inputs {
-    lassign $entry iterm x y
-    list [path_length [route_path {*}$trunk_point $x $y]] $iterm $x $y
-  }]]
-  spread_taps [lindex $trunk_outputs $trunk_index] $trunk_point $by_distance
+  set tap_inputs {}
+  if {[dict exists $feeds $trunk_index]} {
+    set tap_inputs [dict get $feeds $trunk_index]
+  }
+  set items [node_items [rib_tree $trunk_point $tap_inputs]]
+  if {$trunk_index < $last_used} {
+    set next [expr {$trunk_index + 1}]
+    [[$block findInst clock_trunk_${next}_a] findITerm A] disconnect
+    lappend items [list [expr {$trunk_depth + 1}] trunk $next {*}[lindex $trunk_points $next]]
+  }
+  set trunk_depth [distribute "" $trunk_point $items $stage_wire $branch_fanout]
+  distribute [lindex $trunk_outputs $trunk_index] $trunk_point $items $stage_wire $branch_fanout
 }
 
 # UNUSED TRUNK END
 # A stage past the last one that feeds a tap would drive nothing
-set last_used [tcl::mathfunc::max {*}[dict keys $feeds]]
 for {set index [expr {[llength $trunk_points] - 1}]} {$index > $last_used} {incr index -1} {
   foreach suffix {a b} {
     set inst [$block findInst clock_trunk_${index}_$suffix]
@@ -522,77 +852,6 @@ clock_tree_synthesis -clk_nets [concat $tap_nets [list $axil_net]] -root_buf $ro
   -max_skew 0.1
 detailed_placement
 
-# GATE TAPS
-# The gate copies near each plain tap are fed by gate taps of up to gate_tap_copies copies, which share the plain
-# tap's input. A gate tap drives no tree, and it is padded like any tap, by the mean arrival at its gated registers.
-# Gate taps of eight copies on clkbuf_8 took 1.9 mW in 91 cells (run LP8), so each drives up to 12 copies on
-# clkbuf_4, about 0.1 pF.
-set gate_tap_cell sky130_fd_sc_hd__clkbuf_4
-set gate_tap_copies 12
-set plain_taps {}
-dict for {index tap_entry} $taps {
-  lassign $tap_entry tap input
-  if {$input eq "A"} {
-    lappend plain_taps $tap
-  }
-}
-set copies_by_tap [dict create]
-foreach entry $leaf_copies {
-  lassign $entry copy x y
-  set best ""
-  set best_length ""
-  foreach tap $plain_taps {
-    lassign [centre_of $tap] tap_x tap_y
-    if {[zone_of $tap_y] ne [zone_of $y]} {
-      continue
-    }
-    set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$best eq "" || $length < $best_length} {
-      set best $tap
-      set best_length $length
-    }
-  }
-  if {$best eq ""} {
-    error "no plain tap in the zone of [$copy getName]"
-  }
-  dict lappend copies_by_tap [$best getName] [$copy getName]
-}
-
-set gate_taps 0
-set farthest_tap 0.0
-dict for {tap_name copy_names} $copies_by_tap {
-  set tap [$block findInst $tap_name]
-  set feed_net [[$tap findITerm A] getNet]
-  set copies [lmap name $copy_names {$block findInst $name}]
-  set points [lsort -real -index 0 [lmap copy $copies {concat [centre_of $copy] [list $copy]}]]
-  set chunks [expr {int(ceil([llength $points] / double($gate_tap_copies)))}]
-  set size [expr {int(ceil([llength $points] / double($chunks)))}]
-  for {set first 0} {$first < [llength $points]} {incr first $size} {
-    set chunk [lrange $points $first [expr {$first + $size - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $chunk {
-      set sum_x [expr {$sum_x + [lindex $point 0]}]
-      set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    lassign [placeable_near [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]] x y
-    set gate_tap [new_cell $gate_tap_cell "clock_gate_tap_$gate_taps" $x $y]
-    [$gate_tap findITerm A] connect $feed_net
-    set gate_tap_net [odb::dbNet_create $block "clock_gate_tap_net_$gate_taps"]
-    [$gate_tap findITerm X] connect $gate_tap_net
-    set pins {}
-    foreach point $chunk {
-      set copy [lindex $point 2]
-      [$copy findITerm CLK] connect $gate_tap_net
-      foreach iterm [sink_pins [[$copy findITerm GCLK] getNet]] {
-        lappend pins [pin_name $iterm]
-      }
-      set farthest_tap [expr {max($farthest_tap, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
-    }
-    dict set taps "gate_$gate_taps" [list $gate_tap A $pins]
-    incr gate_taps
-  }
-}
 detailed_placement
 estimate_parasitics -placement
 puts "cts: [llength $leaf_copies] leaf gate copies of [llength $leaf_gate_names] gates on $gate_taps gate taps, farthest [format %.1f $farthest_tap] um from their gate tap"
@@ -673,10 +932,13 @@ close $padding
 # short left the latest core sink 0.611 ns after the latest AXI4-Lite one at ss (run LP4).
 set core_sinks [concat {*}[lmap tap_entry [dict values $taps] {lindex $tap_entry 2}]]
 set axil_sinks [lmap pin [all_registers -clock axil_clk -clock_pins] {get_full_name $pin}]
+# The pads stand at the tree's root. At the port, the last pad drove the 480 um to the root at 0.83 ns of slew, and
+# the ECO stage's larger pad took the tree 0.68 ns ahead of the core tree (run LP19).
+set axil_root [centre_of [[lindex [sink_pins [$block findNet $axil_net]] 0] getInst]]
 set axil_pads 0
 while {[mean_latency $axil_sinks] < [mean_latency $core_sinks] && $axil_pads < 40} {
   insert_buffer -buffer_cell $pad_cell -net $axil_net \
-    -buffer_name clock_pad_axil -net_name clock_pad_net_axil
+    -buffer_name clock_pad_axil -net_name clock_pad_net_axil -location $axil_root
   incr axil_pads
 }
 puts "cts: axil_clk root padded with $axil_pads buffers"
@@ -684,10 +946,11 @@ detailed_placement
 check_placement -verbose
 
 # POST-TREE REPAIR
-# The trunk and rib nets are kept from repair from here on. Their long wires
-# read slow on global routes, and repair would buffer them with signal
-# buffers, which adds over a nanosecond to the branches behind them.
-foreach net_name $trunk_nets {
+# The trunk, rib and gate tap nets are kept from repair from here on. Their
+# long wires read slow on global routes, and repair would buffer them with
+# signal buffers, which adds over a nanosecond to the branches behind them.
+# A buffer on a gate tap net set the latest sink, 0.46 ns later (run LP19).
+foreach net_name [concat $trunk_nets $gate_tap_nets] {
   set_dont_touch [get_nets $net_name]
 }
 
@@ -820,6 +1083,7 @@ write_def $build_dir/5_cts.def
 set report [open $build_dir/cts.rpt w]
 puts $report "trunk stages     [expr {$last_used + 1}]"
 puts $report "rib stages       $rib_count"
+puts $report "twin outputs     $twin_count"
 puts $report "taps             [dict size $taps] ([expr {[llength $gates] - [llength $leaf_gate_names]}] unit gates copied by cluster)"
 puts $report "leaf gates       [llength $leaf_gate_names] in [llength $leaf_copies] copies, [join [lsort -integer -unique [lmap entry $leaf_copies {lindex $entry 3}]] {, }] registers a copy"
 puts $report [format "gate to tap      %.1f um at most" $farthest_tap]

@@ -230,40 +230,7 @@ proc split_crossing {net crossing} {
   return [list $near_inst $far_inst]
 }
 
-set crossings [crossing_nets]
-if {[dict size $crossings] == 0} {
-  report_line "no crossing net over $slew_target ns"
-}
-set repeaters {}
-set changed_nets {}
-dict for {net crossing} $crossings {
-  set repeaters [concat $repeaters [split_crossing $net $crossing]]
-  lappend changed_nets $net
-}
-
-# PLACEMENT
-# Only the repeaters are legalized, the other cells are locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repeaters} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
 # ROUTING
-global_route -start_incremental
-foreach net $changed_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-
 proc route_in_detail {} {
   global build_dir
   detailed_route -output_drc $build_dir/7_eco_drc.rpt \
@@ -283,46 +250,85 @@ proc clean_reports {} {
   return 1
 }
 
-# Rerouted long nets can break the antenna rule again, so bridges and diodes
-# go in by turns and the nets are routed again, six rounds at most.
-route_in_detail
-for {set round 0} {$round < 6 && ![clean_reports]} {incr round} {
-  repair_antennas_on_all_nets $diode_cell [expr {$round in {0 2} ? "bridges" : "diodes"}]
-  route_in_detail
-}
-if {![clean_reports]} {
-  puts stderr "eco: router or antenna violations remain, see $build_dir/7_eco_*.rpt"
-  exit 1
-}
+# Each slow net that crosses a gap gets its repeater pair, the repeaters are
+# legalized with every other cell locked, the changed nets are routed again
+# and the layout extracted. Rerouted long nets can break the antenna rule
+# again, so bridges and diodes go in by turns and the nets are routed again,
+# six rounds at most. The count of repeated nets is returned.
+proc repeat_crossings {} {
+  global block build_dir diode_cell slew_target
+  set crossings [crossing_nets]
+  if {[dict size $crossings] == 0} {
+    report_line "no crossing net over $slew_target ns"
+    return 0
+  }
+  set repeaters {}
+  set changed_nets {}
+  dict for {net crossing} $crossings {
+    set repeaters [concat $repeaters [split_crossing $net $crossing]]
+    lappend changed_nets $net
+  }
 
-# RESULT
-read_extraction
-report_slacks "after"
-set missed 0
-foreach inst $repeaters {
-  set net [[$inst findITerm X] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set slew [get_property [get_pins $pin_name] slew_max]
-      report_line [format "slew %.3f ns at %s" $slew $pin_name]
-      if {$slew > $slew_target} {
-        set missed 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repeaters} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  global_route -start_incremental
+  foreach net $changed_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  route_in_detail
+  for {set round 0} {$round < 6 && ![clean_reports]} {incr round} {
+    repair_antennas_on_all_nets $diode_cell [expr {$round in {0 2} ? "bridges" : "diodes"}]
+    route_in_detail
+  }
+  if {![clean_reports]} {
+    puts stderr "eco: router or antenna violations remain, see $build_dir/7_eco_*.rpt"
+    exit 1
+  }
+
+  read_extraction
+  report_slacks "after"
+  set missed 0
+  foreach inst $repeaters {
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $pin_name] slew_max]
+        report_line [format "slew %.3f ns at %s" $slew $pin_name]
+        if {$slew > $slew_target} {
+          set missed 1
+        }
       }
     }
   }
-}
-foreach net $changed_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      report_line [format "slew %.3f ns at %s" [get_property [get_pins $pin_name] slew_max] $pin_name]
+  foreach net $changed_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        report_line [format "slew %.3f ns at %s" [get_property [get_pins $pin_name] slew_max] $pin_name]
+      }
     }
   }
+  if {$missed} {
+    report_line "a repeated net is still over $slew_target ns: repaired below"
+  }
+  return [dict size $crossings]
 }
-if {$missed} {
-  report_line "a repeated net is still over $slew_target ns: repaired below"
-}
+
+repeat_crossings
 
 # REPAIR ROUNDS
 proc lock_placed {keep} {
@@ -424,12 +430,12 @@ if {$slow_count > 0} {
   report_slacks "slew repaired"
 }
 
-# PAD DRIVES
-# A clock pad buffer whose output slew comes over the target is sized up to
-# drive its wire, as in the fast revision.
+# PAD AND GATE TAP DRIVES
+# A clock pad buffer or gate tap whose output slew comes over the target is
+# sized up to drive its wire, as in the fast revision.
 set pads {}
 foreach inst [$block getInsts] {
-  if {[string match clock_pad_* [$inst getName]] &&
+  if {([string match clock_pad_* [$inst getName]] || [string match clock_gate_tap_* [$inst getName]]) &&
       [get_property [get_pins [$inst getName]/X] slew_max] > $slew_target} {
     lappend pads [$inst getName]
   }
@@ -451,7 +457,7 @@ foreach name $pads {
   unset_dont_touch $cell
   replace_cell $cell sky130_fd_sc_hd__clkbuf_8
   set_dont_touch $cell
-  report_line "pad $name sized up to clkbuf_8"
+  report_line "$name sized up to clkbuf_8"
 }
 if {[sta::worst_slack -corner slow -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
@@ -471,8 +477,14 @@ report_slacks "power recovered"
 # this stage's extraction (record Extraction of long wires), so 0.43 ns here
 # is 0.5 ns there.
 set check_target 0.43
+# A round repeats the slow nets that cross a gap first, since repair put its
+# buffers for such a net on the driver's side, whose wire then ran 1.7 mm
+# round the full gap (run LP23).
 for {set round 1} {$round <= 3 && [set slow_count [slow_pin_count]] > 0} {incr round} {
   report_line "$slow_count pins over $slew_target ns, round $round after power recovery"
+  if {[repeat_crossings] > 0 && [slow_pin_count] == 0} {
+    break
+  }
   set before [cell_masters]
   global_route -start_incremental
   repair_design_with_free_controls -slew_margin 20
