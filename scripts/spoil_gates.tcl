@@ -144,8 +144,13 @@ switch $spoil_case {
     set copy [odb::dbInst_create $block [$first_gate getMaster] spoiled_gate]
     $copy setLocation {*}[$first_gate getLocation]
     $copy setPlacementStatus PLACED
+    # The tree's nets are kept from repair, so each is released while the copy joins it
     foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$first_gate findITerm $pin] getNet]
+      set net [[$first_gate findITerm $pin] getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $kept
     }
     [$copy findITerm GCLK] connect [odb::dbNet_create $block spoiled_gate_net]
     lappend misses "clock gate spoiled_gate drives no register$"
