@@ -273,6 +273,39 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# TIE CELLS
+# A tie cell serves only loads within tie_reach of it, and a farther load gets a tie cell of its own beside it.
+# Synthesis gave the two reset synchronizers one tie cell with a load in the south-east, and repair strung that
+# constant across the die, where sign-off read 0.74 ns of slew that the flow's timer, seeing no transition on a
+# constant, read at 0.29 ns (run LP24). Spare cells keep their ties.
+set tie_reach 100.0
+set tie_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$inst isDoNotTouch]} {
+    continue
+  }
+  lassign [centre_of $inst] tie_x tie_y
+  foreach output {HI LO} {
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [sink_pins $net] {
+      lassign [sink_centre $iterm] x y
+      if {abs($x - $tie_x) + abs($y - $tie_y) <= $tie_reach || [[$iterm getInst] isDoNotTouch]} {
+        continue
+      }
+      set copy [new_cell sky130_fd_sc_hd__conb_1 "tie_copy_$tie_copies" {*}[placeable_near $x $y]]
+      set copy_net [odb::dbNet_create $block "tie_copy_net_$tie_copies"]
+      [$copy findITerm $output] connect $copy_net
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr tie_copies
+    }
+  }
+}
+puts "cts: $tie_copies loads got a tie cell of their own"
+
 # Ungated sinks on the clock port and gated sinks behind each gate
 set groups [dict create]
 set gates {}
