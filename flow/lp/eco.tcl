@@ -441,6 +441,95 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATE COPY SPLITS
+# A gate copy whose clock pins see over leaf_slew_limit at ss gets a second
+# copy beside the half of its registers away from it. 0.24 ns at ss is
+# about 0.135 ns at tt, where sign-off holds clock pins to 0.15 ns: eight
+# registers on 157 um of routed wire read 0.271 ns at ss and 0.152 ns at tt
+# (run LP26).
+set leaf_slew_limit 0.24
+set slow_copies {}
+set copy_index 0
+foreach inst [$block getInsts] {
+  if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  regexp {^clock_gate_copy_(\d+)$} [$inst getName] -> number
+  if {[info exists number]} {
+    set copy_index [expr {max($copy_index, $number + 1)}]
+    unset number
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > $leaf_slew_limit} {
+    lappend slow_copies [list $inst $worst]
+  }
+}
+
+proc split_copy {copy worst name} {
+  global block
+  set net [[$copy findITerm GCLK] getNet]
+  lassign [$copy getLocation] copy_x copy_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [expr {abs($x - $copy_x) + abs($y - $copy_y)}] $iterm $x $y]
+    }
+  }
+  # The registers are halved across their wider side, and the half away from the copy moves
+  set xs [lmap sink $sinks {lindex $sink 2}]
+  set ys [lmap sink $sinks {lindex $sink 3}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set copy_place [expr {$axis == 2 ? $copy_x : $copy_y}]
+  set middle [lindex $sinks $half $axis]
+  set far [expr {$copy_place < $middle ? $high : $low}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $far {
+    set sum_x [expr {$sum_x + [lindex $sink 2]}]
+    set sum_y [expr {$sum_y + [lindex $sink 3]}]
+  }
+  lassign [placeable_near [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]] x y
+  set split [odb::dbInst_create $block [$copy getMaster] $name]
+  $split setLocation [dbu $x] [dbu $y]
+  $split setPlacementStatus PLACED
+  foreach pin {CLK GATE SCE} {
+    set pin_net [[$copy findITerm $pin] getNet]
+    set kept [$pin_net isDoNotTouch]
+    $pin_net setDoNotTouch 0
+    [$split findITerm $pin] connect $pin_net
+    $pin_net setDoNotTouch $kept
+  }
+  set split_net [odb::dbNet_create $block "clock_gate_net_[string range $name 16 end]"]
+  $split_net setSigType CLOCK
+  [$split findITerm GCLK] connect $split_net
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach sink $far {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setDoNotTouch $kept
+  $split_net setDoNotTouch $kept
+  $split setDoNotTouch 1
+  report_line [format "%s split at %.3f ns: %d registers to %s" [$copy getName] $worst [llength $far] $name]
+}
+
 # SETUP AND POWER
 # Setup is repaired to a margin of 0.6 ns, and the slack above it is then
 # spent on smaller cells, which takes power from repeaters and gates sized
@@ -458,6 +547,10 @@ foreach name $pads {
   replace_cell $cell sky130_fd_sc_hd__clkbuf_8
   set_dont_touch $cell
   report_line "$name sized up to clkbuf_8"
+}
+foreach entry $slow_copies {
+  split_copy {*}$entry "clock_gate_copy_$copy_index"
+  incr copy_index
 }
 if {[sta::worst_slack -corner slow -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
