@@ -42,20 +42,20 @@ bayadere_fast,synth_cells,30393
 bayadere_fast,timed_endpoints,28999
 bayadere_fast,wire_length_um,3.16764e+06
 bayadere_lp,bench_frame_cycles,303628
-bayadere_lp,cell_area_um2,481736
+bayadere_lp,cell_area_um2,476316
 bayadere_lp,core_area_um2,3.44346e+06
 bayadere_lp,die_area_um2,3.48189e+06
-bayadere_lp,excepted_endpoints,1328
+bayadere_lp,excepted_endpoints,1326
 bayadere_lp,exceptions,8
-bayadere_lp,hold_slack_ns,0.086708
-bayadere_lp,logic_power_mw,56.8031
+bayadere_lp,hold_slack_ns,0.099696
+bayadere_lp,logic_power_mw,53.6859
 bayadere_lp,max_delays_ns,52
 bayadere_lp,period_ns,12
-bayadere_lp,power_mw,133.846
-bayadere_lp,setup_slack_ns,0.730198
+bayadere_lp,power_mw,130.728
+bayadere_lp,setup_slack_ns,1.51908
 bayadere_lp,synth_cells,24824
-bayadere_lp,timed_endpoints,30198
-bayadere_lp,wire_length_um,2.93155e+06
+bayadere_lp,timed_endpoints,30201
+bayadere_lp,wire_length_um,2.94716e+06
 bayadere_metal,bench_frame_cycles,303628
 bayadere_metal,cell_area_um2,483273
 bayadere_metal,core_area_um2,3.44346e+06
