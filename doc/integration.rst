@@ -337,32 +337,35 @@ the chip. Its hand-off views are in ``build/handoff/lp``.
 .. figure:: images/lp_gates.png
    :alt: SRAMs and clock gates of the low-power revision
 
-   The low-power revision's layout (run LP18) at 800 pixels with its 657
-   gate copies (yellow) and the 66 gate taps that feed them (cyan), the
+   The low-power revision's layout (run LP28) at 800 pixels with its 659
+   gate copies (yellow) and the 67 gate taps that feed them (cyan), the
    wiring and other cells left out. Made by ``make lp-picture``.
 
 * 268 gates from synthesis (``sdlclkp_4`` only) gate 2,246 flops. The tree
   stage copies them into 623 copies of at most eight registers, and the two
-  unit gates into 34 copies with trees of their own. Every copy's test
+  unit gates into 34 copies with trees of their own. The ECO stage splits
+  two copies whose clock pins read over 0.24 ns at ss. Every copy's test
   enable is ``scan_en``, so all stand open in shift, and scan shift runs
   through all eight chains with them (``make lp-final-scan-shift``).
 * The SRAM clocks and the spare flops are on ungated leaves.
-* No net has a wide rule. Long signal nets that cross no bank (764) are
-  kept to met3 and met4, and the ECO stage puts repeaters at the gap or row
-  end that a long wire passes (16 nets in run LP18).
-* Insertion and skew at ss on extracted wires are 3.516 / 0.467 ns for clk
-  and 3.008 / 0.033 ns for axil_clk (``make lp-final-clock-report``), so clk
-  misses the 3.5 ns limit by 16 ps. On sign-off's SPEF (``make
-  lp-signoff-clock-report``) clk reads 3.578 / 0.494 ns and axil_clk
-  3.022 / 0.025 ns, and that figure stands. At tt clk reads 2.017 / 0.308 ns
-  and at ff 1.329 / 0.206 ns there, within the limits.
+* Taps share 41 rib stages along their routes, where the other revisions
+  give each tap a rib chain of its own (specification, *Clock tree* of the
+  low-power revision).
+* No net has a wide rule. Long signal nets that cross no bank are kept to
+  met3 and met4, and the ECO stage puts repeaters at the gap or row end
+  that a long wire passes.
+* Insertion and skew at ss on extracted wires are 3.276 / 0.479 ns for clk
+  and 3.333 / 0.079 ns for axil_clk (``make lp-final-clock-report``). On
+  sign-off's SPEF (``make lp-signoff-clock-report``) clk reads
+  3.329 / 0.495 ns and axil_clk 3.334 / 0.087 ns, and that figure stands. At tt clk
+  reads 1.914 / 0.335 ns and at ff 1.276 / 0.234 ns there.
 * The islands are placed anew on this placement: 54 islands, 1,242 spares,
   control registers within 97.9 um and others within 147.0 um of one.
-  Utilization is 46.9%.
-* The layout is not signed off. The standard cells take 56.80 mW against the
-  goal of 56.0 mW (clock 19.78, sequential 17.31, combinational 19.72 mW),
-  open in ``tb/pending``, and every other sign-off item passes (run LP18).
-  Setup slack is +0.730 ns at ss and hold +0.087 ns at ff.
+  Utilization is 46.4%.
+* The layout is signed off (runs LP28 and V11). The standard cells take
+  53.69 mW against the goal of 56.0 mW (clock 16.84, sequential 17.27,
+  combinational 19.57 mW). Setup slack is +1.519 ns at ss and hold
+  +0.100 ns at ff.
 
 Fast revision
 -------------
@@ -748,10 +751,12 @@ Low-power   3.417 / 0.465    3.442 / 0.457      3.062 / 0.024    3.038 / 0.033
 
 At tt_025C_1v80 and ff_n40C_1v95 the two extractions differ by at most
 72 ps in insertion and 38 ps in skew, and every figure is within its
-limit. The low-power layout of release 1.3.1 (run LP18) has no wide rule
-and reads 3.516 / 0.467 ns for clk at ss on the flow's SPEF and
-3.578 / 0.494 ns on sign-off's, over the insertion limit on both. The block's timing models and the insertion delays in their
-constraints come from the flow's SPEF.
+limit. The first low-power layout of release 1.3.1 (run LP18) had no wide
+rule and read 3.516 / 0.467 ns for clk at ss on the flow's SPEF and
+3.578 / 0.494 ns on sign-off's, over the insertion limit on both. The
+released one with shared ribs (run LP28) reads 3.276 / 0.479 ns and
+3.329 / 0.495 ns. The block's timing models and the insertion delays in
+their constraints come from the flow's SPEF.
 
 Power
 -----
@@ -857,17 +862,13 @@ schedule in the specification and are not measured yet.
 Open items and known weaknesses
 -------------------------------
 
-One item is open in ``tb/pending``: the low-power revision's power goal
-(56.80 mW against 56.0 mW in run LP18, record *LP13 to LP17*). These
-weaknesses are known:
+No item is open in ``tb/pending``. These weaknesses are known:
 
-* The low-power revision's latest clk pin comes at 3.516 ns at ss on the
-  flow's extraction and 3.578 ns on sign-off's, over the 3.5 ns limit, so
-  ``make lp-final-clock-report`` and ``make lp-signoff-clock-report`` fail and ``make signoff-lp`` stops ahead of its
-  sign-off run. Its trunk and ribs share met3 and met4 with the long nets
-  and arrive 83 ps later than in release 1.3. Sizing its gate taps up
-  (run LP17) gained 8 ps and raised skew to 0.556 ns.
-
+* The flow's timer sees no transition on a constant, so its slew reports
+  miss a tie net that repair has buffered, which sign-off reads (0.74 ns on
+  one such net in run LP24). The low-power tree stage gives every load over
+  100 um from its tie cell a tie cell of its own (record *LP19 to LP27*).
+  The other revisions' flows are unchanged, and their sign-off runs pass.
 * The metal revision misses its own slew target. 14 pins on four changed
   nets are over 0.4 ns on the flow's extraction, the worst 0.471 ns on a
   436 um repeater hop between the register file and the median registers

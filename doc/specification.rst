@@ -1492,9 +1492,9 @@ idle ``sdfxtp_1`` costs 3.3 uW, which is most of the 24.6 mW of flop power,
 and the tree spends 25.7 mW on driving those clock pins. Most flops load
 rarely: the median's tile vectors once a tile, the stream buffers a few
 beats in a hundred cycles, the tracker's SAD rows once a row of
-candidates. The figures of the low-power revision are those of run
-LP11 from the same workload, and the release build's run LP12 gave the same
-layout, byte for byte, and the same figures.
+candidates. The figures of the low-power revision are those of run LP28
+(release 1.3.1 with shared ribs) from the same workload, and those of the
+metal revision are run MC8's, equal to MC5's.
 
 .. list-table::
    :header-rows: 1
@@ -1508,7 +1508,7 @@ layout, byte for byte, and the same figures.
      - Combinational, lp
    * - clock tree
      - 25.705
-     - 19.634
+     - 16.842
      - 0.000
      - 0.000
      - 0.000
@@ -1517,42 +1517,42 @@ layout, byte for byte, and the same figures.
      - 0.000
      - 0.000
      - 7.597
-     - 7.593
+     - 7.595
      - 5.615
-     - 5.301
+     - 5.373
    * - top level
      - 0.000
      - 0.000
      - 0.346
      - 0.351
      - 12.780
-     - 12.685
+     - 13.004
    * - ``u_prior_strip``
      - 0.000
      - 0.000
      - 4.513
-     - 2.577
+     - 2.574
      - 0.025
-     - 0.021
+     - 0.023
    * - ``u_vector_median``
      - 0.000
      - 0.000
      - 3.251
      - 0.125
      - 0.017
-     - 0.013
+     - 0.012
    * - ``u_cur_strip``
      - 0.000
      - 0.000
      - 2.220
-     - 2.254
+     - 2.250
      - 0.138
-     - 0.128
+     - 0.133
    * - ``u_sequencer``
      - 0.000
      - 0.000
      - 2.007
-     - 1.794
+     - 1.791
      - 0.068
      - 0.061
    * - ``u_min_tracker``
@@ -1561,7 +1561,7 @@ layout, byte for byte, and the same figures.
      - 1.750
      - 0.559
      - 0.094
-     - 0.068
+     - 0.070
    * - ``u_out_stream``
      - 0.000
      - 0.000
@@ -1573,16 +1573,16 @@ layout, byte for byte, and the same figures.
      - 0.000
      - 0.000
      - 0.931
-     - 0.925
+     - 0.928
      - 0.267
-     - 0.189
+     - 0.190
    * - ``u_warp_blend``
      - 0.000
      - 0.000
      - 0.300
      - 0.295
      - 0.706
-     - 0.681
+     - 0.705
    * - ``u_axil_regs``
      - 0.000
      - 0.000
@@ -1610,25 +1610,25 @@ layout, byte for byte, and the same figures.
 
    * - Class (mW)
      - Metal (MC5)
-     - Low-power (LP11)
+     - Low-power (LP28)
    * - clock
      - 25.705
-     - 19.634
+     - 16.842
    * - sequential
      - 24.556
-     - 17.274
+     - 17.269
    * - combinational
      - 19.718
-     - 19.152
+     - 19.575
    * - leakage
      - 0.112
      - 0.112
    * - standard cells
      - 69.979
-     - 56.060
+     - 53.686
    * - macros (estimate)
      - 77.035
-     - 77.040
+     - 77.042
 
 Gating
 ~~~~~~
@@ -1673,16 +1673,16 @@ their flop power in both revisions and the gates' own power.
      - 0.0%
      - 2.702
      - 0.000
-     - 0.522
-     - 2.179
+     - 0.521
+     - 2.180
    * - ``u_prior_strip.buffer_data``
      - 512
-     - 122
+     - 124
      - 0.3%
      - 1.698
      - 0.011
-     - 0.274
-     - 1.413
+     - 0.279
+     - 1.408
    * - ``u_out_stream.buffer_data``
      - 256
      - 42
@@ -1704,7 +1704,7 @@ their flop power in both revisions and the gates' own power.
      - 60
      - 5.7%
      - 0.489
-     - 0.058
+     - 0.059
      - 0.169
      - 0.262
    * - ``u_vector_median.ring_vy``
@@ -1745,9 +1745,9 @@ their flop power in both revisions and the gates' own power.
      - 0.9%
      - 0.053
      - 0.002
-     - 0.010
+     - 0.009
      - 0.042
-   * - ``u_min_tracker.best_sad``
+   * - ``u_min_tracker.best_left``
      - 16
      - 5
      - 2.9%
@@ -1763,7 +1763,7 @@ their flop power in both revisions and the gates' own power.
      - 0.003
      - 0.012
      - 0.038
-   * - ``u_min_tracker.best_left``
+   * - ``u_min_tracker.best_sad``
      - 16
      - 5
      - 2.9%
@@ -1776,9 +1776,9 @@ their flop power in both revisions and the gates' own power.
      - 3
      - 2.9%
      - 0.054
-     - 0.004
+     - 0.003
      - 0.008
-     - 0.042
+     - 0.043
    * - ``u_sequencer.kern_base_y``
      - 11
      - 4
@@ -1866,6 +1866,14 @@ their flop power in both revisions and the gates' own power.
      - 0.017
      - 0.002
      - 0.006
+     - 0.010
+   * - ``u_sequencer.warp_col``
+     - 4
+     - 2
+     - 0.3%
+     - 0.013
+     - 0.000
+     - 0.004
      - 0.009
    * - ``u_sequencer.tile_col``
      - 4
@@ -1875,14 +1883,6 @@ their flop power in both revisions and the gates' own power.
      - 0.000
      - 0.005
      - 0.008
-   * - ``u_sequencer.warp_col``
-     - 4
-     - 2
-     - 0.3%
-     - 0.013
-     - 0.000
-     - 0.004
-     - 0.009
    * - ``u_vector_median.col_centre``
      - 4
      - 2
@@ -1949,29 +1949,51 @@ their flop power in both revisions and the gates' own power.
      - 0.005
    * - all gated groups
      - 2246
-     - 623
+     - 625
      - 
      - 7.482
      - 0.185
-     - 1.525
-     - 5.773
+     - 1.527
+     - 5.770
 
 Clock tree
 ~~~~~~~~~~
 
-The trunk and ribs stay as in the spare revision. Each gate is copied for
-every group of at most eight of its registers within 80 um (about
-0.035 pF), and the copy drives them directly. Copies sit at their groups'
-centres and are fed by gate taps of up to twelve copies, which share the
-input of the nearest plain tap and are padded like taps by the mean
-arrival at their registers. A gate therefore stands in the place of a tap
-and the two tree levels below it, not as an added stage, so the insertion
-margin of the spare revision is kept (design review H1).
+The trunk stays as in the spare revision. Each gate is copied for every
+group of at most eight of its registers within 80 um (about 0.035 pF), and
+the copy drives them directly. Copies sit at their groups' centres and are
+fed by gate taps (``clkbuf_8``) of up to twelve copies, which hang on the
+ribs like plain taps and are padded like taps by the mean arrival at their
+registers. A gate therefore stands in the place of a tap and the two tree
+levels below it, not as an added stage, so the insertion margin of the
+spare revision is kept (design review H1).
+
+The ribs are shared. In the spare revision each tap had a rib chain of its
+own from its trunk stage, so up to 29 rib wires ran side by side along the
+middle band, and the farthest taps sat behind two branch stages at the
+trunk. Here a rib stage stands every trunk step (900 um) along the taps'
+routes, and every tap whose route passes within 100 um of it shares it. A
+stage drives its next stages and taps up to ten loads and two trunk steps
+of wire (a stage's input counts as 100 um, a tap's as 15 um). Beyond that,
+a second ``clkinv_16`` on the stage's input drives half of its loads, and
+branch stages take the rest in groups of neighbours, each at its group's
+centre or as far towards it as the wire allows. The loads with the most
+stages beyond them stay on the stage. The next trunk stage counts as one of
+the loads of a trunk stage. The tree has 41 rib stages (92 in the first
+release 1.3.1 build), 15 of them and both trunk stages with a second
+output, and their nets take
+3.1 pF against 13.4 pF on the flow's extraction (record *LP19 to LP27*).
+The AXI4-Lite tree's pads stand at its root, and each load more than
+100 um from its tie cell gets a tie cell of its own, so that no constant
+crosses the die. After routing, the ECO stage gives a gate copy whose clock
+pins read over 0.24 ns at ss (about 0.135 ns at tt, against the 0.15 ns
+limit there) a second copy beside half of its registers.
 
 The trees below the plain taps use ``clkbuf_8`` leaves aimed at 0.2 ns of
 slew at ss, where the spare revision's tree builder chose ``clkbuf_16`` for
 nearly every leaf. Plain taps, which drive only the roots of their trees,
-are ``clkbuf_4``. The table counts the clock cells of both revisions.
+are ``clkbuf_4``. The table counts the clock cells of both revisions, the
+low-power revision's from run LP28.
 
 .. list-table::
    :header-rows: 1
@@ -2030,80 +2052,86 @@ are ``clkbuf_4``. The table counts the clock cells of both revisions.
      - 25.705
    * - lp
      - clkbuf_leaf_#_clock_tap_net_# clkbuf_8
-     - 447
-     - 6.629
-   * - lp
-     - clock_rib_#_b clkinv_16
-     - 92
-     - 4.565
+     - 449
+     - 6.624
    * - lp
      - clkbuf_#_clock_tap_net_# clkbuf_16
      - 78
-     - 2.291
+     - 2.300
    * - lp
      - clock_gate_copy_# sdlclkp_4
-     - 657
-     - 1.755
+     - 659
+     - 1.757
+   * - lp
+     - clock_gate_tap_# clkbuf_8
+     - 67
+     - 1.693
+   * - lp
+     - clock_rib_#_b clkinv_16
+     - 41
+     - 1.133
+   * - lp
+     - clock_rib_#_c clkinv_16
+     - 15
+     - 0.766
    * - lp
      - clock_rib_#_a clkinv_8
-     - 92
-     - 1.359
+     - 41
+     - 0.752
    * - lp
-     - clock_gate_tap_# clkbuf_4
-     - 66
-     - 1.096
+     - clock_pad_gate_#_# clkbuf_2
+     - 145
+     - 0.468
    * - lp
      - clock_pad_#_# clkbuf_2
-     - 147
-     - 0.453
+     - 109
+     - 0.339
    * - lp
      - clock_tap_# clkbuf_4
      - 44
-     - 0.279
-   * - lp
-     - clock_pad_gate_#_# clkbuf_2
-     - 94
-     - 0.278
+     - 0.281
    * - lp
      - clkbuf_leaf_#_axil_clk clkbuf_8
-     - 17
-     - 0.174
+     - 15
+     - 0.168
+   * - lp
+     - clock_trunk_#_c clkinv_16
+     - 2
+     - 0.154
    * - lp
      - clock_trunk_#_b clkinv_16
      - 2
-     - 0.133
+     - 0.153
    * - lp
      - clkbuf_#_#__f_clock_tap_net_# clkbuf_8
-     - 5
-     - 0.074
+     - 9
+     - 0.133
    * - lp
-     - wire# buf_6 and buf_4, between gate taps and gate copies
-     - 14
-     - 0.428
+     - clock_trunk_#_a clkinv_8
+     - 2
+     - 0.051
    * - lp
      - all clock cells
-     - 1772
-     - 19.634
+     - 1690
+     - 16.842
 
 Top-level cells
 ~~~~~~~~~~~~~~~
 
 The top-level row of the unit table holds the cells that the layout steps
 add outside the units. It takes 12.780 mW of combinational power in the
-metal revision and 12.685 mW in the low-power revision, where the row held
-13.114 mW until the 14 buffers on gate tap nets moved to the clock class
-(below). The repair steps' repeaters (``rebuffer*``, ``load_slew*`` and
-``max_cap*``) take most of it, 13579 cells and 12.43 mW in the metal
-revision and 13406 cells and 12.21 mW in the low-power one. Each of them
+metal revision and 13.004 mW in the low-power revision. The repair steps'
+repeaters (``rebuffer*``, ``load_slew*`` and ``max_cap*``) take most of it,
+13579 cells and 12.43 mW in the metal revision. Each of them
 is traced through the top-level buffers and inverters of its chain to the
 real driver and loads. It counts as inside a unit when every end lies in that unit, and
 otherwise under the driving unit and the unit that holds most of its loads.
 The word rotator's window registers feed the SAD array's rows and the warp,
 and those chains are given as the rotator's fan-out. Repeater rows under
 0.1 mW in both revisions are pooled. All other cells are sorted by the name
-that their flow step gives them. The figures are those of runs MC6 and LP12
-of the release 1.3 build, whose layouts are those of runs MC5 and LP11, and
-the table is written by ``make lp-power-table``. The row's sequential
+that their flow step gives them. The figures are those of runs MC8 and LP28
+of the release 1.3.1 build with shared ribs, and the table is written by
+``make lp-power-table``. The row's sequential
 column holds the 108 spare flops (0.346 and 0.351 mW).
 
 .. list-table::
@@ -2117,128 +2145,128 @@ column holds the 108 spare flops (0.346 and 0.351 mW).
    * - the word rotator's fan-out
      - 671
      - 2.389
-     - 651
-     - 2.192
-   * - repeaters inside ``u_sad_array``
-     - 996
-     - 2.076
-     - 1088
-     - 2.217
+     - 636
+     - 2.227
    * - repeaters from ``u_prior_strip`` to ``u_word_rotator``
      - 796
      - 2.184
-     - 747
-     - 2.170
+     - 765
+     - 2.228
+   * - repeaters inside ``u_sad_array``
+     - 996
+     - 2.076
+     - 1062
+     - 2.195
    * - repeaters inside ``u_cur_strip``
      - 1150
      - 1.478
-     - 1225
-     - 1.572
+     - 1193
+     - 1.624
    * - repeaters from ``u_cur_strip`` to ``u_sad_array``
      - 390
      - 1.345
-     - 384
-     - 1.248
+     - 370
+     - 1.280
    * - repeaters from ``u_sad_array`` to ``u_min_tracker``
      - 282
      - 0.947
-     - 275
-     - 0.945
+     - 268
+     - 1.049
    * - repeaters inside ``u_prior_strip``
      - 2542
      - 0.526
-     - 2417
-     - 0.517
+     - 2474
+     - 0.617
    * - repeaters from ``u_sequencer`` to ``u_prior_strip``
      - 147
      - 0.322
-     - 132
-     - 0.319
+     - 150
+     - 0.346
    * - repeaters inside ``u_warp_blend``
      - 1135
      - 0.186
-     - 1191
-     - 0.142
+     - 1198
+     - 0.150
    * - repeaters on port nets
      - 1700
      - 0.175
-     - 1938
-     - 0.132
+     - 1905
+     - 0.138
    * - repeaters inside ``u_min_tracker``
      - 498
      - 0.168
-     - 510
-     - 0.137
-   * - repeaters inside ``u_word_rotator``
-     - 237
-     - 0.111
-     - 254
-     - 0.101
+     - 486
+     - 0.136
    * - repeaters from ``u_sad_array`` to ``u_warp_blend``
      - 37
      - 0.093
-     - 42
-     - 0.104
+     - 46
+     - 0.125
+   * - repeaters inside ``u_word_rotator``
+     - 237
+     - 0.111
+     - 262
+     - 0.101
    * - repeaters between other units
      - 1307
      - 0.360
-     - 1308
-     - 0.340
+     - 1364
+     - 0.370
    * - repeaters inside other units
      - 1691
      - 0.069
-     - 1244
-     - 0.071
+     - 1268
+     - 0.074
    * - logic remapped by timing repair
      - 972
      - 0.202
-     - 1099
-     - 0.253
-   * - hold buffers
-     - 353
-     - 0.044
-     - 1211
-     - 0.106
+     - 941
+     - 0.207
    * - top-level logic from synthesis
      - 53
      - 0.065
-     - 17
+     - 16
      - 0.021
-   * - 700 um wire cuts after the tree's repair
-     - 0
-     - 0.000
-     - 127
-     - 0.033
+   * - hold buffers
+     - 353
+     - 0.044
+     - 328
+     - 0.016
    * - output port buffers
      - 88
      - 0.015
-     - 98
+     - 93
      - 0.025
-   * - long-wire repeaters of the route stage
-     - 17
-     - 0.003
-     - 35
-     - 0.016
-   * - antenna buffers and loads
-     - 38
-     - 0.012
-     - 63
-     - 0.004
-   * - bank input buffers
-     - 45
-     - 0.004
-     - 159
-     - 0.010
-   * - input port buffers
-     - 164
-     - 0.004
-     - 188
-     - 0.008
    * - crossing repeaters of the ECO stage
      - 6
      - 0.002
-     - 8
-     - 0.002
+     - 38
+     - 0.024
+   * - long-wire repeaters of the route stage
+     - 17
+     - 0.003
+     - 45
+     - 0.024
+   * - antenna buffers and loads
+     - 38
+     - 0.012
+     - 0
+     - 0.000
+   * - bank input buffers
+     - 45
+     - 0.004
+     - 125
+     - 0.010
+   * - 700 um wire cuts after the tree's repair
+     - 0
+     - 0.000
+     - 80
+     - 0.009
+   * - input port buffers
+     - 164
+     - 0.004
+     - 187
+     - 0.008
    * - spare cells
      - 1100
      - 0.000
@@ -2247,34 +2275,34 @@ column holds the 108 spare flops (0.346 and 0.351 mW).
    * - antenna diodes
      - 37
      - 0.000
-     - 70
+     - 1260
      - 0.000
    * - tie cells
      - 57
      - 0.000
-     - 56
+     - 60
      - 0.000
    * - tap and filler cells
      - 97431
      - 0.000
-     - 97251
+     - 97297
      - 0.000
    * - top level
      - 113940
      - 12.780
-     - 114868
-     - 12.685
+     - 114997
+     - 13.004
 
-Six groups of chains take 10.3 mW of the low-power row: the rotator's
-fan-out (2.19 mW), the chains inside the SAD array (2.22 mW), from the prior
-strip's bank registers to the rotator (2.17 mW), inside the current strip
-(1.57 mW), from the current strip's kernel data to the SAD array (1.25 mW)
-and from the SAD array to the minimum tracker (0.95 mW). The two revisions
+Six groups of chains take 10.6 mW of the low-power row: the rotator's
+fan-out (2.23 mW), from the prior strip's bank registers to the rotator
+(2.23 mW), the chains inside the SAD array (2.20 mW), inside the current
+strip (1.62 mW), from the current strip's kernel data to the SAD array
+(1.28 mW) and from the SAD array to the minimum tracker (1.05 mW). The two revisions
 differ little here. Of the repeaters' power, 82% is the switching of the
 nets that they drive (wires and load pins), which any driver of those nets
-would spend. The low-power layout has 1211 hold buffers against 353,
-127 wire cuts at 700 um and 159 bank input buffers against 45, which add
-0.10 mW in all.
+would spend. The low-power layout has 328 hold buffers against 353, 80
+wire cuts at 700 um and 125 bank input buffers against 45, which take
+0.04 mW in all.
 
 Clock class
 ~~~~~~~~~~~
@@ -2288,13 +2316,13 @@ stage's slew repair. They take 0.428 mW, which is the 0.43 mW by which the
 classes differed. The tables now trace the clock through the netlist from
 ``clk`` and ``axil_clk``, through every combinational cell and each gate's
 CLK to GCLK, and count a cell as clock when it drives a clock net. This
-gives exactly sign-off's 1772 and 1085 clock cells. The low-power revision
-then reads 19.634 mW of clock and 19.152 mW of combinational power, as
-sign-off does. The clock tree row and the clock cells table gain the 14
-buffers (12 ``wire# buf_6``, 0.375 mW, and 2 ``wire# buf_4``, 0.054 mW).
-Every class includes its cells' leakage, as sign-off's classes do, so the
-standard cells add up to 56.060 mW and no longer take in the 0.112 mW of
-macro leakage. ``make lp-power-table`` fails when a class of either
+gave exactly sign-off's 1772 and 1085 clock cells in release 1.3, where the
+low-power revision then read 19.634 mW of clock and 19.152 mW of
+combinational power (run LP11), as sign-off did, and it gives sign-off's
+1690 and 1085 in run LP28. The gate tap nets are now clock nets kept from
+repair, so no signal buffer stands on them. Every class includes its
+cells' leakage, as sign-off's classes do, so the standard cells add up to
+sign-off's figure and no longer take in the 0.112 mW of macro leakage. ``make lp-power-table`` fails when a class of either
 revision differs from sign-off's by more than 0.005 mW. The budget's figures
 were sign-off's and stand.
 
@@ -2325,9 +2353,18 @@ wires would cut.
    * - Gate copies of up to 16 registers with sharper leaves (LP4's)
      - 1.0
      - not run
+   * - Shared rib stages with second output inverters (record *LP19 to LP27*)
+     - 2.8 (10.3 pF less on the rib nets at 1.8 V and 83.3 MHz)
+     - 3.21 in the trunk and ribs (6.22 to 3.01 mW, 92 to 41 rib stages)
+   * - Gate taps on ``clkbuf_8``, their nets kept from repair
+     - -0.5
+     - -0.18 (gate taps 1.14 to 1.69 mW, 12 buffers on their nets, 0.37 mW, gone)
 
-Logic power in run LP16 is 56.80 mW (clock 19.78, sequential 17.31,
-combinational 19.72), 0.74 mW over run LP11, so the goal stays open.
+The last two rows are measured in run LP28 against run LP18. Logic power in
+run LP28 is 53.69 mW (clock 16.84, sequential 17.27, combinational
+19.57 mW), 3.12 mW under run LP18, so the goal is met with 2.31 mW to spare
+and the 55.5 mW aim with 1.81 mW. LP4's larger gate copies were not needed
+and were not run.
 
 Budget
 ~~~~~~
@@ -2373,12 +2410,15 @@ Result
 
 In run LP11 the standard cells took 56.06 mW, 13.92 mW below the metal
 revision and 0.06 mW over the goal, with three slew pins over the limit and
-+0.030 ns of setup slack. Release 1.3.1 closes the slew pins and setup (run
-LP18, byte-equal to LP16): no net has a wide rule, long nets keep off met1
++0.030 ns of setup slack. The first release 1.3.1 build closed the slew
+pins and setup (run LP18): no net has a wide rule, long nets keep off met1
 and met2, and the ECO stage cuts long wires at the gaps and row ends they
-pass. Setup slack is +0.730 ns at ss and hold +0.087 ns at ff. The standard
-cells take 56.80 mW, so the goal stays open. The tree holds skew (0.494 ns
-at ss on sign-off's extraction, macro clock pins and spare flops included)
-and misses insertion at ss: 3.578 ns there and 3.516 ns on the flow's own.
-axil_clk reads 3.022 / 0.025 ns. Utilization is 46.9% of the free area.
-The macro power, 77.0 mW, is an estimate on the SRAMs' typical views.
+pass. It took 56.80 mW and missed insertion (3.578 ns at ss on sign-off's
+extraction). The shared ribs close both (run LP28, signed off with the
+release run V11). The standard cells take 53.69 mW, 16.29 mW below the
+metal revision. Setup slack is +1.519 ns at ss and hold +0.100 ns at ff.
+On sign-off's extraction, macro clock pins and spare flops included, clk
+reads 3.329 / 0.495 ns at ss and axil_clk 3.334 / 0.087 ns (3.276 /
+0.479 ns and 3.333 / 0.079 ns on the flow's), and clock pins see at most
+121 ps at tt. Utilization is 46.4% of the free area. The macro power,
+77.0 mW, is an estimate on the SRAMs' typical views.

@@ -794,3 +794,147 @@ area without fill.
      - 0
      - 0.482
      - Release 1.3.1
+   * - LP19
+     - low-power ECO stage: shared ribs of 2.5 trunk steps, rib inputs up to 0.50 ns, 14 pins over 0.43 ns, stopped
+     - -1.48
+     - n/a
+     - 0.106
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP20
+     - low-power layout, second output inverter on shared stages: sign-off probe passes electrical, slack and clocks, 53.40 mW; own clock balance 0.679 ns
+     - +1.208 s
+     - 0
+     - 0.102 s
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP21
+     - LP20 with the AXI4-Lite pads at the tree's root: own clock skew 0.602 ns behind a buffer on a gate tap net
+     - +1.450
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP22
+     - gate tap nets kept from repair, slow gate taps sized up by the ECO stage: own clock skew 0.618 ns
+     - +1.372
+     - 0
+     - 0.102
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP23
+     - gate taps on clkbuf_8 from the tree stage: ECO stage stops, 5 pins over 0.43 ns on a net round the centre gap
+     - -0.452
+     - n/a
+     - 0.108
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP24
+     - slow nets across gaps repeated in every final round: own clock report passes (3.285 ns), sign-off probe 53.51 mW and electrical fails on one tie net (0.741 ns)
+     - +1.090 s
+     - 0
+     - 0.099 s
+     - 0
+     - 0
+     - 0.472
+     - LP19 to LP27: shared ribs
+   * - LP25
+     - tie cells beside their loads: own clock report passes (3.276 / 0.479 ns)
+     - +1.392
+     - 0
+     - 0.107
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP26
+     - release build's sign-off run on LP25's layout: electrical passes, clocks fail at tt (152.3 ps on one gate copy's pins), stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - LP27
+     - gate copies over 0.24 ns at ss split in the ECO stage: own clock report passes, worst gate copy 0.131 ns at tt
+     - +1.391
+     - 0
+     - 0.107
+     - 0
+     - 0
+     - n/a
+     - LP19 to LP27: shared ribs
+   * - S10
+     - release 1.3.1 build with shared ribs (clean clone of ac08867), base revision: SIGNOFF PASS (28 passed), DEF equal to S9
+     - 0.796
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.457
+     - Release 1.3.1 with shared ribs
+   * - E12
+     - same build, ECO revision: SIGNOFF PASS (29 passed), DEF equal to E11
+     - 0.792
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.459
+     - Release 1.3.1 with shared ribs
+   * - W7
+     - same build, fast revision: SIGNOFF PASS (28 passed), DEF equal to W6
+     - 0.564
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.521
+     - Release 1.3.1 with shared ribs
+   * - A11
+     - same build, spare revision: SIGNOFF PASS (28 passed), DEF equal to A10
+     - 1.076
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.3.1 with shared ribs
+   * - MC8
+     - same build, metal revision: SIGNOFF PASS (29 passed), DEF equal to MC7
+     - 1.075
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 0.483
+     - Release 1.3.1 with shared ribs
+   * - LP28
+     - same build at 15766d9, low-power revision with shared ribs: 27 passed, goal met (53.69 mW), failed on the stale pending row alone, recorded; DEF equal to LP27; own clock report 3.276 ns, 3.329 ns on sign-off's SPEF
+     - 1.519
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 0.476
+     - Release 1.3.1 with shared ribs
+   * - V11
+     - release run of the low-power revision on LP28 after the record and the pending row's removal: SIGNOFF PASS (29 passed, nothing open)
+     - 1.519
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 0.476
+     - Release 1.3.1 with shared ribs

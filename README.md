@@ -16,7 +16,7 @@ CTRL bit 4 (`MOTION_OFF`) to its layout with spares and new metal alone. The
 low-power revision lays the metal revision's function out afresh with 268
 register-level clock gates and a tree built for them.
 
-![The low-power revision's SRAMs, its 657 gate copies (yellow) and its 66 gate taps (cyan)](doc/images/lp_gates.png)
+![The low-power revision's SRAMs, its 659 gate copies (yellow) and its 67 gate taps (cyan)](doc/images/lp_gates.png)
 
 ## Targets and results
 
@@ -26,62 +26,52 @@ the sign-off command or, where marked *own*, from the project's scripts. The
 SRAMs have typical views only, so slacks at macro pins, power and IR drop are
 estimates.
 
-| Target | Limit | Base (S7) | ECO (E9) | Fast (W4) | Spare (A8) | Metal (MC5) | Low-power (LP18) |
+| Target | Limit | Base (S7) | ECO (E9) | Fast (W4) | Spare (A8) | Metal (MC5) | Low-power (LP28) |
 |---|---|---|---|---|---|---|---|
 | Clock period, clk / axil_clk | 12.0 / 24.0 ns; fast grade 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 10.0 / 20.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns | 12.0 / 24.0 ns |
-| Setup slack, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns | +1.076 ns | +1.075 ns | +0.730 ns |
-| Hold slack, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns | +0.093 / +0.388 ns | +0.093 / +0.388 ns | +0.087 / +0.463 ns |
-| Setup / hold slack, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns | +14.609 / +0.093 ns | +14.610 / +0.093 ns | +13.890 / +0.087 ns |
-| Insertion delay, clk / axil_clk, ss, extracted, macro clock pins included (own) | <= 3.5 ns | 3.411 / 3.078 ns | 3.412 / 3.078 ns | 3.454 / 3.102 ns | 3.346 / 3.173 ns | 3.356 / 3.176 ns | 3.578 (fails) / 3.022 ns on sign-off's SPEF; 3.516 / 3.008 ns on the flow's |
-| Skew, clk / axil_clk, as above (own) | <= 0.6 ns | 0.452 / 0.025 ns | 0.452 / 0.025 ns | 0.334 / 0.036 ns | 0.396 / 0.029 ns | 0.394 / 0.030 ns | 0.494 / 0.025 ns on sign-off's SPEF |
-| Utilization of the free area (own) | 45%; at most 50% for the fast and spare revisions | 44.6% | 44.7% | 49.0% | 47.0% | unchanged | 46.9% |
-| Static IR drop per rail | <= 2% | 0.42% (7.6 mV) | 0.42% (7.5 mV) | 0.51% (9.1 mV) | 0.41% (7.3 mV) | 0.41% (7.3 mV) | 0.36% (6.6 mV) |
-| Power, sustained workload | none | 143.9 mW | 143.9 mW | 181.5 mW | 147.0 mW | 147.0 mW | 133.8 mW |
-| Cells, synthesized / placed | synthesized <= 74,000 | 26,360 / 40,916 | 26,585 / 41,023 | 30,393 / 46,231 | 26,585 / 43,022 | 26,464 / 43,022 | 24,824 / 43,250 |
+| Setup slack, func, ss_100C_1v60, 5% OCV | >= 0 ns | +0.796 ns | +0.792 ns | +0.564 ns | +1.076 ns | +1.075 ns | +1.519 ns |
+| Hold slack, func, ff_n40C_1v95 / ss_100C_1v60 | >= 0 ns | +0.096 / +0.357 ns | +0.096 / +0.357 ns | +0.089 / +0.386 ns | +0.093 / +0.388 ns | +0.093 / +0.388 ns | +0.100 / +0.455 ns |
+| Setup / hold slack, shift, 40 ns | >= 0 ns | +15.321 / +0.097 ns | +15.322 / +0.096 ns | +15.248 / +0.089 ns | +14.609 / +0.093 ns | +14.610 / +0.093 ns | +15.066 / +0.100 ns |
+| Insertion delay, clk / axil_clk, ss, extracted, macro clock pins included (own) | <= 3.5 ns | 3.411 / 3.078 ns | 3.412 / 3.078 ns | 3.454 / 3.102 ns | 3.346 / 3.173 ns | 3.356 / 3.176 ns | 3.329 / 3.334 ns on sign-off's SPEF; 3.276 / 3.333 ns on the flow's |
+| Skew, clk / axil_clk, as above (own) | <= 0.6 ns | 0.452 / 0.025 ns | 0.452 / 0.025 ns | 0.334 / 0.036 ns | 0.396 / 0.029 ns | 0.394 / 0.030 ns | 0.495 / 0.087 ns on sign-off's SPEF |
+| Utilization of the free area (own) | 45%; at most 50% for the fast and spare revisions | 44.6% | 44.7% | 49.0% | 47.0% | unchanged | 46.4% |
+| Static IR drop per rail | <= 2% | 0.42% (7.6 mV) | 0.42% (7.5 mV) | 0.51% (9.1 mV) | 0.41% (7.3 mV) | 0.41% (7.3 mV) | 0.35% (6.2 mV) |
+| Power, sustained workload | none | 143.9 mW | 143.9 mW | 181.5 mW | 147.0 mW | 147.0 mW | 130.7 mW |
+| Cells, synthesized / placed | synthesized <= 74,000 | 26,360 / 40,916 | 26,585 / 41,023 | 30,393 / 46,231 | 26,585 / 43,022 | 26,464 / 43,022 | 24,824 / 43,049 |
 | Die, 2,207.08 x 1,577.60 um | <= 3,482,000 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 | 3,481,889 um2 |
 | Frame time, 512 rows, sustained | <= 310,000 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles | 303,628 cycles |
-| Standard-cell power, sustained workload (`logic_power_mw`) | <= 56.0 mW for the low-power revision | | | | 70.0 mW | 70.0 mW | 56.80 mW (open) |
-| Clock gates, gated flops (own) | | 2 unit gates | 2 | 2 | 2 | 2 | 268 gates in 657 copies, 2,246 flops |
+| Standard-cell power, sustained workload (`logic_power_mw`) | <= 56.0 mW for the low-power revision | | | | 70.0 mW | 70.0 mW | 53.69 mW |
+| Clock gates, gated flops (own) | | 2 unit gates | 2 | 2 | 2 | 2 | 268 gates in 659 copies, 2,246 flops |
 | ECO cells added / moved | <= 150 / 300 | | 137 / 36 | | | | |
-| Spares, share of placed cells (own) | about 2 to 3% | | | | 1,265 (2.94%) in 55 islands | 39 used, 1,226 left | 1,242 (2.87%) in 54 islands |
-| Farthest control / other register from an island (own) | 100 / 150 um | | | | 96.0 / 147.7 um | | 97.9 / 147.0 um |
+| Spares, share of placed cells (own) | about 2 to 3% | | | | 1,265 (2.94%) in 55 islands | 39 used, 1,226 left | 1,242 (2.89%) in 54 islands |
+| Farthest control / other register from an island (own) | 100 / 150 um | | | | 96.0 / 147.7 um | | 98.4 / 147.0 um |
 | Slew of the metal change's nets, extracted (own) | 0.4 ns target, 0.5 ns limit | | | | | 0.471 ns, 14 pins over 0.4 ns | |
 
 ## Status
 
-Release 1.3.1 lays the low-power revision out again and is not signed off
-for it. `make -k signoff RECORD=1` in a clean clone of commit 8100ae8 gave
-SIGNOFF PASS for the base (S9), ECO (E11), fast (W6), spare (A10) and metal
-(MC7) revisions, whose final DEFs are byte-equal to release 1.2's, and
-SIGNOFF OPEN for the low-power revision (LP18, 27 passed): every item passes
-but its power goal, 56.80 mW against 56.0 mW, which stays open in
-`tb/pending`. Its slew pins and setup slack (+0.730 ns) are closed. The
-project's own clock report fails on it at ss, where the latest clk pin
-comes at 3.516 ns on the flow's extraction and 3.578 ns on sign-off's
-against 3.5 ns, so `make signoff-lp` stops there and its
-sign-off run was started by hand (record *Release 1.3.1*). LP18's layout is
-byte-equal to run LP16's. The release run of the low-power revision (V10,
-`--release`, after the record) ends in SIGNOFF FAIL on the goal, since a
-release run admits no open item. Release 1.2 stands for the other five
-revisions (runs V2 to V4, V7 and V8). Each revision is one sign-off level,
-so flat timing across a hierarchy does not apply. The records *Release 1.2
-with its records*, *LP13 to LP17* and *Release 1.3.1* give every verdict.
+Release 1.3.1 is signed off for all six revisions. `make -k signoff-base
+signoff-eco signoff-fast signoff-spare signoff-metal RECORD=1` in a clean
+clone of commit ac08867 gave SIGNOFF PASS for the base (S10), ECO (E12),
+fast (W7), spare (A11) and metal (MC8) revisions, whose final DEFs are
+byte-equal to release 1.2's, and `make signoff-lp RECORD=1` in the same
+clone at commit 15766d9 built the low-power revision with shared ribs and
+ran its own checks and sign-off run (LP28, recorded): every item passed
+but the goal's pending row, which nothing failed under (53.69 mW against
+56.0 mW) and which was then removed. Its release run (V11, `--release`)
+ends in SIGNOFF PASS with nothing open, on the same layout at commit
+5b2042e. The low-power column gives run LP28's figures, and LP28's layout
+is byte-equal to development run LP27's. Each revision is one sign-off level, so flat timing
+across a hierarchy does not apply. The records *Release 1.3.1 with shared
+ribs*, *LP19 to LP27* and *Release 1.2 with its records* give every
+verdict.
 
 ## Open items and known weaknesses
 
 The integration notes give each in full (*Open items and known weaknesses*).
 
-* The low-power revision is not signed off. Its standard cells take
-  56.80 mW against the goal of 56.0 mW (`tb/pending`), 0.74 mW more than
-  release 1.3's layout: the long nets kept off met1 and met2, their antenna
-  diodes and the ECO stage's repeaters, which closed the slew pins and
-  setup, cost 0.57 mW of combinational power (record *LP13 to LP17*).
-* Its latest clk pin comes at 3.578 ns at ss against 3.5 ns on the
-  project's clock report on sign-off's SPEF, and 3.516 ns on the flow's
-  (3.417 ns in release 1.3), so `make lp-final-clock-report` and `make
-  lp-signoff-clock-report` fail. The trunk and ribs share met3 and met4 with
-  the long nets and arrive 83 ps later. Skew (0.494 ns) and the tt and ff
-  figures pass.
+* The flow's timer sees no transition on a constant, so its slew reports
+  miss a buffered tie net, which sign-off reads. The low-power tree stage
+  gives far tie loads tie cells of their own (record *LP19 to LP27*).
 * Sign-off's extraction prices a wire of a wide rule at the default width
   (record *Extraction of long wires*). On sign-off's SPEF the fast
   revision's clk insertion is 3.525 ns at ss, over the 3.5 ns limit, so
