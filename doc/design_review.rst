@@ -417,14 +417,14 @@ low-power revision.
        limit and the 0.6 ns skew limit.
      - serious
      - Only ``sdlclkp_4``. Gate copies drive their registers directly, at
-       most eight within 80 um (about 0.035 pF), from gate taps that share
-       a plain tap's input and are padded by the mean arrival at the gated
-       registers, so a gate stands in the place of the tap and the tree
-       below it rather than adding a stage.
+       most eight within 80 um (about 0.035 pF), from gate taps that hang
+       on the ribs like plain taps and are padded by the mean arrival at the
+       gated registers, so a gate stands in the place of the tap and the
+       tree below it rather than adding a stage.
      - The clock report with the gates at ss, tt and ff on extracted wires
        (``make lp-final-clock-report``, with gate load and slew limits and
        its fault targets) and the sign-off clocks and electrical checks;
-       runs LP1 (insertion 3.569 ns with gates behind the taps) to LP11.
+       runs LP1 (insertion 3.569 ns with gates behind the taps) to LP28.
    * - H2
      - An enable moved a cycle early into a new register has no
        counterpart in the metal revision's RTL, and the routed netlist could
