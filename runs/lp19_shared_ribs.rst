@@ -153,3 +153,26 @@ LP27   gate copies split                   3.276       0.479       see release r
 The clk columns give the project's clock report at ss on the flow's
 extraction. The release build of LP27's flow is recorded in *Release 1.3.1
 with shared ribs*.
+
+Sign-off figures by layout
+--------------------------
+
+Logic power is given as its total and its clock, sequential and
+combinational classes, setup at ss and hold at ff, both with OCV, and the
+slowest clock pin at tt. Only the runs named took sign-off's figures. The
+other layouts stopped in the flow or failed the project's clock report, and
+their sign-off figures were not measured.
+
+==================  ==============================  =========  =========  ==============  ================================
+Layout (sign-off)   Logic power (mW)                Setup      Hold       Clock pins, tt  Electrical
+==================  ==============================  =========  =========  ==============  ================================
+LP11 (LP12)         56.06 (19.63 / 17.27 / 19.15)   +0.030     +0.131     under 150 ps    fails, 3 slew pins
+LP16 (LP18)         56.80 (19.78 / 17.31 / 19.72)   +0.730     +0.087     119.6 ps        passes
+LP20 (probe)        53.40 (16.57 / 17.27 / 19.57)   +1.208     +0.102     115.3 ps        passes
+LP24 (probe)        53.51 (16.80 / 17.26 / 19.45)   +1.090     +0.099     113.7 ps        fails, 7 pins on one tie net
+LP25 (LP26)         not reached                     passes     passes     152.3 ps        passes
+LP27 (LP28)         53.69 (16.84 / 17.27 / 19.57)   +1.519     +0.100     121.0 ps        passes
+==================  ==============================  =========  =========  ==============  ================================
+
+LP20's probe ran the electrical, slack and clocks items, and the power item
+alone in a second run. LP24's probe was a whole run without the record.
