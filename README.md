@@ -53,17 +53,18 @@ Release 1.3.1 is signed off for all six revisions. `make -k signoff-base
 signoff-eco signoff-fast signoff-spare signoff-metal RECORD=1` in a clean
 clone of commit ac08867 gave SIGNOFF PASS for the base (S10), ECO (E12),
 fast (W7), spare (A11) and metal (MC8) revisions, whose final DEFs are
-byte-equal to release 1.2's, and `make signoff-lp RECORD=1` in the same
+byte-equal to release 1.2's. Their release runs are release 1.2's (V2 to
+V4, V7 and V8) on the same layouts. `make signoff-lp RECORD=1` in the same
 clone at commit 15766d9 built the low-power revision with shared ribs and
-ran its own checks and sign-off run (LP28, recorded): every item passed
-but the goal's pending row, which nothing failed under (53.69 mW against
-56.0 mW) and which was then removed. Its release run (V11, `--release`)
-ends in SIGNOFF PASS with nothing open, on the same layout at commit
-5b2042e. The low-power column gives run LP28's figures, and LP28's layout
-is byte-equal to development run LP27's. Each revision is one sign-off level, so flat timing
-across a hierarchy does not apply. The records *Release 1.3.1 with shared
-ribs*, *LP19 to LP27* and *Release 1.2 with its records* give every
-verdict.
+ran its own checks and its sign-off run (LP28, recorded). Every item passed
+but the goal's pending row, which nothing failed under any more (53.69 mW
+against 56.0 mW), and the row was then removed. The release run V11
+(`--release`, commit 5b2042e, same layout) ends in SIGNOFF PASS with
+nothing open. The low-power column gives run LP28's figures, and LP28's
+layout is byte-equal to development run LP27's. Each revision is one
+sign-off level, so flat timing across a hierarchy does not apply. The
+records *Release 1.3.1 with shared ribs*, *LP19 to LP27* and *Release 1.2
+with its records* give every verdict.
 
 ## Open items and known weaknesses
 
