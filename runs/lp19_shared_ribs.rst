@@ -176,3 +176,22 @@ LP27 (LP28)         53.69 (16.84 / 17.27 / 19.57)   +1.519     +0.100     121.0 
 
 LP20's probe ran the electrical, slack and clocks items, and the power item
 alone in a second run. LP24's probe was a whole run without the record.
+
+The worst setup paths by class, from ``scripts/path_classes.tcl`` on the
+sign-off runs' timing at ss (LP16's column from record *LP13 to LP17*):
+
+=========================  =================  =================
+Class                      LP16 (ns)          LP28 (ns)
+=========================  =================  =================
+SRAM read, prior port 0    +0.730             +1.906
+Kernel to array rows       +1.704             +1.888
+Array internal             +1.690             +1.752
+Warp and blend             +1.844             +1.806
+Minimum tracker            +1.752             +1.882
+Rotator to array rows      +1.895             +1.778
+Whole design               +0.730             +1.519
+=========================  =================  =================
+
+LP28's worst path runs from ``u_prior_strip.in_user`` to
+``u_prior_strip.cmd_data[36]`` through 38 stages, in none of the classes
+above.
