@@ -749,6 +749,7 @@ module bayadere_tb;
   longint last_b_cycle = 0;
   longint last_ar_cycle = 0;
   int     write_count = 0;
+  int     bready_delay = 0;      // axil_clk cycles with BREADY low after a write's handshakes
 
   task automatic write_body(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             output logic [1:0] resp);
@@ -798,6 +799,15 @@ module bayadere_tb;
     last_write_cycle = last_aw_cycle > last_w_cycle ? last_aw_cycle : last_w_cycle;
     write_count++;
     guard = 0;
+    if (bready_delay > 0) begin
+      s_axil_bready = 1'b0;
+      repeat (bready_delay) begin
+        @(posedge axil_clk);
+        if (!axil_rst_n) return;
+      end
+      drive_point();
+      s_axil_bready = 1'b1;
+    end
     do begin
       @(posedge axil_clk);
       if (!axil_rst_n) begin
@@ -1500,7 +1510,7 @@ module bayadere_tb;
     logic [1:0]  resp;
     logic [31:0] status_before;
     longint      moved;
-    watchdog_cycles = 500000;
+    watchdog_cycles = 800000;
     c = default_cfg(16);
     p0 = speckle_frame(16, seed, 0);
     c1 = speckle_frame(16, seed, 1);
@@ -1565,6 +1575,58 @@ module bayadere_tb;
       flush_sources();
       clk_wait(2);
       write_config(c);
+    end
+
+    // AXI4-Lite reset while the START write waits for its response, with BREADY
+    // high and then held low. The write may be lost with the reset, but one START
+    // never runs a second frame.
+    for (int o = 0; o < 8; o++) begin
+      int done_before;
+      int offset;
+      offset = o < 5 ? o + 1 : 4 * o - 12;
+      load_frame(p0, c1, 16);
+      load_frame(p0, c1, 16);
+      void'(expect_frame(16, o1, -1));
+      done_before = frames_done;
+      moved = cur_xfers + prior_xfers;
+      bready_delay = o < 5 ? 0 : 20;
+      start_with_reset(1'b0, 1'b1, offset, resp);
+      bready_delay = 0;
+      axil_wait(6);
+      clk_wait(200);
+      info($sformatf("AXI4-Lite reset %0d cycles after START, BREADY %s: response %0d, frame %s", offset,
+                     o < 5 ? "high" : "held low", resp, cur_xfers + prior_xfers > moved ? "started" : "not started"));
+      if (cur_xfers + prior_xfers > moved) wait_frames(done_before + 1, 60000, $sformatf("START with an AXI4-Lite reset %0d cycles after it", offset));
+      else abort_expected();
+      check_no_frame(2000, $sformatf("one START with an AXI4-Lite reset %0d cycles after it, BREADY %s", offset, o < 5 ? "high" : "held low"));
+      flush_sources();
+      pulse_resets(1'b1, 1'b0, 4, 4);
+      wait_core_ready("clearing the engine after a START and an AXI4-Lite reset");
+      write_config(c);
+    end
+
+    // a START queued behind a running frame, then an AXI4-Lite reset alone: START
+    // reads 0 afterwards, and no frame follows the running one
+    for (int o = 0; o < 2; o++) begin
+      int done_before;
+      load_frame(p0, c1, 16);
+      load_frame(p0, c1, 16);
+      void'(expect_frame(16, o1, -1));
+      done_before = frames_done;
+      start_frame();
+      clk_wait(2000);
+      start_frame();
+      expect_reg(A_CTRL, CTRL_START, CTRL_START, "START queued behind a running frame");
+      clk_wait(1000 + 4000 * o);
+      pulse_resets(1'b0, 1'b1, 4, 4);
+      axil_wait(6);
+      expect_reg(A_CTRL, CTRL_START, 32'h0, "START after an AXI4-Lite reset");
+      write_config(c);
+      wait_frames(done_before + 1, 60000, "the running frame after an AXI4-Lite reset");
+      check_no_frame(2000, "a START queued behind a running frame and cleared by an AXI4-Lite reset");
+      flush_sources();
+      pulse_resets(1'b1, 1'b0, 4, 4);
+      wait_core_ready("clearing the engine after a queued START and an AXI4-Lite reset");
     end
 
     // core reset in each cycle around the end of a CONTINUOUS frame
