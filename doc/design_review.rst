@@ -79,8 +79,10 @@ First review
        acts later.
      - serious
      - START is a level cleared by the acknowledge or during a core reset;
-       the core acts on a rising edge with a previous-value flop reset to 1;
-       START during a core reset answers SLVERR.
+       the core acts on a rising edge with a previous-value flop reset to 1
+       and drops a pending start while the AXI4-Lite domain is in reset; a
+       write commits once, guarded by a flop on the slots' own reset; START
+       during a core reset answers SLVERR.
      - ``test=start_reset``.
    * - L2
      - A core reset in mid-frame leaves every later frame out of step with

@@ -478,8 +478,9 @@ Reset             Domain      Minimum length        Ports closed
   and sets STATUS.CORE_IN_RESET until four clk cycles after ``rst_n`` rises.
   The register file keeps its contents and START clears. A START written
   while CORE_IN_RESET is set answers SLVERR, so software waits for it to
-  clear. An AXI4-Lite reset alone returns the registers to their defaults,
-  and a running frame finishes on the configuration it copied at its start.
+  clear. An AXI4-Lite reset alone returns the registers to their defaults
+  and cancels a START queued behind the running frame, and a running frame
+  finishes on the configuration it copied at its start.
 * ``test_mode`` bypasses the synchronizers, so in test mode both reset pins
   act directly. The tester holds them inactive except to test them.
 

@@ -140,7 +140,10 @@ Access rules
   cycles after ``rst_n`` rises. The registers keep their contents, and START
   clears.
 * An AXI4-Lite reset alone returns the registers to their reset values and
-  APPLY_PENDING to 0. A running frame finishes on its copied configuration,
-  and its DONE is lost if it ends while the register file is in reset.
+  APPLY_PENDING to 0, and cancels a START queued behind the running frame. A
+  running frame finishes on its copied configuration, and its DONE is lost if
+  it ends while the register file is in reset. A write whose response is
+  still outstanding when the reset asserts has taken effect once, or not at
+  all if the reset came before it took effect.
 * No port accepts a transfer during its domain's reset or for four cycles of
   its clock after release.

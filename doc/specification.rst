@@ -187,7 +187,10 @@ start the core copies the shadow configuration (FRAME_ROWS, SAD_SHIFT,
 BYPASS, WEIGHT0..3) if APPLY_PENDING is set or if this is the first frame
 after a core reset, and acknowledges APPLY_PENDING. If a START is pending when
 a frame with CONTINUOUS set ends, the restart and the pending start begin the
-same frame, and START is acknowledged with it.
+same frame, and START is acknowledged with it. While the AXI4-Lite domain is
+in reset (``axil_in_reset``, its ``srst_n`` inverted, a timed crossing), the
+core neither takes a rising edge of START nor keeps a pending start, so the
+reset cancels a frame queued behind the running one.
 
 Counting from the cycle g in which the core decides to begin a frame, the
 start runs as follows:
@@ -334,8 +337,9 @@ registers have no reset.
 
 A core reset alone aborts the frame and clears the engine, streams and strip
 pointers, and the register file keeps its contents. An AXI4-Lite reset alone
-returns the registers to their defaults, and a frame in progress finishes on
-the configuration it copied at its start.
+returns the registers to their defaults and cancels a START queued behind
+the running frame, and a frame in progress finishes on the configuration it
+copied at its start.
 
 Modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 40 ns (25 MHz). Scan is full, with
@@ -634,6 +638,7 @@ sequencer
 Port                       Dir   Meaning
 =========================  ====  =====================================================
 ``start_level``            in    CTRL.START (axil_clk register, timed crossing)
+``axil_in_reset``          in    AXI4-Lite domain in reset (axil_clk, timed crossing)
 ``continuous``             in    CTRL.CONTINUOUS
 ``apply_pending``          in    STATUS.APPLY_PENDING
 ``shd_frame_rows[9:0]``    in    shadow FRAME_ROWS
@@ -888,6 +893,11 @@ holds CTRL, IRQ_ENABLE and the shadow configuration, sets DONE and
 FRAMING_ERR from the core's two-cycle pulses, reads the core's counters, and
 drives ``irq``. The register map and every access rule are in the interface
 document.
+
+A write takes effect once, when both slots are full and no response is
+pending. The response-pending flop resets on ``srst_n`` with the slots,
+because BVALID clears on ``arst_n`` two edges earlier and can no longer end
+the write.
 
 ECO revision: 8-beat prior bursts
 ---------------------------------

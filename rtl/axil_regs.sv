@@ -50,6 +50,7 @@ module axil_regs (
   // the cycle after that and its response follows.
   logic        aw_full;
   logic        w_full;
+  logic        resp_pending;
   logic [9:0]  write_index;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
@@ -62,15 +63,20 @@ module axil_regs (
   assign aw_take = s_axil_awvalid & s_axil_awready;
   assign w_take = s_axil_wvalid & s_axil_wready;
   assign b_take = s_axil_bvalid & s_axil_bready;
-  assign commit = aw_full & w_full & ~s_axil_bvalid;
+  assign commit = aw_full & w_full & ~resp_pending;
 
+  // BVALID is cleared by the port reset two edges ahead of the slots, so a
+  // committed write is marked here, on the slots' own reset, and never
+  // commits again while they are still full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
+      resp_pending <= 1'b0;
     end else begin
       aw_full <= aw_take | (aw_full & ~b_take);
       w_full <= w_take | (w_full & ~b_take);
+      resp_pending <= commit | (resp_pending & ~b_take);
     end
   end
 

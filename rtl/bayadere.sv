@@ -53,6 +53,7 @@ module bayadere (
   logic axil_arst_n;
   logic axil_srst_n;
   logic core_in_reset;
+  logic axil_in_reset;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -71,6 +72,7 @@ module bayadere (
   );
 
   assign core_in_reset = ~core_srst_n;
+  assign axil_in_reset = ~axil_srst_n;
 
   // Chains are stitched after synthesis
   assign scan_out = 8'd0;
@@ -197,6 +199,7 @@ module bayadere (
     .clk             (clk),
     .rst_n           (core_srst_n),
     .start_level     (start_level),
+    .axil_in_reset   (axil_in_reset),
     .continuous      (continuous),
     .apply_pending   (apply_pending),
     .shd_frame_rows  (shd_frame_rows),

@@ -4,6 +4,7 @@ module sequencer (
   input  logic         rst_n,
 
   input  logic         start_level,
+  input  logic         axil_in_reset,
   input  logic         continuous,
   input  logic         apply_pending,
   input  logic [9:0]   shd_frame_rows,
@@ -76,7 +77,9 @@ module sequencer (
   logic start_again;
   logic frame_end;
 
-  assign pending_now = start_pending | (start_level & ~start_prev);
+  // A reset of the AXI4-Lite domain clears START, and with it a frame queued
+  // behind the running one.
+  assign pending_now = (start_pending | (start_level & ~start_prev)) & ~axil_in_reset;
   assign go = ~frame_active & ~launch & (pending_now | restart);
   assign take_copy = apply_pending | first_frame;
   assign copy_now = (go & take_copy) | copy_again;

@@ -136,6 +136,7 @@ module restart_unit_side #(
     .clk             (clk), \
     .rst_n           (rst_n), \
     .start_level     (start_level), \
+    .axil_in_reset   (~axil_rst_n), \
     .continuous      (continuous), \
     .apply_pending   (apply_pending), \
     .shd_frame_rows  (10'd16), \
