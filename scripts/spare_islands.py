@@ -199,7 +199,8 @@ def main():
 
     placements = []
     islands = []
-    for number, best in enumerate(chosen):
+
+    def place_island(number, best):
         cx, cy = candidates[best]
         level = cy - row_height // 2
         cells = []
@@ -223,6 +224,28 @@ def main():
         for index, x, y, orient in sorted(cells):
             placements.append((f"spare_{number:02d}_{index:02d}", args.cells[index], x, y, orient))
 
+    for number, best in enumerate(chosen):
+        place_island(number, best)
+
+    # An island whose sites are taken is shifted along its rows by up to 60 um, which can leave a register that
+    # its candidate centre covered out of reach. Such registers get further islands, chosen by the same cover.
+    def actual_distance():
+        centres = numpy.array([(x, y) for _, x, y, _, _ in islands])
+        return numpy.hypot(centres[:, None, 0] - place[None, :, 0], centres[:, None, 1] - place[None, :, 1])
+
+    while True:
+        missed = ~(actual_distance() <= reach[None, :] - args.margin).any(axis=0)
+        if not missed.any():
+            break
+        gain = cover[:, missed].sum(axis=1)
+        gain[chosen] = 0
+        best = int(numpy.argmax(gain))
+        if gain[best] == 0:
+            names = [registers[index][0] for index in numpy.nonzero(missed)[0][:5]]
+            sys.exit(f"spare_islands: {int(missed.sum())} registers out of reach of the placed islands, for example {names}")
+        chosen.append(best)
+        place_island(len(islands), best)
+
     with open(args.placements, "w") as handle:
         for name, cell, x, y, orient in placements:
             handle.write(f"{name} {cell} {x} {y} {orient}\n")
@@ -235,7 +258,7 @@ def main():
     for spacing in (100, 150):
         members = reach == spacing
         if members.any():
-            nearest = distance[chosen][:, members].min(axis=0)
+            nearest = actual_distance()[:, members].min(axis=0)
             worst[spacing] = nearest.max()
     print(f"spare_islands: {len(islands)} islands, {len(placements)} cells, {len(candidates)} candidate centres; "
           + ", ".join(f"farthest register {value:.1f} um (spacing {spacing})" for spacing, value in worst.items()))
