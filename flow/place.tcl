@@ -4,6 +4,68 @@ open_stage 3_scan
 set block [ord::get_db_block]
 set place_density 0.60
 
+# BLEND STREAM REGISTERS
+# The output stream's control registers that blend_tready steers are held to
+# the south channel beside the blend pins. Left free, the placer took its
+# credit counter 1,100 um west to the prior strip's ordered reads, and the
+# input path through the full centre gap missed setup by 1.5 ns after slew
+# repair on routed wires. The counter's own path west has a whole cycle. The
+# 64 data registers stay free, since their sources lie north of the south
+# bank row and held beside the pins they overflowed the gaps. The layouts
+# that hold their port registers in bands of their own (flow/fast/bands.tcl)
+# come here with those regions made and are left as they are.
+proc steered_by {iterm net depth} {
+  if {[$iterm getNet] eq $net} {
+    return 1
+  }
+  set driver ""
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || $depth == 0 || [$driver findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [steered_by $input $net [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[llength [$block getRegions]] == 0} {
+  set tready_net [[$block findBTerm blend_tready] getNet]
+  set steered {}
+  foreach inst [$block getInsts] {
+    if {[string match u_out_stream.* [$inst getName]] && ![string match *blend_tdata* [$inst getName]] &&
+        [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL" &&
+        [steered_by [$inst findITerm D] $tready_net 8]} {
+      lappend steered $inst
+    }
+  }
+  if {[llength $steered] == 0} {
+    error "no register of u_out_stream is steered by blend_tready"
+  }
+  set pins_x {}
+  foreach bterm [$block getBTerms] {
+    if {[string match blend_* [$bterm getName]]} {
+      lappend pins_x [[$bterm getBBox] xMin]
+    }
+  }
+  set south_bottom [lindex [lsort -integer [lmap bank [macros_of $prior_master] {[$bank getBBox] yMin}]] 0]
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block blend_stream]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$pins_x] - [dbu 100.0]}] [$core yMin] \
+    [expr {[tcl::mathfunc::max {*}$pins_x] + [dbu 100.0]}] [expr {$south_bottom - [dbu 15.0]}]
+  foreach inst $steered {
+    $region addInst $inst
+  }
+  puts "place: [llength $steered] output stream control registers steered by blend_tready held beside the blend pins"
+}
+
 # GLOBAL PLACEMENT
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps one
 # site clear on either side.
