@@ -231,6 +231,115 @@ dict for {net crossing} $crossings {
   lappend changed_nets $net
 }
 
+# CLOCK SKEW
+# The tree stage pads early taps by estimated wires and stops short of the
+# latest tap, rounding each tap down to whole pads. On routed wires a few taps
+# can then come over the skew limit early: in the base layout of the repaired
+# RTL, clk skew was 0.617 ns, its four earliest taps 0.56 to 0.62 ns ahead of
+# the latest sink. A tap whose earliest sink comes more than skew_target ahead
+# of the latest clk sink gets pads ahead of its input, as many as bring that
+# sink within the target without its own latest sink passing the latest.
+set skew_target 0.55
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set pad_delay 0.16
+proc tap_of {inst} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^(clock_tap_|clock_gate_copy_)} [$driver getName]]} {
+      return $driver
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+proc clk_sink_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc report_skew {label} {
+  set arrivals [clk_sink_arrivals]
+  set earliest [lindex $arrivals 0 0]
+  set latest [lindex $arrivals end 0]
+  report_line [format "%-14s clk insertion %.3f ns  earliest %.3f ns  skew %.3f ns" $label $latest $earliest \
+    [expr {$latest - $earliest}]]
+}
+
+report_skew "routed"
+set arrivals [clk_sink_arrivals]
+set latest [lindex $arrivals end 0]
+set tap_range [dict create]
+foreach entry $arrivals {
+  lassign $entry arrival pin
+  set tap [tap_of [$block findInst [get_full_name [get_cells -of_objects $pin]]]]
+  if {$tap eq ""} {
+    continue
+  }
+  if {![dict exists $tap_range $tap]} {
+    dict set tap_range $tap [list $arrival $arrival]
+  }
+  dict set tap_range $tap [list [lindex [dict get $tap_range $tap] 0] $arrival]
+}
+set pad_count 0
+dict for {tap range} $tap_range {
+  lassign $range earliest tap_latest
+  if {$earliest >= $latest - $skew_target} {
+    continue
+  }
+  set count [expr {int(ceil(($latest - $skew_target - $earliest) / $pad_delay))}]
+  set count [expr {min($count, int(floor(($latest - 0.02 - $tap_latest) / $pad_delay)))}]
+  report_line [format "tap %s: sinks at %.3f to %.3f ns, %d pads" [$tap getName] $earliest $tap_latest $count]
+  set input [$tap findITerm [expr {[$tap findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+  lassign [box_of $tap] x1 y1 x2 y2
+  for {set pad 0} {$pad < $count} {incr pad} {
+    # The tree's nets and cells are kept from repair, and are freed for the edit alone.
+    set net [$input getNet]
+    set kept [$net isDoNotTouch]
+    set tap_kept [$tap isDoNotTouch]
+    $net setDoNotTouch 0
+    $tap setDoNotTouch 0
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] "clock_pad_eco_$pad_count"]
+    lassign [placeable_near [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] place_x place_y
+    $inst setLocation [dbu $place_x] [dbu $place_y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set pad_net [odb::dbNet_create $block "clock_pad_eco_net_$pad_count"]
+    $pad_net setSigType CLOCK
+    [$inst findITerm X] connect $pad_net
+    $input disconnect
+    $input connect $pad_net
+    $net setDoNotTouch $kept
+    $pad_net setDoNotTouch $kept
+    $tap setDoNotTouch $tap_kept
+    $inst setDoNotTouch 1
+    lappend repeaters $inst
+    if {[$net getWire] ne "NULL"} {
+      lappend changed_nets $net
+    }
+    incr pad_count
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+
 # PLACEMENT
 # Only the repeaters are legalized, the other cells are locked meanwhile.
 set locked {}
@@ -288,6 +397,7 @@ if {![clean_reports]} {
 # RESULT
 read_extraction
 report_slacks "after"
+report_skew "after"
 set missed 0
 foreach inst $repeaters {
   set net [[$inst findITerm X] getNet]
