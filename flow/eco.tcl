@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set diode_cell sky130_fd_sc_hd__diode_2
 set repeater_cell sky130_fd_sc_hd__buf_8
 set slew_target 0.4                           ;# sign-off's extraction reads up to a fifth slower
+set long_wire 1000.0
 set halo 15.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -110,7 +111,7 @@ proc gap_crossing {net} {
 # the next gap and runs three times its straight length, where no row lies
 # to break it. Clock nets are left to the tree.
 proc crossing_nets {} {
-  global slew_target
+  global slew_target long_wire
   set block [ord::get_db_block]
   set_max_transition $slew_target [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -134,6 +135,33 @@ proc crossing_nets {} {
       continue
     }
     report_line "slew $slew ns at $pin_name, net [$net getName] crosses at x [format %.2f [lindex $crossing 0]] um"
+    dict set found $net $crossing
+  }
+
+  # The flow's timer reads the slew at the end of a long detoured wire far
+  # below sign-off's: 0.364 against 0.686 ns at a buf_4 behind 1,575 um of
+  # wire, with the two extractions within 6% of each other. A net with over
+  # long_wire of routed wire that crosses a gap is therefore repeated too.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $found $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length [um [[$net getWire] getLength]]
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {$length <= $long_wire || !$driven} {
+      continue
+    }
+    set crossing [gap_crossing $net]
+    if {$crossing eq ""} {
+      report_line "wire [format %.0f $length] um, net [$net getName] crosses no gap: left"
+      continue
+    }
+    report_line "wire [format %.0f $length] um, net [$net getName] crosses at x [format %.2f [lindex $crossing 0]] um"
     dict set found $net $crossing
   }
   return $found
