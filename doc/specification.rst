@@ -1341,8 +1341,8 @@ an island take sites in three neighbouring rows, clear of the taps, with an
 empty site on either side of the tie cell, and the placement is legalized
 around them. Where those sites are taken the island moves along its rows by
 up to 60 um, so the cover is measured again from the islands' real centres,
-and registers that it no longer reaches within their spacing less 5 um get
-further islands from the same candidates.
+and registers that it no longer reaches within their spacing get further
+islands from the same candidates.
 
 In the spare revision's layout (run A6) the islands lie as follows. The
 floorplan check measures the spacing from each register to the nearest

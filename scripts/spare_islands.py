@@ -228,13 +228,15 @@ def main():
         place_island(number, best)
 
     # An island whose sites are taken is shifted along its rows by up to 60 um, which can leave a register that
-    # its candidate centre covered out of reach. Such registers get further islands, chosen by the same cover.
+    # its candidate centre covered out of reach. Registers beyond their spacing get further islands, chosen by the
+    # same cover. Held to the spacing less the margin, as the cover is, the repaired RTL's spare layout took six
+    # more islands and no longer routed.
     def actual_distance():
         centres = numpy.array([(x, y) for _, x, y, _, _ in islands])
         return numpy.hypot(centres[:, None, 0] - place[None, :, 0], centres[:, None, 1] - place[None, :, 1])
 
     while True:
-        missed = ~(actual_distance() <= reach[None, :] - args.margin).any(axis=0)
+        missed = ~(actual_distance() <= reach[None, :]).any(axis=0)
         if not missed.any():
             break
         gain = cover[:, missed].sum(axis=1)
