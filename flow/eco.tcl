@@ -368,16 +368,46 @@ dict for {tap range} $tap_range {
 }
 set changed_nets [lsort -unique $changed_nets]
 
+# NPC SPACING
+# An and2_0 whose right edge abuts another cell can break the kit's npc.2
+# rule, which neither the placer nor the router sees: sign-off's DRC found
+# four such pairs in the base layout of the repaired RTL, with an o21ai_0 or
+# a buf_1 on the right. Each and2_0 that has a cell abutting on its right is
+# moved to a place with a site clear there, and its nets are routed again.
+set right_edges [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set right_edges "[$box yMin] [$box xMin]" $inst
+}
+set npc_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [dict exists $right_edges "[$box yMin] [$box xMax]"]} {
+    lappend npc_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        lappend changed_nets $net
+      }
+    }
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+report_line "[llength $npc_cells] and2_0 cells abut a cell on their right and are moved"
+
 # PLACEMENT
-# Only the repeaters are legalized, the other cells are locked meanwhile.
+# Only the repeaters and the cells above are legalized, the other cells are
+# locked meanwhile.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repeaters} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repeaters && $inst ni $npc_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -right 1
 detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
