@@ -718,10 +718,11 @@ proc clean_reports {} {
 
 # SLEW
 # Extracted wires in the crowded write control run longer than estimated,
-# so drivers are grown again on them, and their nets routed again, three
-# rounds at most.
+# so drivers are grown again on them, and their nets routed again, until no
+# driver grows, six rounds at most. On the repaired RTL's base layout three
+# rounds still grew three cells and left five pins over 0.5 ns.
 route_in_detail
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   read_extraction
   set grown [grow_drivers 1]
   report_line "slew round $round on extracted wires: [llength $grown] cells grown"
