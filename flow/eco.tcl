@@ -408,6 +408,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -right 1
 detailed_placement
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
