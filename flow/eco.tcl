@@ -369,11 +369,12 @@ dict for {tap range} $tap_range {
 set changed_nets [lsort -unique $changed_nets]
 
 # NPC SPACING
-# An and2_0 whose right edge abuts another cell can break the kit's npc.2
-# rule, which neither the placer nor the router sees: sign-off's DRC found
-# four such pairs in the base layout of the repaired RTL, with an o21ai_0 or
-# a buf_1 on the right. Each and2_0 that has a cell abutting on its right is
-# moved to a place with a site clear there, and its nets are routed again.
+# Every legalization keeps a site clear at the left edge of and2_0 (setup).
+# Its right edge can break the kit's npc.2 rule too, which neither the placer
+# nor the router sees: sign-off's DRC found four such pairs in the base layout
+# of the repaired RTL, with an o21ai_0 or a buf_1 on the right. Each and2_0
+# that has a cell abutting on its right is moved to a place with a site clear
+# on both sides, and its nets are routed again.
 set right_edges [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -405,10 +406,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -right 1
+set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__and2_0] -left 1 -right 1
 detailed_placement
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__and2_0] -left 1
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
