@@ -520,7 +520,7 @@ proc slew_violators {target} {
 
 # A cell that drives a net over the slew target takes the next drive of
 # its kind. Growing a cell adds none, where a buffer would, so a buffer is
-# taken only where a new cell has no larger drive. A grown base
+# taken only where a cell has no larger drive. A grown base
 # cell may move, like the new cells, since its wider self can overlap its
 # neighbours. Clock tree cells are left alone.
 set movable {}
@@ -561,7 +561,7 @@ proc grow_drivers {may_buffer} {
           break
         }
       }
-      if {$largest && $inst in $::added && $pin_name in $over_limit} {
+      if {$largest && $pin_name in $over_limit} {
         lappend grown $inst [buffer_output $inst]
       }
     }
@@ -569,9 +569,10 @@ proc grow_drivers {may_buffer} {
   return $grown
 }
 
-# A new cell that is already at its largest drive and still over the
-# limit itself on extracted wires gets a buffer beside it, which takes over
-# all of its loads.
+# A cell that is already at its largest drive and still over the limit
+# itself on extracted wires gets a buffer beside it, which takes over all of
+# its loads. Base cells are buffered too, since on the repaired RTL's base
+# layout the write control's wr_beat[2] register (sdfxtp_4) drove 0.54 ns.
 set slew_buffers 0
 proc buffer_output {inst} {
   global slew_buffers
