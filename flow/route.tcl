@@ -24,6 +24,42 @@ file delete $build_dir/route.rpt
 # horizontal track at their inner ends, and a reserve of 10% on met1 alone
 # still left overflow there after repair.
 set_global_routing_layer_adjustment met1-met4 0.0
+
+# A revision may hold back capacity at the south mouth of the centre gap,
+# where the prior and blend streams' pins, the clock trunk and the nets
+# through the gap meet, for the first route only (mouth_adjustment).
+proc centre_mouth {} {
+  global prior_master
+  set block [ord::get_db_block]
+  set banks [lmap bank [macros_of $prior_master] {$bank getBBox}]
+  set row_y1 [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+  set south [lsort -integer -index 0 [lmap box $banks {
+    if {[$box yMin] != $row_y1} continue
+    list [$box xMin] [$box xMax]
+  }]]
+  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set best ""
+  foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
+    set gap_x1 [lindex $left 1]
+    set gap_x2 [lindex $right 0]
+    if {$best eq "" || abs(($gap_x1 + $gap_x2) / 2 - $centre) < abs(([lindex $best 0] + [lindex $best 1]) / 2 - $centre)} {
+      set best [list $gap_x1 $gap_x2]
+    }
+  }
+  lassign $best gap_x1 gap_x2
+  return [list [um [expr {$gap_x1 - [dbu 50.0]}]] [um [[$block getCoreArea] yMin]] \
+    [um [expr {$gap_x2 + [dbu 80.0]}]] [um [expr {$row_y1 + [dbu 10.0]}]]]
+}
+proc adjust_mouth {adjustment} {
+  set box [centre_mouth]
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+  puts "route: capacity at the centre gap's south mouth ($box) reduced by $adjustment"
+}
+if {[info exists ::mouth_adjustment]} {
+  adjust_mouth $::mouth_adjustment
+}
 set congestion_file $build_dir/6_route_congestion.rpt
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -verbose
@@ -85,15 +121,34 @@ proc read_extraction {} {
 }
 read_extraction
 report_slacks "routed"
+if {[info exists ::mouth_adjustment]} {
+  adjust_mouth 0.0
+}
 
 # REPAIR ON EXTRACTED WIRES
 # Long nets through the gaps between banks read slower extracted than on
 # global routes. Those that come within a fifth of the slew limit, the spread
 # seen against sign-off's extraction, are repaired here, and only
 # the wires of the nets that changed are routed again.
+# A revision may hold nets with over hold_long_wire of routed wire from this
+# repair, for the ECO stage to repeat at the gaps that they cross.
 proc repair_extracted {} {
+  set held {}
+  if {[info exists ::hold_long_wire]} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL" &&
+          [um [[$net getWire] getLength]] > $::hold_long_wire} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    puts "route: [llength $held] nets over $::hold_long_wire um of wire held from repair"
+  }
   global_route -start_incremental
   repair_design_with_free_controls -slew_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
