@@ -505,6 +505,7 @@ proc read_extraction {} {
 # target keeps a margin under the limit of 0.5 ns, as the base's ECO stage
 # does, because sign-off's extraction reads slews up to a fifth slower.
 set slew_target 0.4
+set buffer_slew 0.45
 proc slew_violators {target} {
   set_max_transition $target [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -529,7 +530,7 @@ proc grow_drivers {may_buffer} {
   set grown {}
   set over_limit {}
   if {$may_buffer} {
-    set over_limit [slew_violators 0.5]
+    set over_limit [slew_violators $::buffer_slew]
   }
   foreach pin_name [slew_violators $slew_target] {
     set pin [get_pins -quiet $pin_name]
@@ -569,10 +570,12 @@ proc grow_drivers {may_buffer} {
   return $grown
 }
 
-# A cell that is already at its largest drive and still over the limit
+# A cell that is already at its largest drive and still over buffer_slew
 # itself on extracted wires gets a buffer beside it, which takes over all of
 # its loads. Base cells are buffered too, since on the repaired RTL's base
 # layout the write control's wr_beat[2] register (sdfxtp_4) drove 0.54 ns.
+# buffer_slew lies below the 0.5 ns limit, since sign-off read four pins
+# that this stage had left under the limit at 0.518 ns (run E15).
 set slew_buffers 0
 proc buffer_output {inst} {
   global slew_buffers
