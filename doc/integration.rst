@@ -23,8 +23,12 @@ places:
 * the metal revision, the spare revision's layout with CTRL bit 4
   (``MOTION_OFF``) written in from spare cells and new wiring alone.
 
-Each is signed off on its own configuration, and each measured figure names
-its run. Figures that rest on the SRAMs' typical view are estimates.
+Each is judged on its own configuration, and each measured figure names
+its run. Figures that rest on the SRAMs' typical view are estimates. Release
+1.4 carries the AXI4-Lite reset repair in the base, ECO, fast and low-power
+layouts. The spare and metal revisions are not rebuilt on it, and their
+layouts are release 1.2's without the repair (*Open items and known
+weaknesses*).
 
 Revisions
 ---------
@@ -35,13 +39,14 @@ and spare revisions on the base's floorplan and the metal revision from the
 spare revision's routed database, and last the low-power revision on the
 base's floorplan. It runs the project's own checks on each layout and the
 sign-off command on each configuration. The low-power revision's figures
-are in its own section below. The figures of the other five are those of
-release 1.2, ``make signoff RECORD=1`` in a clean clone of
-commit a531558 (runs S7, E9, W4, A8 and MC5, record *Release 1.2 with its
-records*). The base, ECO and fast revisions' final DEFs are byte-equal to
-release 1.1's (runs S5, E7 and W2), whose figures were the same, and their
-release runs are those of the earlier releases. The limits are the
-specification's, and "own" marks a figure of the project's own scripts.
+are in its own section below. The base, ECO and fast revisions' figures are
+release 1.4's, built in a clean clone (runs S20 and W9 at commit 708d378,
+E16 at d8a4cda, record *Release 1.4: the AXI4-Lite reset repair*). The
+spare and metal revisions' figures are release 1.2's (runs A8 and MC5,
+record *Release 1.2 with its records*), whose layouts release 1.3.1 built
+again byte-equal. No release run (``--release``) was made on the release
+1.4 layouts. The limits are the specification's, and "own" marks a figure of the project's own
+scripts.
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +60,11 @@ specification's, and "own" marks a figure of the project's own scripts.
      - Metal
    * - Sign-off, whole run / release run
      - SIGNOFF PASS
-     - S7 / V2
-     - E9 / V3
-     - W4 / V4
-     - A8 / V7
-     - MC5 / V8
+     - S20 / not run
+     - E16 / not run
+     - W9 SIGNOFF FAIL (electrical) / not run
+     - A8 / V7, no repair
+     - MC5 / V8, no repair
    * - Clock, clk / axil_clk
      - 12.0 / 24.0 ns, fast grade 10.0 / 20.0 ns
      - 12.0 / 24.0 ns
@@ -69,52 +74,52 @@ specification's, and "own" marks a figure of the project's own scripts.
      - 12.0 / 24.0 ns
    * - Setup, func, ss_100C_1v60, 5% OCV
      - >= 0 ns
-     - +0.796 ns
-     - +0.792 ns
-     - +0.564 ns
+     - +0.640 ns
+     - +0.638 ns
+     - +0.323 ns
      - +1.076 ns
      - +1.075 ns
    * - Hold, func, ff_n40C_1v95 / ss_100C_1v60
      - >= 0 ns
-     - +0.096 / +0.357 ns
-     - +0.096 / +0.357 ns
-     - +0.089 / +0.386 ns
+     - +0.079 / +0.434 ns
+     - +0.079 / +0.434 ns
+     - +0.047 / +0.377 ns
      - +0.093 / +0.388 ns
      - +0.093 / +0.388 ns
    * - Setup / hold, shift, 40 ns
      - >= 0 ns
-     - +15.321 / +0.097 ns
-     - +15.322 / +0.096 ns
-     - +15.248 / +0.089 ns
+     - +15.535 / +0.079 ns
+     - +15.535 / +0.079 ns
+     - +15.164 / +0.047 ns
      - +14.609 / +0.093 ns
      - +14.610 / +0.093 ns
    * - clk insertion / skew, extracted, ss, macro clock pins included (own
        clock report)
      - <= 3.5 / 0.6 ns
-     - 3.411 / 0.452 ns
-     - 3.412 / 0.452 ns
-     - 3.454 / 0.334 ns
+     - 3.483 / 0.557 ns (3.361 / 0.530 ns on sign-off's SPEF)
+     - 3.483 / 0.557 ns (3.362 / 0.531 ns)
+     - 3.599 / 0.370 ns, over the limit (3.698 / 0.433 ns on sign-off's SPEF)
      - 3.346 / 0.396 ns
      - 3.356 / 0.394 ns
    * - axil_clk insertion / skew, same conditions
      - <= 3.5 / 0.6 ns
-     - 3.078 / 0.025 ns
-     - 3.078 / 0.025 ns
-     - 3.102 / 0.036 ns
+     - 3.120 / 0.026 ns (3.126 / 0.032 ns)
+     - 3.120 / 0.026 ns (3.126 / 0.032 ns)
+     - 2.983 / 0.030 ns, 0.616 ns from clk (2.978 / 0.028 ns)
      - 3.173 / 0.029 ns
      - 3.176 / 0.030 ns
    * - Static IR drop, worst rail
      - <= 2%
-     - 7.6 mV (0.42%)
-     - 7.5 mV (0.42%)
-     - 9.1 mV (0.51%)
+     - 7.7 mV (0.43%)
+     - 7.7 mV (0.43%)
+     - 9.3 mV (0.52%)
      - 7.3 mV (0.41%)
      - 7.3 mV (0.41%)
    * - Power, sustained workload at the revision's clock
      -
-     - 143.9 mW
-     - 143.9 mW
-     - 181.5 mW
+     - 144.3 mW
+     - 144.2 mW
+     - 182.1 mW
      - 147.0 mW
      - 147.0 mW
    * - Frame time, 512 rows, sustained
@@ -126,16 +131,16 @@ specification's, and "own" marks a figure of the project's own scripts.
      - 303,628 cycles
    * - Cells synthesized / placed, without fill and taps
      - synthesized <= 74,000
-     - 26,360 / 40,916
-     - 26,585 / 41,023
-     - 30,393 / 46,231
+     - 26,155 / 41,120
+     - 26,453 / 41,235
+     - 30,478 / 47,152
      - 26,585 / 43,022
      - 26,464 / 43,022
    * - Utilization of the free area (own floorplan check)
      - 45%, at most 50% for the fast and spare revisions
-     - 44.6%
-     - 44.7%
-     - 49.0%
+     - 44.8%
+     - 45.0%
+     - 49.5%
      - 47.0%
      - unchanged
    * - Outline
@@ -178,23 +183,23 @@ specification's, and "own" marks a figure of the project's own scripts.
      - 96.7% / 100%
    * - Scan chains shifted (own scan shift)
      - 8
-     - 8 of 8 (245 and 7 x 940 or 941 flops)
-     - 8 of 8 (chain 2 with 957 flops)
-     - 8 of 8 (245 and 7 x 952 or 953 flops)
+     - 8 of 8 (246 and 7 x 940 or 941 flops)
+     - 8 of 8 (chain 1 with 957 flops)
+     - 8 of 8 (247 and 7 x 952 or 953 flops)
      -
      -
    * - Timing models against flat timing, func and shift (own hand-off
        check)
      - <= 25 ps, or 2% of a delay
-     - 5.2 ps largest
-     - 5.2 ps largest
-     - 5.1 ps largest
+     - 6.1 ps largest
+     - 6.1 ps largest
+     - 5.8 ps largest
      - 6 models within limits
      - 6 models within limits
    * - Cells added / moved by the change
      - ECO <= 150 / 300; metal frozen
      -
-     - 137 / 36 (32 removed, 57 resized)
+     - 133 / 30
      -
      -
      - none but the two renamed spare flops
@@ -257,17 +262,16 @@ pins and their order and the outline of the base revision. The command's
 frozen check compares them with the base's final layout, and the project's
 floorplan check compares the macros and the scan chains.
 
-The shift-mode timing models of the base and ECO revisions come with release
-1.1, written from their unchanged release 1.0 layouts. A miss of one would
-be listed against that revision.
+The timing models of both modes are written from each revision's release
+1.4 layout and compared with flat timing by the hand-off check.
 
 ECO revision
 ------------
 
-The ECO added 137 cells (17 flip-flops on existing clock leaves and chain 2,
+The ECO added 133 cells (17 flip-flops on existing clock leaves and chain 1,
 the cones of the changed registers, repair buffers and antenna cells) and
-moved 36, in the west half of the block around the prior strip's write
-control and the port-1 enables of banks 0 to 3.
+moved 30 (run E16), in the west half of the block around the prior strip's
+write control and the port-1 enables of banks 0 to 3.
 
 .. figure:: images/eco_layout.png
    :alt: ECO revision around its changed cells
@@ -275,7 +279,7 @@ control and the port-1 enables of banks 0 to 3.
    The part of the ECO revision's layout around its changed cells, with
    wires and the unchanged cells left out: added cells in green, moved cells
    in yellow and resized cells in cyan. Made by ``make eco-picture`` from
-   run E6's layout.
+   run E16's layout.
 
 Spare and metal revisions
 -------------------------
@@ -337,35 +341,36 @@ the chip. Its hand-off views are in ``build/handoff/lp``.
 .. figure:: images/lp_gates.png
    :alt: SRAMs and clock gates of the low-power revision
 
-   The low-power revision's layout (run LP28) at 800 pixels with its 659
-   gate copies (yellow) and the 67 gate taps that feed them (cyan), the
+   The low-power revision's layout (run LP29) at 800 pixels with its 670
+   gate copies (yellow) and the 64 gate taps that feed them (cyan), the
    wiring and other cells left out. Made by ``make lp-picture``.
 
-* 268 gates from synthesis (``sdlclkp_4`` only) gate 2,246 flops. The tree
-  stage copies them into 623 copies of at most eight registers, and the two
-  unit gates into 34 copies with trees of their own. The ECO stage splits
-  two copies whose clock pins read over 0.24 ns at ss. Every copy's test
+* 268 gates from synthesis (``sdlclkp_4`` only) and the two unit gates gate
+  4,348 of the 6,960 registers. The tree stage copies them into 670 copies
+  in all (run LP29), the synthesized gates into copies of at most eight
+  registers and the unit gates into copies with trees of their own. The ECO
+  stage splits copies whose clock pins read over 0.24 ns at ss. Every copy's test
   enable is ``scan_en``, so all stand open in shift, and scan shift runs
   through all eight chains with them (``make lp-final-scan-shift``).
 * The SRAM clocks and the spare flops are on ungated leaves.
-* Taps share 41 rib stages along their routes, where the other revisions
+* Taps share 46 rib stages along their routes, where the other revisions
   give each tap a rib chain of its own (specification, *Clock tree* of the
   low-power revision).
 * No net has a wide rule. Long signal nets that cross no bank are kept to
   met3 and met4, and the ECO stage puts repeaters at the gap or row end
   that a long wire passes.
-* Insertion and skew at ss on extracted wires are 3.276 / 0.479 ns for clk
-  and 3.333 / 0.079 ns for axil_clk (``make lp-final-clock-report``). On
+* Insertion and skew at ss on extracted wires are 3.274 / 0.489 ns for clk
+  and 3.286 / 0.051 ns for axil_clk (``make lp-final-clock-report``). On
   sign-off's SPEF (``make lp-signoff-clock-report``) clk reads
-  3.329 / 0.495 ns and axil_clk 3.334 / 0.087 ns, and that figure stands. At tt clk
-  reads 1.914 / 0.335 ns and at ff 1.276 / 0.234 ns there.
-* The islands are placed anew on this placement: 54 islands, 1,242 spares,
-  control registers within 97.9 um and others within 147.0 um of one.
-  Utilization is 46.4%.
-* The layout is signed off (runs LP28 and V11). The standard cells take
-  53.69 mW against the goal of 56.0 mW (clock 16.84, sequential 17.27,
-  combinational 19.57 mW). Setup slack is +1.519 ns at ss and hold
-  +0.100 ns at ff.
+  3.364 / 0.564 ns and axil_clk 3.273 / 0.054 ns, and that figure stands.
+  At tt clk reads 1.936 / 0.381 ns there.
+* The islands are placed anew on this placement: 55 islands, 1,265 spares,
+  control registers within 97.2 um and others within 149.0 um of one.
+  Utilization is 46.3%.
+* The layout is signed off (run LP29, SIGNOFF PASS; no release run). The
+  standard cells take 55.45 mW against the goal of 56.0 mW (clock 17.22,
+  sequential 17.30, combinational 20.94 mW). Setup slack is +1.315 ns at ss
+  and hold +0.104 ns at ff.
 
 Fast revision
 -------------
@@ -401,14 +406,15 @@ What differs for integration:
 * The reset release must reach the pin within the 6.0 ns budget and the
   synchronizer within one 10 ns period.
 * Its own trees, measured on the routed block's extraction with all 20 SRAM
-  clock pins among the sinks (run W2; the same in L16):
+  clock pins among the sinks (run W9). They miss the 3.5 ns insertion limit
+  and the 0.6 ns balance between the trees at ss:
 
   ==============  =============  ========  ==================  =============
   Corner          clk insertion  clk skew  axil_clk insertion  axil_clk skew
   ==============  =============  ========  ==================  =============
-  ss_100C_1v60    3.454 ns       0.334 ns  3.102 ns            0.036 ns
-  tt_025C_1v80    1.962 ns       0.220 ns  1.706 ns            0.021 ns
-  ff_n40C_1v95    1.319 ns       0.155 ns  1.129 ns            0.014 ns
+  ss_100C_1v60    3.599 ns       0.370 ns  2.983 ns            0.030 ns
+  tt_025C_1v80    2.040 ns       0.249 ns  1.643 ns            0.021 ns
+  ff_n40C_1v95    1.361 ns       0.169 ns  1.090 ns            0.014 ns
   ==============  =============  ========  ==================  =============
 
 * The scan chains hold 245 flops (``axil_clk``) and 952 or 953 flops each
@@ -438,20 +444,22 @@ Clock         Function    Shift       Source
   within 0.6 ns of the core tree. The detector and the DMA balance their port
   flops to this insertion, and the timing model carries the measured figure.
 * Measured on the routed block's own extraction (maximum RC at ss, nominal
-  at tt, minimum at ff), with all 20 SRAM clock pins among the sinks (run
-  S3, and the same in S4; estimates at the SRAM pins):
+  at tt, minimum at ff), with all 20 SRAM clock pins among the sinks (base
+  revision, run S20; estimates at the SRAM pins). On sign-off's SPEF clk
+  reads 3.361 / 0.530 ns at ss, and that figure is the one the chip should
+  balance to:
 
   ==============  =============  ========  ==================  =============
   Corner          clk insertion  clk skew  axil_clk insertion  axil_clk skew
   ==============  =============  ========  ==================  =============
-  ss_100C_1v60    3.411 ns       0.452 ns  3.078 ns            0.025 ns
-  tt_025C_1v80    1.899 ns       0.257 ns  1.696 ns            0.014 ns
-  ff_n40C_1v95    1.272 ns       0.167 ns  1.124 ns            0.010 ns
+  ss_100C_1v60    3.483 ns       0.557 ns  3.120 ns            0.026 ns
+  tt_025C_1v80    1.945 ns       0.325 ns  1.710 ns            0.016 ns
+  ff_n40C_1v95    1.310 ns       0.221 ns  1.138 ns            0.018 ns
   ==============  =============  ========  ==================  =============
 
   The ECO revision keeps the tree; its 17 new flops hang on existing leaves.
-  On its own extraction (runs E5 and E6) clk reads 3.412 ns with 0.452 ns
-  of skew at ss, 1.900 and 0.257 ns at tt and 1.273 and 0.167 ns at ff, and
+  On its own extraction (run E16) clk reads 3.483 ns with 0.557 ns of skew
+  at ss, 1.945 and 0.326 ns at tt and 1.310 and 0.221 ns at ff, and
   ``axil_clk`` is unchanged.
 * Setup uncertainty is 3% of each period (0.36 ns, 0.72 ns and 1.2 ns in
   shift) and hold uncertainty 50 ps.
@@ -863,8 +871,34 @@ schedule in the specification and are not measured yet.
 Open items and known weaknesses
 -------------------------------
 
-No item is open in ``tb/pending``. These weaknesses are known:
+No item is open in ``tb/pending``. These items are open:
 
+* The spare and metal revisions are not signed off on the repaired RTL. The
+  spare flow's first layouts of it left 107 to 539 router violations at
+  the south mouth of the centre gap, and slew repair on their routed wires
+  overflowed that gap (runs A13 to A15, record *Release 1.4: the AXI4-Lite
+  reset repair*). The layout that routes (A16) misses clk insertion at
+  3.628 ns against 3.5 ns and the utilization ceiling at 50.5% against
+  50%. Their sign-off runs had not ended at this commit. The figures above are release 1.2's layouts, which do
+  not carry the repair: there a write waiting for its response at an
+  AXI4-Lite reset alone can still commit twice, and a START queued behind a
+  running frame still runs after such a reset.
+* The fast revision is not signed off. Its own clock report fails at ss on
+  the flow's extraction: clk insertion 3.599 ns against 3.5 ns, and the
+  trees 0.616 ns apart against 0.6 ns (run W9). Its latest sinks sit behind
+  five rib stages and a tap with two levels of tree below it.
+
+These weaknesses are known:
+
+* The flow's timer reads slew at the end of a long detoured wire far below
+  sign-off's: 0.364 against 0.686 ns at a buffer behind 1,575 um of wire in
+  run S17, with the two extractions within 6%. The base flow's ECO stage
+  therefore repeats every net over 1 mm that crosses a bank gap, and
+  shorter nets rest on the flow's 0.4 ns target.
+* An and2_0 whose right edge abuts an o21ai_0 or a buf_1 breaks npc.2, which
+  neither the placer nor the router sees (run S18). The base flow's ECO
+  stage moves every and2_0 with a cell abutting on its right. Other pairs
+  are known only where sign-off's DRC has met them.
 * The flow's timer sees no transition on a constant, so its slew reports
   miss a tie net that repair has buffered, which sign-off reads (0.74 ns on
   one such net in run LP24). The low-power tree stage gives every load over
@@ -885,25 +919,23 @@ No item is open in ``tb/pending``. These weaknesses are known:
   (records *A1 to A6*). Its utilization is 47.0%, over the 45 to 46% that
   the plan expected and under the ceiling of 50%. Six of its islands stand
   by the median registers for the first planned change.
-* The fast revision's clk insertion is 3.525 ns at ss on sign-off's
-  extraction, over the 3.5 ns limit, and 3.454 ns on the flow's (run W5,
-  ``make fast-signoff-clock-report`` fails). Sign-off reads its
-  single-width ribs with 9% more capacitance. Sign-off records the mean
-  arrival (3.155 ns) and holds no limit on the latest one, so run W5
-  passed, and the layout is not rebuilt.
+* Sign-off records the fast revision's mean clock arrival and holds no
+  limit on the latest one, and reads its single-width ribs with about 9%
+  more capacitance than the flow (run W5). In run W9 it reads clk at 3.698 / 0.433 ns and fails the electrical item at a rib stage's input (0.556 ns).
 * The fast revision's trunk and ribs route at single width. Their RMS
   current leaves 12% of the technology LEF's limit at ff in the 0.14 um met2
   pin access of the worst rib (the specification, *Current in the trunk and
   ribs*). With the plan's rule of twice the width and spacing the router
   took 15% of their wire down to met1 and met2, and the clock insertion came
   to 3.769 ns (run L12). Without it they keep to met3 and met4 (2.4% on met1
-  and met2) and the insertion is 3.454 ns, 46 ps under the limit. The base
-  and ECO revisions keep the rule and its met1 and met2 runs (run R8).
+  and met2), and the insertion was 3.454 ns in run W2 and is 3.599 ns in
+  run W9. The base and ECO revisions keep the rule and its met1 and met2
+  runs (run R8).
 * The fast revision's output-row read register (``ord_rdata``) is left to
   the placer, not held at the centre of its bank row. Bands there missed the
   read by up to 2.0 ns and overflowed the channels (record *L1 to L14*).
-* The fast revision's utilization is 49.0% against its ceiling of 50%,
-  which leaves little room for a later change on this outline.
+* The fast revision's utilization is 49.5% against its ceiling of 50%
+  (run W9), which leaves little room for a later change on this outline.
 * One mutant survives in every revision: the lost reset of the sequencer's
   restart flag. A core reset that begins at the end of a CONTINUOUS frame
   keeps the flag for one cycle, and the flag then copies the shadow weights
@@ -928,12 +960,13 @@ No item is open in ``tb/pending``. These weaknesses are known:
   (``make slot-check``, ``make eco-slot-check`` and ``make
   fast-slot-check``, in CI and in ``make signoff``) and not in the sign-off
   command's bench, gate simulation or mutants.
-* The base and ECO revisions' clock insertion margin is 0.09 ns on the
-  flow's own extraction and 0.18 ns on sign-off's, which reads their wide
-  trunk and ribs with a tenth less capacitance (section *Extraction of wide
-  wires*). The capture registers of their prior banks 0 and 1 and current
-  banks lie 770 to 1,200 um from the read pins (run S3). The fast revision
-  holds them beside the pins.
+* The base revision's clk insertion margin is 17 ps on the flow's own
+  extraction and 139 ps on sign-off's, which reads its wide trunk and ribs
+  with less capacitance, and its skew margin 43 ps on the flow's (run S20).
+  Its early taps are padded on the routed database, and its output stream's
+  control registers are held beside the blend pins. The capture registers
+  of its prior banks 0 and 1 and current banks lie far from the read pins
+  (770 to 1,200 um in run S3). The fast revision holds them beside the pins.
 * The reset release paths that end at the synchronizers' test-mode bypass
   have no timing check in the functional models.
 * The IR drop is fed at both ends of every met5 strap, with ideal supplies.

@@ -541,6 +541,14 @@ North, west end   ``clk``, ``axil_clk``, ``rst_n``,    22     met2, x = 10 to 13
 All current stream pins face the channel below current bank 0, because the
 stream writes both current banks through port 0 on their bottom edges.
 
+The output stream's control registers that ``blend_tready`` reaches within
+eight cells (27 in the base revision) are held to an inclusive region in
+the south channel beside the blend pins, from 100 um west of the first pin
+to 100 um east of the last. Left free, the placer can draw the credit
+counter toward the prior strip's ordered reads at the west end, and the
+input path then crosses the full centre gap. The 64 data registers stay
+free, since their sources lie north of the south row.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -556,9 +564,11 @@ along the south channel to x = 1,880 um. Each trunk stage is an inverter pair
 (clkinv_8 driving clkinv_16) at most 900 um from the next, routed on met3 and
 met4 at twice the width and spacing. Sinks are grouped by band into clusters
 at most 350 um across, each fed by a clock buffer tap from the nearest trunk
-stage, and taps nearer the corner are padded to meet the latest one. Macro
-clock pins take one leaf level. The axil_clk tree is delayed at its root to
-meet the core tree.
+stage, and taps nearer the corner are padded to meet the latest one. The
+tree stage rounds the pads down on estimated wires, so the ECO stage pads
+again on the routed database any tap whose earliest sink comes more than
+0.55 ns ahead of the latest clk sink. Macro clock pins take one leaf level.
+The axil_clk tree is delayed at its root to meet the core tree.
 
 The insertion limit of 3.5 ns is the tightest budget. We estimate it from the
 frozen floorplan:

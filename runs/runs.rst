@@ -938,3 +938,183 @@ area without fill.
      - 0
      - 0.476
      - Release 1.3.1 with shared ribs
+   * - S11
+     - first base build of the repaired RTL (fc03ee4): slew repair on routed wires took setup from +0.286 to -1.492 ns, ECO stage stopped on 7 gap repeaters over 0.4 ns
+     - -1.492
+     - -37.581
+     - 0.083
+     - 0
+     - n/a
+     - 0.45
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S12
+     - trial on S11's route: buf_16 for the repeater that drives each gap wire, repeaters at 0.33 ns, setup unchanged
+     - -1.505
+     - n/a
+     - 0.074
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S13
+     - trial on S11's tree: setup repair after each slew repair on routed wires
+     - -0.320
+     - -1.868
+     - 0.083
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S14
+     - the 91 registers that blend_tready steers held beside the blend pins: global route overflow east of bank 0
+     - n/a
+     - n/a
+     - n/a
+     - 118
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S15
+     - the 27 control registers alone held there (531e082): own clock report failed, clk skew 0.617 ns
+     - +0.353
+     - 0
+     - 0.073
+     - 0
+     - n/a
+     - 0.45
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S16
+     - trial: tree pads rounded to the nearest, 40 slow gap nets after routing, ECO stage stopped
+     - -0.877
+     - n/a
+     - 0.096
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S17
+     - pads for early taps in the ECO stage (01c7ab7): skew 0.556 ns; sign-off stopped after its electrical item failed (0.686 ns behind 1,575 um of wire)
+     - +0.353
+     - 0
+     - 0.073
+     - 0
+     - n/a
+     - 0.46
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S18
+     - long wires across gaps repeated (7f6611c): SIGNOFF FAIL, 27 passed, drc (4 npc.2 markers at and2_0 right edges)
+     - +0.640
+     - 0
+     - 0.079
+     - 0
+     - 4
+     - 0.46
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S19
+     - and2_0 cells moved with right padding alone (58372e5): finish stage stopped on its placement check (30 cells)
+     - +0.352
+     - 0
+     - 0.073
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - S20
+     - release 1.4 base layout (708d378): SIGNOFF PASS (28 passed), recorded; own checks pass, clk 3.483 / 0.557 ns
+     - +0.640
+     - 0
+     - 0.079
+     - 0
+     - 0
+     - 0.46
+     - Release 1.4: the AXI4-Lite reset repair
+   * - A12
+     - spare placement in CI at fc03ee4, 57 islands: floorplan check failed, a register 152.3 um from the nearest island
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - A13
+     - 63 islands, further islands within the spacing less 5 um (01c7ab7): detailed route left 539 violations at the centre gap's south mouth, antennas left, route stage stopped
+     - +0.355
+     - 0
+     - 0.104
+     - 0
+     - 583
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - A14
+     - 58 islands, further islands within the spacing (7c6c31e): 107 violations after the first detailed route, 1,319 to 1,448 after slew repair, route stage stopped
+     - +0.499
+     - 0
+     - 0.082
+     - 0
+     - 1,399
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - A15
+     - trial on A14's tree: 40% less global-route capacity at the gap's south mouth; first detailed route clean, then 280 repair buffers overflowed the gap, stopped
+     - +0.767
+     - 0
+     - 0.073
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - LP29
+     - release 1.4 low-power layout (7c6c31e, signed off at 3cbeb0d): SIGNOFF PASS (28 passed), recorded; 55.45 mW, clk 3.274 / 0.489 ns, 3.364 / 0.564 ns on sign-off's SPEF
+     - +1.315
+     - 0
+     - 0.104
+     - 0
+     - 0
+     - 0.48
+     - Release 1.4: the AXI4-Lite reset repair
+   * - E13
+     - burst ECO on S18 (7f6611c): own checks pass; sign-off stopped after its electrical item failed (5 pins, 0.541 ns)
+     - +0.352
+     - 0
+     - 0.072
+     - 0
+     - n/a
+     - 0.46
+     - Release 1.4: the AXI4-Lite reset repair
+   * - E14
+     - burst ECO on S20 with slew rounds until none grows (3cbeb0d): stage left 3 pins at 0.54 ns on a base register's net, sign-off stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - E15
+     - base cells buffered too (93ba1e5): SIGNOFF FAIL on electrical, 4 pins at 0.518 ns; run stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - W8
+     - fast layout at 58372e5: finish stage stopped on the padding check (129 cells)
+     - +0.138
+     - 0
+     - 0.075
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4: the AXI4-Lite reset repair
+   * - W9
+     - release 1.4 fast layout (708d378): own clock report failed (clk 3.599 ns, trees 0.616 ns apart); sign-off by hand, SIGNOFF FAIL, 27 passed, electrical (0.556 ns at a rib stage), recorded
+     - +0.323
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 0.53
+     - Release 1.4: the AXI4-Lite reset repair
