@@ -1118,3 +1118,21 @@ area without fill.
      - 0
      - 0.53
      - Release 1.4: the AXI4-Lite reset repair
+   * - E16
+     - release 1.4 ECO layout (d8a4cda): SIGNOFF PASS (29 passed, frozen check among them), recorded; 133 cells added, 30 moved
+     - +0.638
+     - 0
+     - 0.079
+     - 0
+     - 0
+     - 0.46
+     - Release 1.4: the AXI4-Lite reset repair
+   * - A16
+     - spare layout with the spare route options (fb8da9c): routes clean; own checks fail, clk insertion 3.628 ns and utilization 50.5%
+     - +0.340
+     - 0
+     - 0.090
+     - 0
+     - n/a
+     - 0.54
+     - Release 1.4: the AXI4-Lite reset repair

@@ -22,8 +22,8 @@ register-level clock gates and a tree built for them.
 
 Limits are the specification's. Figures are release 1.4's for the base, ECO,
 fast and low-power revisions, which carry the AXI4-Lite reset repair, and
-release 1.2's for the spare and metal revisions, which are not rebuilt on
-it (Status). They come from the sign-off command or, where marked *own*,
+release 1.2's for the spare and metal revisions, whose layouts of the
+repaired RTL are not signed off (Status). They come from the sign-off command or, where marked *own*,
 from the project's scripts. The SRAMs have typical views only, so slacks at
 macro pins, power and IR drop are estimates.
 
@@ -122,11 +122,11 @@ The integration notes give each in full (*Open items and known weaknesses*).
 * The metal revision's two new registers are renamed spare flops, the frozen
   table's only exceptions.
 * The spare revision takes the fast revision's stages up to placement, with
-  single-width trunk and ribs and 47.0% utilization (records *A1 to A6*).
+  single-width trunk and ribs (records *A1 to A6*), and its own route
+  options at the centre gap (record *Release 1.4*).
 * The fast revision's single-width trunk and ribs leave 12% of the current
-  limit and 46 ps of insertion margin on the flow's extraction (run L12). Its `ord_rdata` register is
-  left to the placer (record *L1 to L14*), and 49.0% utilization leaves
-  little room for a change.
+  limit (run L12). Its `ord_rdata` register is left to the placer (record
+  *L1 to L14*), and 49.5% utilization leaves little room for a change.
 * The fast RTL's equality with the ECO RTL rests on the locked bench, not on
   a proof. One mutant survives in every revision, the restart flag's lost
   reset, which no legal test can see; `make restart-mutant-proof` proves the
