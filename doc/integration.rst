@@ -874,15 +874,18 @@ Open items and known weaknesses
 No item is open in ``tb/pending``. These items are open:
 
 * The spare and metal revisions are not signed off on the repaired RTL. The
-  spare flow's first layouts of it left 107 to 539 router violations at
-  the south mouth of the centre gap, and slew repair on their routed wires
+  spare flow's first layouts of it left 107 to 539 router violations at the
+  south mouth of the centre gap, and slew repair on their routed wires
   overflowed that gap (runs A13 to A15, record *Release 1.4: the AXI4-Lite
-  reset repair*). The layout that routes (A16) misses clk insertion at
-  3.628 ns against 3.5 ns and the utilization ceiling at 50.5% against
-  50%. Their sign-off runs had not ended at this commit. The figures above are release 1.2's layouts, which do
-  not carry the repair: there a write waiting for its response at an
-  AXI4-Lite reset alone can still commit twice, and a START queued behind a
-  running frame still runs after such a reset.
+  reset repair*). The layout that routes (A16) misses clk insertion at 3.628
+  ns against 3.5 ns and the utilization ceiling at 50.5% against 50%.
+  Sign-off, run by hand with ``--record``, failed both on the electrical
+  item (long nets held from repair, worst 0.91 ns), and the metal revision
+  also on its frozen item, whose exceptions name release 1.2's spare flops.
+  The figures above are release 1.2's layouts, which do not carry the
+  repair: there a write waiting for its response at an AXI4-Lite reset alone
+  can still commit twice, and a START queued behind a running frame still
+  runs after such a reset.
 * The fast revision is not signed off. Its own clock report fails at ss on
   the flow's extraction: clk insertion 3.599 ns against 3.5 ns, and the
   trees 0.616 ns apart against 0.6 ns (run W9). Its latest sinks sit behind

@@ -1136,3 +1136,12 @@ area without fill.
      - n/a
      - 0.54
      - Release 1.4: the AXI4-Lite reset repair
+   * - MC9
+     - metal change on A16 (fb8da9c): benches and reset check pass; own clock report and slew target fail (0.555 ns); sign-off by hand, SIGNOFF FAIL on frozen (exception names of release 1.2's spares) and electrical
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 0.54
+     - Release 1.4: the AXI4-Lite reset repair

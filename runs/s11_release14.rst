@@ -192,7 +192,19 @@ fb8da9c): 40% of the capacity in the gap's south mouth is held back for the
 first route, and nets with over 1 mm of wire are held from slew repair on
 routed wires, for the ECO stage to repeat at the gaps that they cross, as
 the low-power flow does. In A16, 62 nets were held, 59 of them were then
-routed at twice the width, and the route stage ended clean.
+routed at twice the width, and the route stage ended clean. A16 misses two
+own targets, clk insertion at 3.628 ns on the flow's extraction and the
+utilization ceiling at 50.5%, and sign-off by hand (``--record``) failed
+its electrical item::
+
+    fail slew/func/ss_100C_1v60: 13 pins over; worst load_slew26836/A 0.9071 ns (at most 0.5)
+    SIGNOFF FAIL bayadere_spare (not signed off): 27 passed; failed: electrical
+
+Held from slew repair, nets over 1 mm that cross no gap were left to the
+ECO stage, which repeats only those that cross one, and the wide rule that
+the route stage gave the slow ones is priced at the default width by
+sign-off's extraction. The spare layout needs repeaters on those nets, which
+was not run.
 
 Fast revision (W8 and W9)
 -------------------------
@@ -267,10 +279,24 @@ S20    base         SIGNOFF PASS, 28 passed                             708d378
 E16    ECO          SIGNOFF PASS, 29 passed                             d8a4cda
 W9     fast         SIGNOFF FAIL, 27 passed, electrical; own clock      708d378
                     report fails
-A16    spare        not judged by sign-off at this commit                                                   fb8da9c
-MC9    metal        not judged by sign-off at this commit                                                   fb8da9c
+A16    spare        SIGNOFF FAIL, 27 passed, electrical; own clock      fb8da9c
+                    report and utilization fail
+MC9    metal        SIGNOFF FAIL, frozen and electrical; own clock      fb8da9c
+                    report and slew target fail
 LP29   low-power    SIGNOFF PASS, 28 passed                             7c6c31e
 =====  ===========  ==================================================  ========
+
+Metal revision (MC9)
+--------------------
+
+The metal change was made on A16 and passes the metal revision's benches,
+the MOTION_OFF tests and the reset check. Its own clock report fails with
+the spare layout's 3.628 ns, and ``make metal-slew-target`` fails with
+0.555 ns on the changed nets (71 nets). Sign-off by hand (``--record``)
+failed its frozen item, since the configuration's exceptions name the spare
+flops that release 1.2's change renamed (``spare_45_00``) and this layout's
+change took others (``spare_48_01``), and its electrical item on the spare
+layout's long nets (15 pins, worst 0.908 ns).
 
 Base revision (S20)::
 

@@ -81,12 +81,16 @@ verdict.
   limit, on the rib that sets the latest sinks.
 * Spare (A16) and metal (MC9): not signed off. The spare flow's first
   layouts of the repaired RTL did not route (runs A13 to A15). A16 routes
-  with capacity held back at the centre gap's south mouth and long nets
-  held from slew repair, and misses two own targets: clk insertion
-  3.628 ns at ss on the flow's extraction against 3.5 ns, and 50.5%
-  utilization against the 50% ceiling. The metal change was made on it
-  (MC9). Their sign-off runs had not ended at this commit. The table keeps release 1.2's spare and metal figures
-  (A8 and MC5), whose layouts do not carry the repair.
+  with capacity held back at the centre gap's south mouth and long nets held
+  from slew repair, and misses two own targets: clk insertion 3.628 ns at ss
+  on the flow's extraction against 3.5 ns, and 50.5% utilization against the
+  50% ceiling. The metal change was made on it (MC9). Sign-off, run by hand
+  with `--record` since make stops at the own checks, failed both on the
+  electrical item, with 13 and 15 pins over 0.5 ns on long nets held from
+  repair (worst 0.91 ns), and the metal revision also on its frozen item,
+  whose exceptions name release 1.2's spare flops. The table keeps release
+  1.2's spare and metal figures (A8 and MC5), whose layouts do not carry the
+  repair.
 * The release runs (`--release`) were not run on the new layouts.
 
 Each revision is one sign-off level, so flat timing across a hierarchy does
@@ -120,7 +124,9 @@ The integration notes give each in full (*Open items and known weaknesses*).
 * The metal change misses its own 0.4 ns slew target on 14 pins, all under
   the 0.5 ns limit, so `make metal-slew-target` fails (record *MC1 to MC3*).
 * The metal revision's two new registers are renamed spare flops, the frozen
-  table's only exceptions.
+  table's only exceptions. The table names release 1.2's spares, so on the
+  repaired RTL's layout (MC9), whose change took other spares, sign-off's
+  frozen item fails.
 * The spare revision takes the fast revision's stages up to placement, with
   single-width trunk and ribs (records *A1 to A6*), and its own route
   options at the centre gap (record *Release 1.4*).
