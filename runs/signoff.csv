@@ -57,30 +57,30 @@ bayadere_lp,synth_cells,24909
 bayadere_lp,timed_endpoints,30236
 bayadere_lp,wire_length_um,3.04368e+06
 bayadere_metal,bench_frame_cycles,303628
-bayadere_metal,cell_area_um2,483273
+bayadere_metal,cell_area_um2,519971
 bayadere_metal,core_area_um2,3.44346e+06
 bayadere_metal,die_area_um2,3.48189e+06
-bayadere_metal,excepted_endpoints,1292
+bayadere_metal,excepted_endpoints,1554
 bayadere_metal,exceptions,8
-bayadere_metal,hold_slack_ns,0.092988
+bayadere_metal,hold_slack_ns,0.084483
 bayadere_metal,max_delays_ns,52
 bayadere_metal,period_ns,12
-bayadere_metal,power_mw,147.014
-bayadere_metal,setup_slack_ns,1.07532
-bayadere_metal,synth_cells,26464
-bayadere_metal,timed_endpoints,28944
-bayadere_metal,wire_length_um,2.97166e+06
+bayadere_metal,power_mw,151.297
+bayadere_metal,setup_slack_ns,0.372772
+bayadere_metal,synth_cells,26985
+bayadere_metal,timed_endpoints,28962
+bayadere_metal,wire_length_um,3.3402e+06
 bayadere_spare,bench_frame_cycles,303628
-bayadere_spare,cell_area_um2,483273
+bayadere_spare,cell_area_um2,519971
 bayadere_spare,core_area_um2,3.44346e+06
 bayadere_spare,die_area_um2,3.48189e+06
-bayadere_spare,excepted_endpoints,1288
+bayadere_spare,excepted_endpoints,1550
 bayadere_spare,exceptions,8
-bayadere_spare,hold_slack_ns,0.09334
+bayadere_spare,hold_slack_ns,0.084514
 bayadere_spare,max_delays_ns,52
 bayadere_spare,period_ns,12
-bayadere_spare,power_mw,146.997
-bayadere_spare,setup_slack_ns,1.07552
-bayadere_spare,synth_cells,26585
-bayadere_spare,timed_endpoints,28940
-bayadere_spare,wire_length_um,2.96767e+06
+bayadere_spare,power_mw,151.287
+bayadere_spare,setup_slack_ns,0.371573
+bayadere_spare,synth_cells,26453
+bayadere_spare,timed_endpoints,28958
+bayadere_spare,wire_length_um,3.33645e+06
