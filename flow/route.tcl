@@ -27,7 +27,7 @@ set_global_routing_layer_adjustment met1-met4 0.0
 
 # A revision may hold back capacity at the south mouth of the centre gap,
 # where the prior and blend streams' pins, the clock trunk and the nets
-# through the gap meet, for the first route only (mouth_adjustment).
+# through the gap meet, for the first detailed route only (mouth_adjustment).
 proc centre_mouth {} {
   global prior_master
   set block [ord::get_db_block]
@@ -57,9 +57,6 @@ proc adjust_mouth {adjustment} {
   }
   puts "route: capacity at the centre gap's south mouth ($box) reduced by $adjustment"
 }
-if {[info exists ::mouth_adjustment]} {
-  adjust_mouth $::mouth_adjustment
-}
 set congestion_file $build_dir/6_route_congestion.rpt
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -verbose
@@ -76,6 +73,14 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_file
+# The capacity held back at the mouth is set only now, for a fresh route of
+# every net: set for the repair above, it made the nets through the mouth
+# read as detours, and repair buffered them (1,266 buffers against 288 in
+# the fast layout on the same floorplan).
+if {[info exists ::mouth_adjustment]} {
+  adjust_mouth $::mouth_adjustment
+  global_route -congestion_report_file $congestion_file -verbose
+}
 estimate_parasitics -global_routing
 report_slacks "repaired"
 
