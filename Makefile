@@ -705,7 +705,7 @@ $(eval $(call spare_layout_stage,spare-scan,flow/fast/scan_replace.tcl,$(SPARE_B
 $(eval $(call spare_layout_stage,spare-place,flow/spare/place.tcl,$(addprefix $(SPARE_BUILD)/,4_place.odb 4_place.def 4_place.v chains.txt islands.txt),$(SPARE_BUILD)/3_scan.odb flow/fast/place.tcl flow/place.tcl flow/spare/islands.tcl scripts/spare_islands.py))
 $(eval $(call spare_layout_stage,spare-cts,flow/fast/cts.tcl,$(addprefix $(SPARE_BUILD)/,5_cts.odb 5_cts.def),$(SPARE_BUILD)/4_place.odb flow/cts.tcl))
 $(eval $(call spare_layout_stage,spare-route,flow/spare/route.tcl,$(SPARE_BUILD)/6_route.odb,$(SPARE_BUILD)/5_cts.odb flow/route.tcl))
-$(eval $(call spare_layout_stage,spare-eco,flow/fast/eco.tcl,$(SPARE_BUILD)/7_eco.odb,$(SPARE_BUILD)/6_route.odb flow/eco.tcl))
+$(eval $(call spare_layout_stage,spare-eco,flow/spare/eco.tcl,$(SPARE_BUILD)/7_eco.odb,$(SPARE_BUILD)/6_route.odb flow/fast/eco.tcl flow/eco.tcl))
 $(eval $(call spare_layout_stage,spare-finish,flow/finish.tcl,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.png),$(SPARE_BUILD)/7_eco.odb scripts/stream_gds.py))
 $(eval $(call spare_layout_stage,spare-extract,flow/extract.tcl,$(SPARE_SPEF),$(SPARE_BUILD)/final.odb $(EXTRACTION_RULES)))
 

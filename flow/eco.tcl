@@ -479,7 +479,11 @@ foreach net $changed_nets {
     }
   }
 }
-if {$missed} {
+# A revision whose ECO stage repairs the remaining slew next
+# (later_slew_repair) goes on to that repair.
+if {$missed && [info exists ::later_slew_repair]} {
+  report_line "a repeated net is still over $slew_target ns, left to the slew repair that follows"
+} elseif {$missed} {
   puts stderr "eco: a repeated net is still over $slew_target ns"
   exit 1
 }
