@@ -15,8 +15,8 @@ gds = "build/metal/pnr/final.gds"
 start = "build/spare/pnr/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["spare_45_00", "spare_43_01", "u_axil_regs.shd_motion_off*", "u_sequencer.motion_off*"]
-reason = "A metal-only change: the new logic is made of spare cells that the spare revision placed, so no cell is added, removed, moved or resized, and the top metal and its vias are not touched. The two spare flops that become the new registers take the registers' names, which equivalence needs to pair them; they keep their master, place and clock leaf, and the comparison would count each as removed and added."
+except = ["spare_*", "u_axil_regs.shd_motion_off*", "u_sequencer.motion_off*"]
+reason = "A metal-only change: the new logic is made of spare cells that the spare revision placed, so no cell is added, removed, moved or resized, and the top metal and its vias are not touched. The two spare flops that become the new registers take the registers' names, which equivalence needs to pair them; they keep their master, place and clock leaf, and the comparison would count each as removed and added. Which two they are follows the spare layout's islands, so the pattern names the spare cells (every name in it must match a change, and no narrower glob matches both flops of every layout); the figures still count the two renamed flops, and the goals below hold cells added and removed to two each and cells resized and moved to none."
 
 # The two spare flops that take the new registers' names count once as removed and once as added; the frozen
 # base_layers item holds every cell, renamed ones included, to its master and place.
