@@ -422,21 +422,156 @@ proc finish_round {before changed label} {
   report_skew $label
 }
 
+# DETOURED NETS
+# The route stage can leave a net far longer than the way between its pins,
+# where capacity was short or held back, and the flow's timer reads slew at
+# the end of such a wire far below sign-off's: in run A19 a buffer drove
+# 1,856 um of wire to a load 479 um away, 0.917 ns at sign-off. A signal net
+# with over detour_wire of wire and over twice the half perimeter of its pins
+# is routed again, now that the stage holds no capacity back. A revision
+# sets detour_wire to take this step.
+proc detoured_nets {} {
+  if {![info exists ::detour_wire]} {
+    return {}
+  }
+  set detour_wire $::detour_wire
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set length [um [[$net getWire] getLength]]
+    if {$length <= $detour_wire} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [centre_um [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [um [$box xMin]]
+      lappend ys [um [$box yMin]]
+    }
+    set half [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length > 2.0 * $half} {
+      report_line [format "net %s: %.0f um of wire, half perimeter %.0f um, routed again" [$net getName] $length $half]
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# RIB TWINS
+# A rib stage whose net carries over rib_wire of wire to several rib stages
+# gets a twin beside it, fed from the same net as it, for the loads on the
+# far side: in run A19 one stage drove 1,986 um to two stages 940 um away,
+# whose inputs read 0.70 ns at sign-off and under 0.4 ns in the flow. A
+# revision sets rib_wire to take this step.
+set twin_count 0
+proc rib_twins {} {
+  global twin_count
+  if {![info exists ::rib_wire]} {
+    return {}
+  }
+  set rib_wire $::rib_wire
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {![regexp {^clock_rib_\d+_net$} [$net getName]] || [$net getWire] eq "NULL" ||
+        [um [[$net getWire] getLength]] <= $rib_wire} {
+      continue
+    }
+    set driver [driver_of $net]
+    set second [$driver getInst]
+    set middle [[$second findITerm A] getNet]
+    set first [[driver_of $middle] getInst]
+    set above [[$first findITerm A] getNet]
+    lassign [centre_um $second] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lassign [centre_um [$iterm getInst]] lx ly
+        lappend loads [list [expr {atan2($ly - $y, $lx - $x)}] $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    # The loads are split by direction from the stage, half to the twin.
+    set loads [lsort -real -index 0 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set kept [free_for_edit [list $net $above]]
+    set cells {}
+    set input $above
+    foreach {suffix master} {a sky130_fd_sc_hd__clkinv_8 b sky130_fd_sc_hd__clkinv_16} {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_rib_twin_${twin_count}_$suffix"]
+      lassign [rows_near $x $y] px py
+      $inst setLocation [dbu $px] [dbu $py]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      set input [odb::dbNet_create $block [expr {$suffix eq "a" ? "clock_rib_twin_${twin_count}_net_a" : "clock_rib_twin_${twin_count}_net"}]]
+      $input setSigType CLOCK
+      [$inst findITerm Y] connect $input
+      lappend cells $inst
+    }
+    foreach entry $moved {
+      set iterm [lindex $entry 1]
+      set load_kept [free_for_edit [list [$iterm getInst]]]
+      $iterm disconnect
+      $iterm connect $input
+      keep_again $load_kept
+    }
+    keep_again $kept
+    foreach inst $cells {
+      $inst setDoNotTouch 1
+    }
+    foreach twin_net [list [[lindex $cells 0] findITerm Y] [[lindex $cells 1] findITerm Y]] {
+      [$twin_net getNet] setDoNotTouch 1
+    }
+    report_line [format "rib %s: %.0f um of wire to %d stages, twin clock_rib_twin_%d for %d of them" \
+      [$net getName] [um [[$net getWire] getLength]] [llength $loads] $twin_count [llength $moved]]
+    incr twin_count
+    lappend nets $net $above $input
+  }
+  return $nets
+}
+
 set before [cell_masters]
 global_route -start_incremental
 set changed [long_clock_wires]
+# The twins and the nets to route again are routed before the slew repair
+# reads their wires.
+set rerouted [concat [rib_twins] [detoured_nets]]
+if {[llength $rerouted] > 0} {
+  finish_round $before [lsort -unique [concat $changed $rerouted]] "wires"
+  set before [cell_masters]
+  global_route -start_incremental
+  set changed {}
+}
+# A revision may give capacitance a margin (cap_margin, in percent), which
+# the repair then takes whatever the slews, since the timer reports only the
+# worst capacitance check.
 set slow_count [slow_pin_count]
-if {$slow_count > 0} {
+if {$slow_count > 0 || [info exists ::cap_margin]} {
   set kept [gap_wires]
   foreach net $kept {
     $net setDoNotTouch 1
   }
-  repair_design_with_free_controls -slew_margin 20
+  if {[info exists ::cap_margin]} {
+    repair_design_with_free_controls -slew_margin 20 -cap_margin $::cap_margin
+  } else {
+    repair_design_with_free_controls -slew_margin 20
+  }
   foreach net $kept {
     $net setDoNotTouch 0
   }
 }
-if {[llength $changed] > 0 || $slow_count > 0} {
+if {[llength $changed] > 0 || $slow_count > 0 || [info exists ::cap_margin]} {
   finish_round $before $changed "slew repaired"
 } else {
   global_route -end_incremental
@@ -500,7 +635,46 @@ proc smaller_master {name} {
   }
   return ""
 }
+# A cell keeps its size where it drives a port or a macro pin, whose limits
+# the flow's slew check above does not read (A18: SRAM address pins over
+# their limit at sign-off), or a wire over recovery_wire, where the flow's
+# timer reads slew far below sign-off's (A18: 0.35 ns in the flow, 0.92 ns at
+# sign-off).
+set recovery_wire 300.0
+proc recoverable_net {net} {
+  global recovery_wire
+  if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL" ||
+      ([$net getWire] ne "NULL" && [um [[$net getWire] getLength]] > $recovery_wire)} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc recover_area {} {
+  # The test controls are constant in every mode, so the timer gives their
+  # nets no slew unless they are freed, as for repair (setup). Held, their
+  # buffers were sized down to 0.617 ns at the scan enables at sign-off (A19).
+  set controls [get_ports {test_mode scan_en}]
+  set modes [lmap mode [get_modes] {get_name $mode}]
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis $controls
+  }
+  set_mode func
+  recover_cells
+  foreach mode $modes {
+    set_mode $mode
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $controls
+  }
+  set_mode func
+}
+
+proc recover_cells {} {
   global recovery_margin recovery_slew recovery_goal
   set block [ord::get_db_block]
   set candidates {}
@@ -520,7 +694,7 @@ proc recover_area {} {
         set output $iterm
       }
     }
-    if {$output eq "" || [$output getNet] eq "NULL"} {
+    if {$output eq "" || [$output getNet] eq "NULL" || ![recoverable_net [$output getNet]]} {
       continue
     }
     set saving [expr {[um [$master getWidth]] * [um [$master getHeight]] -

@@ -6,5 +6,13 @@
 # base layout's insertion 0.12 ns earlier than the stage's own extraction
 # (run S20), so its late taps are shortened down to 3.48 ns only.
 set ::recover_area 1
+# Its route left an SRAM output at 28.17 fF at sign-off against the view's
+# 27.56 fF (run A18), so capacitance is repaired with a margin of 10%.
+set ::cap_margin 10
 set ::insertion_target 3.48
+# Its route stage holds capacity back and leaves detoured nets and long rib
+# nets that sign-off read over the slew limit (run A19), which are routed
+# again or given a twin stage.
+set ::detour_wire 800.0
+set ::rib_wire 1500.0
 source [file join [file dirname [info script]] .. fast eco.tcl]
