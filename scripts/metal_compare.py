@@ -3,7 +3,7 @@
 
 Every component must keep its name (or take a listed new name), master, status, place and orientation, fill
 included. Every net must have the connections that the edit list gives it, and a net whose pins did not change
-must keep its wiring exactly. The changed nets may route on met1 to met4 alone, with the vias between them.
+must keep its wiring exactly, unless the edit list or the layout stage's list of released nets names it. The changed nets may route on met1 to met4 alone, with the vias between them.
 Everything outside the components and nets, from the rows to the power grid, must be unchanged line for line.
 Any difference, and any DEF line that is not understood, fails the comparison.
 """
@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the changed revision")
     parser.add_argument("--edits", required=True, help="edit list (JSON)")
     parser.add_argument("--changed", help="file to write the changed nets to, one a line")
+    parser.add_argument("--released", help="file of held nets that the stage routed again, one a line")
     args = parser.parse_args()
 
     try:
@@ -137,6 +138,12 @@ def main():
         if not isinstance(edits.get(key), list):
             fail(f"{args.edits} has no list '{key}'")
     rerouted = [entry if isinstance(entry, str) else entry[0] for entry in edits.get("reroute", [])]
+    if args.released:
+        try:
+            with open(args.released) as handle:
+                rerouted += handle.read().split()
+        except OSError as error:
+            fail(f"cannot read {args.released}: {error}")
 
     start_other, start_cells, start_nets = read_def(args.start)
     final_other, final_cells, final_nets = read_def(args.final)

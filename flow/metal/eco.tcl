@@ -288,6 +288,97 @@ foreach net [$block getNets] {
 }
 report_line "held nets: [dict size $held] with $held_shapes shapes"
 
+# SPARE PIN ACCESS
+# Held met1 wiring over a spare's pin can leave the router no way onto it: on
+# the repaired RTL's spare layout, the route stopped with no access point for
+# a mux2_2 spare's output (DRT-0073, runs MC10 and MC11). A held net with a
+# met1 shape, or a via to or from met1, within one met1 spacing of a pin of a
+# used spare is released and routed again with the changed nets. Clock nets
+# stay held: a rib net released so came back over the slew target.
+set pin_reach [expr {round(0.17 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set pin_boxes {}
+set new_names [dict create {*}[concat {*}[dict get $edits renames]]]
+foreach spare [dict get $edits spares] {
+  set name [dict get $spare inst]
+  if {[dict exists $new_names $name]} {
+    set name [dict get $new_names $name]
+  }
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getNet] ni $changed} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - $pin_reach}] [expr {[$box yMin] - $pin_reach}] \
+      [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
+  }
+}
+set reach_x1 [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 0}]]
+set reach_y1 [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 1}]]
+set reach_x2 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 2}]]
+set reach_y2 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 3}]]
+set released {}
+foreach net $made_special {
+  if {![dict exists $held $net] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set over 0
+  foreach special_wire [$net getSWires] {
+    foreach sbox [$special_wire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {li1 met1}} {
+          continue
+        }
+      } elseif {[[$sbox getTechLayer] getName] ne "met1"} {
+        continue
+      }
+      set x1 [$sbox xMin]
+      set y1 [$sbox yMin]
+      set x2 [$sbox xMax]
+      set y2 [$sbox yMax]
+      if {$x2 < $reach_x1 || $x1 > $reach_x2 || $y2 < $reach_y1 || $y1 > $reach_y2} {
+        continue
+      }
+      foreach box $pin_boxes {
+        lassign $box px1 py1 px2 py2
+        if {$x2 >= $px1 && $x1 <= $px2 && $y2 >= $py1 && $y1 <= $py2} {
+          set over 1
+          break
+        }
+      }
+      if {$over} {
+        break
+      }
+    }
+    if {$over} {
+      break
+    }
+  }
+  if {$over} {
+    lappend released $net
+  }
+}
+foreach net $released {
+  $net destroySWires
+  $net clearSpecial
+  odb::dbWire_destroy [dict get $held $net]
+  dict unset held $net
+  set made_special [lsearch -all -inline -not -exact $made_special $net]
+  lappend changed $net
+  report_line "released: [plain_name [$net getName]] runs over a used spare's pin"
+}
+set released_file $build_dir/eco_released.txt
+set handle [open $released_file w]
+foreach net $released {
+  puts $handle [plain_name [$net getName]]
+}
+close $handle
+report_line "released nets: [llength $released]"
+
 # ROUTING
 # The router may cure antennas with metal bridges alone, because its diodes
 # and repeaters would be new cells. Antennas are judged on the written DEF
@@ -334,7 +425,7 @@ report_line "design rule check and wiring check: clean"
 # changed nets, by a script that reads both files and the edit list alone.
 write_def $build_dir/final.def
 if {[catch {exec $python [file join $script_dir metal_compare.py] --start $start_def --final $build_dir/final.def \
-    --edits $edits_file --changed $build_dir/eco_changed.txt 2>@1} output]} {
+    --edits $edits_file --released $released_file --changed $build_dir/eco_changed.txt 2>@1} output]} {
   foreach line [split $output \n] {
     report_line $line
   }
