@@ -1501,8 +1501,13 @@ def apply_edits(args):
 
 # PROOF COPY
 # A spare flop that the change leaves unused has its D input tied low and drives only scan inputs, which no
-# register pairs with in a proof register by register. The proof copy drops it and ties low the scan inputs that
-# it drove, since the proof holds scan_en low and no scan input is read then.
+# register pairs with in a proof register by register, and antenna diodes that the router put on that net, which
+# read nothing. The proof copy drops it and ties low the scan inputs that it drove, since the proof holds scan_en
+# low and no scan input is read then.
+def is_diode(netlist, name):
+    return re.search(r"__diode_\d+$", netlist.instances[name][0]) is not None
+
+
 def proof_copy(args):
     library = read_liberty(args.liberty)
     netlist = Netlist(args.netlist)
@@ -1522,6 +1527,8 @@ def proof_copy(args):
         while pending:
             net = pending.pop()
             for reader, pin in design.loads.get(net, []):
+                if is_diode(netlist, reader):
+                    continue
                 if design.repeater_parity(reader) is not None:
                     pending.append(design.output_net(reader))
                 elif pin == "SCD":
@@ -1533,7 +1540,7 @@ def proof_copy(args):
         start, end = text.instances[name]["span"]
         changes.append((start, end, ""))
         for reader, pin in design.loads.get(output, []):
-            if reader not in unused:
+            if reader not in unused and not is_diode(netlist, reader):
                 span = text.instances[reader]["pins"][pin]
                 changes.append((span[0], span[1], TIED_LOW))
     result = text.text

@@ -163,8 +163,10 @@ proc long_clock_wires {} {
 # below directly. A gate copy keeps its root buffer, since driving the
 # buffers below directly its sinks came later, not earlier (trial on W9's
 # layout), and skips a fanout stage on its way instead, as a plain tap does
-# once it has neither pad nor root buffer left. The fast revision aims lower, since sign-off's SPEF read its insertion
-# 0.1 ns later than the stage's own extraction (run W9).
+# once it has neither pad nor root buffer left. The target lies 0.12 ns
+# under the limit, since sign-off's SPEF read the insertion 0.1 ns later
+# than the stage's own extraction (runs W9 and A20). A revision may set its
+# own.
 if {![info exists ::insertion_target]} {
   set ::insertion_target 3.38
 }
