@@ -189,7 +189,7 @@ proc skip_fanout_stage {input} {
       return ""
     }
     set second [$driver getInst]
-    if {![regexp {^clock_rib_\d+_b$} [$second getName]]} {
+    if {![regexp {^clock_rib_(twin_)?\d+_b$} [$second getName]]} {
       return ""
     }
     set middle [[$second findITerm A] getNet]
@@ -200,7 +200,7 @@ proc skip_fanout_stage {input} {
     set first [$first_output getInst]
     set above [[$first findITerm A] getNet]
     set above_driver [driver_of $above]
-    if {$above_driver ne "" && [regexp {^clock_(rib|trunk)_\d+_b$} [[$above_driver getInst] getName]]} {
+    if {$above_driver ne "" && [regexp {^clock_(rib|trunk|rib_twin)_\d+_b$} [[$above_driver getInst] getName]]} {
       lassign [centre_um $second] x1 y1
       lassign [centre_um [$above_driver getInst]] x2 y2
       if {abs($x1 - $x2) + abs($y1 - $y2) <= $fanout_reach} {
@@ -221,7 +221,7 @@ proc skip_fanout_stage {input} {
           odb::dbNet_destroy $net
           odb::dbNet_destroy $middle
           keep_again [lrange $kept 1 2]
-          set name "$name, then without load and taken out"
+          set name "$name (then without load, so taken out)"
         } else {
           keep_again $kept
           lappend changed $net
@@ -578,7 +578,7 @@ if {[llength $changed] > 0 || $slow_count > 0 || [info exists ::cap_margin]} {
 } else {
   global_route -end_incremental
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set before [cell_masters]
   global_route -start_incremental
   set changed [late_taps]
