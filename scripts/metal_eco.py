@@ -909,8 +909,10 @@ class Repeaters:
         return groups
 
     # The chain of free repeaters to a group of sinks from any segment of the tree built so far, with the fewest
-    # hops over the transition target, then over HOP_UM, then the fewest hops and the shortest wire. Each segment
-    # keeps its sinks beside a new link.
+    # hops over the transition target, then the least wire beyond HOP_UM summed over the hops, then the fewest hops
+    # and the shortest wire. Each segment keeps its sinks beside a new link. Counting the hops over HOP_UM instead
+    # kept a 438 um hop whole past an island half way that would have cut it into two of about 245 um (run MC12,
+    # 0.621 ns at sign-off).
     def chain(self, tree, group):
         sites = list(self.pool)
         drivers = [self.repeater(spare)[0] for spare in sites]
@@ -928,7 +930,7 @@ class Repeaters:
             if not repeating or not self.fits(driver, kept + sinks, "long"):
                 return None
             length, load = self.estimate(driver, kept + sinks)
-            return (int(load > self.drive[driver.cell]["largest"][driver.pin]), int(length > HOP_UM))
+            return (int(load > self.drive[driver.cell]["largest"][driver.pin]), round(max(0.0, length - HOP_UM), 3))
 
         def place(source):
             if source[0] == "tree":
