@@ -28,19 +28,19 @@ bayadere_eco,synth_cells,26453
 bayadere_eco,timed_endpoints,28718
 bayadere_eco,wire_length_um,2.76048e+06
 bayadere_fast,bench_frame_cycles,303628
-bayadere_fast,cell_area_um2,509410
+bayadere_fast,cell_area_um2,508658
 bayadere_fast,core_area_um2,3.44346e+06
 bayadere_fast,die_area_um2,3.48189e+06
 bayadere_fast,excepted_endpoints,1570
 bayadere_fast,exceptions,8
-bayadere_fast,hold_slack_ns,0.047369
+bayadere_fast,hold_slack_ns,0.04031
 bayadere_fast,max_delays_ns,50
 bayadere_fast,period_ns,10
-bayadere_fast,power_mw,182.067
-bayadere_fast,setup_slack_ns,0.322675
+bayadere_fast,power_mw,181.657
+bayadere_fast,setup_slack_ns,0.30562
 bayadere_fast,synth_cells,30478
 bayadere_fast,timed_endpoints,29003
-bayadere_fast,wire_length_um,3.34264e+06
+bayadere_fast,wire_length_um,3.34407e+06
 bayadere_lp,bench_frame_cycles,303628
 bayadere_lp,cell_area_um2,475611
 bayadere_lp,core_area_um2,3.44346e+06
@@ -57,30 +57,30 @@ bayadere_lp,synth_cells,24909
 bayadere_lp,timed_endpoints,30236
 bayadere_lp,wire_length_um,3.04368e+06
 bayadere_metal,bench_frame_cycles,303628
-bayadere_metal,cell_area_um2,519971
+bayadere_metal,cell_area_um2,511766
 bayadere_metal,core_area_um2,3.44346e+06
 bayadere_metal,die_area_um2,3.48189e+06
-bayadere_metal,excepted_endpoints,1554
+bayadere_metal,excepted_endpoints,1552
 bayadere_metal,exceptions,8
-bayadere_metal,hold_slack_ns,0.084483
+bayadere_metal,hold_slack_ns,0.146467
 bayadere_metal,max_delays_ns,52
 bayadere_metal,period_ns,12
-bayadere_metal,power_mw,151.297
-bayadere_metal,setup_slack_ns,0.372772
+bayadere_metal,power_mw,151.09
+bayadere_metal,setup_slack_ns,0.329601
 bayadere_metal,synth_cells,26985
-bayadere_metal,timed_endpoints,28962
-bayadere_metal,wire_length_um,3.3402e+06
+bayadere_metal,timed_endpoints,28961
+bayadere_metal,wire_length_um,3.33428e+06
 bayadere_spare,bench_frame_cycles,303628
-bayadere_spare,cell_area_um2,519971
+bayadere_spare,cell_area_um2,511766
 bayadere_spare,core_area_um2,3.44346e+06
 bayadere_spare,die_area_um2,3.48189e+06
-bayadere_spare,excepted_endpoints,1550
+bayadere_spare,excepted_endpoints,1548
 bayadere_spare,exceptions,8
-bayadere_spare,hold_slack_ns,0.084514
+bayadere_spare,hold_slack_ns,0.146274
 bayadere_spare,max_delays_ns,52
 bayadere_spare,period_ns,12
-bayadere_spare,power_mw,151.287
-bayadere_spare,setup_slack_ns,0.371573
+bayadere_spare,power_mw,151.074
+bayadere_spare,setup_slack_ns,0.329635
 bayadere_spare,synth_cells,26453
-bayadere_spare,timed_endpoints,28958
-bayadere_spare,wire_length_um,3.33645e+06
+bayadere_spare,timed_endpoints,28957
+bayadere_spare,wire_length_um,3.32839e+06
