@@ -25,10 +25,8 @@ places:
 
 Each is judged on its own configuration, and each measured figure names
 its run. Figures that rest on the SRAMs' typical view are estimates. Release
-1.4 carries the AXI4-Lite reset repair in the base, ECO, fast and low-power
-layouts. The spare and metal revisions are not rebuilt on it, and their
-layouts are release 1.2's without the repair (*Open items and known
-weaknesses*).
+1.4 carries the AXI4-Lite reset repair in the base, ECO and low-power
+layouts, and release 1.4.1 in the fast, spare and metal layouts.
 
 Revisions
 ---------
@@ -39,13 +37,13 @@ and spare revisions on the base's floorplan and the metal revision from the
 spare revision's routed database, and last the low-power revision on the
 base's floorplan. It runs the project's own checks on each layout and the
 sign-off command on each configuration. The low-power revision's figures
-are in its own section below. The base, ECO and fast revisions' figures are
-release 1.4's, built in a clean clone (runs S20 and W9 at commit 708d378,
-E16 at d8a4cda, record *Release 1.4: the AXI4-Lite reset repair*). The
-spare and metal revisions' figures are release 1.2's (runs A8 and MC5,
-record *Release 1.2 with its records*), whose layouts release 1.3.1 built
-again byte-equal. No release run (``--release``) was made on the release
-1.4 layouts. The limits are the specification's, and "own" marks a figure of the project's own
+are in its own section below. The base and ECO revisions' figures are
+release 1.4's, built in a clean clone (run S20 at commit 708d378, E16 at
+d8a4cda, record *Release 1.4: the AXI4-Lite reset repair*), and the fast
+spare and metal revisions' are release 1.4.1's, built in the same clone
+(run W11 at commit de777b1, A22 at 78a38f2, MC13 at e9c54b7, record
+*Release 1.4.1: the fast, spare and metal layouts of the repaired RTL*). No
+release run (``--release``) was made on the release 1.4 and 1.4.1 layouts. The limits are the specification's, and "own" marks a figure of the project's own
 scripts.
 
 .. list-table::
@@ -62,9 +60,9 @@ scripts.
      - SIGNOFF PASS
      - S20 / not run
      - E16 / not run
-     - W9 SIGNOFF FAIL (electrical) / not run
-     - A8 / V7, no repair
-     - MC5 / V8, no repair
+     - W11 / not run
+     - A22 / not run
+     - MC13 / not run
    * - Clock, clk / axil_clk
      - 12.0 / 24.0 ns, fast grade 10.0 / 20.0 ns
      - 12.0 / 24.0 ns
@@ -76,52 +74,52 @@ scripts.
      - >= 0 ns
      - +0.640 ns
      - +0.638 ns
-     - +0.323 ns
-     - +1.076 ns
-     - +1.075 ns
+     - +0.306 ns
+     - +0.330 ns
+     - +0.330 ns
    * - Hold, func, ff_n40C_1v95 / ss_100C_1v60
      - >= 0 ns
      - +0.079 / +0.434 ns
      - +0.079 / +0.434 ns
-     - +0.047 / +0.377 ns
-     - +0.093 / +0.388 ns
-     - +0.093 / +0.388 ns
+     - +0.040 / +0.352 ns
+     - +0.146 / +0.549 ns
+     - +0.147 / +0.553 ns
    * - Setup / hold, shift, 40 ns
      - >= 0 ns
      - +15.535 / +0.079 ns
      - +15.535 / +0.079 ns
-     - +15.164 / +0.047 ns
-     - +14.609 / +0.093 ns
-     - +14.610 / +0.093 ns
+     - +15.004 / +0.040 ns
+     - +13.566 / +0.146 ns
+     - +13.565 / +0.147 ns
    * - clk insertion / skew, extracted, ss, macro clock pins included (own
        clock report)
      - <= 3.5 / 0.6 ns
      - 3.483 / 0.557 ns (3.361 / 0.530 ns on sign-off's SPEF)
      - 3.483 / 0.557 ns (3.362 / 0.531 ns)
-     - 3.599 / 0.370 ns, over the limit (3.698 / 0.433 ns on sign-off's SPEF)
-     - 3.346 / 0.396 ns
-     - 3.356 / 0.394 ns
+     - 3.379 / 0.456 ns (3.449 / 0.450 ns on sign-off's SPEF)
+     - 3.375 / 0.487 ns (3.472 / 0.478 ns)
+     - 3.377 / 0.487 ns (3.474 / 0.481 ns)
    * - axil_clk insertion / skew, same conditions
      - <= 3.5 / 0.6 ns
      - 3.120 / 0.026 ns (3.126 / 0.032 ns)
      - 3.120 / 0.026 ns (3.126 / 0.032 ns)
-     - 2.983 / 0.030 ns, 0.616 ns from clk (2.978 / 0.028 ns)
-     - 3.173 / 0.029 ns
-     - 3.176 / 0.030 ns
+     - 2.984 / 0.031 ns, 0.395 ns from clk (2.979 / 0.029 ns)
+     - 3.157 / 0.026 ns (3.165 / 0.028 ns)
+     - 3.157 / 0.027 ns (3.165 / 0.028 ns)
    * - Static IR drop, worst rail
      - <= 2%
      - 7.7 mV (0.43%)
      - 7.7 mV (0.43%)
      - 9.3 mV (0.52%)
-     - 7.3 mV (0.41%)
-     - 7.3 mV (0.41%)
+     - 7.7 mV (0.43%)
+     - 7.7 mV (0.43%)
    * - Power, sustained workload at the revision's clock
      -
      - 144.3 mW
      - 144.2 mW
-     - 182.1 mW
-     - 147.0 mW
-     - 147.0 mW
+     - 181.7 mW
+     - 151.1 mW
+     - 151.1 mW
    * - Frame time, 512 rows, sustained
      - <= 310,000 cycles
      - 303,628 cycles
@@ -133,15 +131,15 @@ scripts.
      - synthesized <= 74,000
      - 26,155 / 41,120
      - 26,453 / 41,235
-     - 30,478 / 47,152
-     - 26,585 / 43,022
-     - 26,464 / 43,022
+     - 30,478 / 47,078
+     - 26,453 / 47,150
+     - 26,985 / 47,150
    * - Utilization of the free area (own floorplan check)
      - 45%, at most 50% for the fast and spare revisions
      - 44.8%
      - 45.0%
-     - 49.5%
-     - 47.0%
+     - 49.4%
+     - 49.7%
      - unchanged
    * - Outline
      - die <= 3,482,000 um2
@@ -186,16 +184,16 @@ scripts.
      - 8 of 8 (246 and 7 x 940 or 941 flops)
      - 8 of 8 (chain 1 with 957 flops)
      - 8 of 8 (247 and 7 x 952 or 953 flops)
-     -
+     - 8 of 8 (250 and 7 x 958 or 959 flops)
      -
    * - Timing models against flat timing, func and shift (own hand-off
        check)
      - <= 25 ps, or 2% of a delay
      - 6.1 ps largest
      - 6.1 ps largest
-     - 5.8 ps largest
-     - 6 models within limits
-     - 6 models within limits
+     - 6.9 ps largest
+     - 5.4 ps largest
+     - 5.4 ps largest
    * - Cells added / moved by the change
      - ECO <= 150 / 300; metal frozen
      -
@@ -217,14 +215,14 @@ scripts.
      -
      -
      -
-     - 55 islands, 1,265 cells, 2.94% of 43,022
-     - 39 used, 1,226 left
+     - 58 islands, 1,334 cells, 2.83% of 47,150
+     - 44 used, 1,290 left
    * - Farthest register from an island (own floorplan check)
      - 100 um control, 150 um other
      -
      -
      -
-     - 96.0 / 147.7 um
+     - 99.6 / 147.4 um
      -
    * - Changed nets, slew on extracted wires (own stage check)
      - 0.4 ns target, 0.5 ns limit
@@ -232,7 +230,7 @@ scripts.
      -
      -
      -
-     - 74 nets, 14 pins over 0.4 ns, worst 0.471 ns
+     - 85 nets (51 of them released held nets), 8 pins over 0.4 ns, worst 0.530 ns; none over 0.5 ns at sign-off
    * - Masks changed
      - metal only
      -
@@ -297,7 +295,7 @@ revision with new metal masks alone.
 .. figure:: images/spare_islands.png
    :alt: Spare islands over the die
 
-   The spare revision's 55 islands over the whole die (run A8's layout),
+   The spare revision's 58 islands over the whole die (run A22's layout),
    each drawn in green as the box around its cells with 10 um more on every
    side and labelled with its number. Macros are pink, and the other cells
    and the wiring are left out. Made by ``make spare-picture``.
@@ -305,16 +303,15 @@ revision with new metal masks alone.
 .. figure:: images/metal_spares.png
    :alt: Spares and nets of the metal change
 
-   The north-west part of the die around the metal change (run MC5's
-   layout): the 64 nets that the edit list connects in cyan, drawn 4 um
-   wide, and the 39 spares that the change used as red squares. The islands
+   The north-west part of the die around the metal change (run MC13's
+   layout): the 69 nets that the edit list connects in cyan, drawn 4 um
+   wide, and the 44 spares that the change used as red squares. The islands
    are dim green, and each island that gave spares is labelled with its
    number and the count it gave. The nets run from the register file at the
-   top left to the median registers at the bottom right. A net that existed
-   before and gained a spare pin is drawn whole, old wiring included, which
-   is why two register-file nets that now also feed the CTRL bit 4 read-back
-   reach up the west side. The stage's list of 74 changed nets also holds
-   the ten tie nets of those islands, which stay inside them and are not
+   top left through islands 47, 41 and 39 to the median registers at the
+   right. A net that existed before and gained a spare pin is drawn whole,
+   old wiring included. The held nets that the stage released from over the
+   used spares' pins and routed again, and the islands' tie nets, are not
    drawn. Made by ``make metal-picture``.
 
 The metal revision changes these masks against the spare revision's GDS:
@@ -385,7 +382,7 @@ pins, and its clock trunk and ribs route on met3 and met4.
 .. figure:: images/fast_layout.png
    :alt: Routed layout of the fast revision
 
-   Routed layout of the fast revision, from run W2's layout.
+   Routed layout of the fast revision, from run W11's layout.
 
 What differs for integration:
 
@@ -406,16 +403,22 @@ What differs for integration:
 * The reset release must reach the pin within the 6.0 ns budget and the
   synchronizer within one 10 ns period.
 * Its own trees, measured on the routed block's extraction with all 20 SRAM
-  clock pins among the sinks (run W9). They miss the 3.5 ns insertion limit
-  and the 0.6 ns balance between the trees at ss:
+  clock pins among the sinks (run W11). They meet the 3.5 ns insertion
+  limit and the 0.6 ns skew and balance at ss, and read 3.449 / 0.450 ns
+  for clk on sign-off's SPEF:
 
   ==============  =============  ========  ==================  =============
   Corner          clk insertion  clk skew  axil_clk insertion  axil_clk skew
   ==============  =============  ========  ==================  =============
-  ss_100C_1v60    3.599 ns       0.370 ns  2.983 ns            0.030 ns
-  tt_025C_1v80    2.040 ns       0.249 ns  1.643 ns            0.021 ns
-  ff_n40C_1v95    1.361 ns       0.169 ns  1.090 ns            0.014 ns
+  ss_100C_1v60    3.379 ns       0.456 ns  2.984 ns            0.031 ns
+  tt_025C_1v80    1.917 ns       0.264 ns  1.644 ns            0.021 ns
+  ff_n40C_1v95    1.283 ns       0.183 ns  1.090 ns            0.014 ns
   ==============  =============  ========  ==================  =============
+
+  Its ECO stage shortens the taps whose latest sinks come over 3.38 ns on
+  the stage's own extraction: pads ahead of a tap and the root buffer
+  beside it are taken out, and a fanout stage on the tap's way is skipped.
+  W9's tree, which the tree stage builds unchanged, read 3.599 ns there.
 
 * The scan chains hold 245 flops (``axil_clk``) and 952 or 953 flops each
   (``clk``), so a scan load takes 953 shift cycles.
@@ -871,27 +874,8 @@ schedule in the specification and are not measured yet.
 Open items and known weaknesses
 -------------------------------
 
-No item is open in ``tb/pending``. These items are open:
-
-* The spare and metal revisions are not signed off on the repaired RTL. The
-  spare flow's first layouts of it left 107 to 539 router violations at the
-  south mouth of the centre gap, and slew repair on their routed wires
-  overflowed that gap (runs A13 to A15, record *Release 1.4: the AXI4-Lite
-  reset repair*). The layout that routes (A16) misses clk insertion at 3.628
-  ns against 3.5 ns and the utilization ceiling at 50.5% against 50%.
-  Sign-off, run by hand with ``--record``, failed both on the electrical
-  item (long nets held from repair, worst 0.91 ns), and the metal revision
-  also on its frozen item, whose exceptions name release 1.2's spare flops.
-  The figures above are release 1.2's layouts, which do not carry the
-  repair: there a write waiting for its response at an AXI4-Lite reset alone
-  can still commit twice, and a START queued behind a running frame still
-  runs after such a reset.
-* The fast revision is not signed off. Its own clock report fails at ss on
-  the flow's extraction: clk insertion 3.599 ns against 3.5 ns, and the
-  trees 0.616 ns apart against 0.6 ns (run W9). Its latest sinks sit behind
-  five rib stages and a tap with two levels of tree below it.
-
-These weaknesses are known:
+No item is open in ``tb/pending``, and every revision is signed off on the
+repaired RTL. These weaknesses are known:
 
 * The flow's timer reads slew at the end of a long detoured wire far below
   sign-off's: 0.364 against 0.686 ns at a buffer behind 1,575 um of wire in
@@ -907,38 +891,63 @@ These weaknesses are known:
   one such net in run LP24). The low-power tree stage gives every load over
   100 um from its tie cell a tie cell of its own (record *LP19 to LP27*).
   The other revisions' flows are unchanged, and their sign-off runs pass.
-* The metal revision misses its own slew target. 14 pins on four changed
-  nets are over 0.4 ns on the flow's extraction, the worst 0.471 ns on a
-  436 um repeater hop between the register file and the median registers
-  where no island lies nearer, so ``make metal-slew-target`` fails. Every
-  pin is under the 0.5 ns limit that sign-off judges. Two earlier attempts
-  (record *MC1 to MC3*) gated the median registers' old next-state nets from
-  islands up to 140 um away (1.55 ns) and used the flops' scan muxes.
+* The metal revision misses its own slew target, so ``make
+  metal-slew-target`` fails. In MC13 8 pins of changed nets are over 0.4 ns
+  on the flow's extraction, the worst 0.530 ns on a released net, and
+  sign-off reads none over 0.5 ns. The change's edit list estimates slew by
+  a wire model that reads routed hops low (a 438 um hop estimated at
+  0.400 ns read 0.621 ns at sign-off in MC12); its repeater chains now
+  take the islands on the way, the longest hop 248 um. In release 1.2's
+  layout 14 pins on four changed nets were over 0.4 ns, the worst 0.471 ns
+  on a 436 um repeater hop where no island lies nearer. Two earlier attempts (record *MC1 to MC3*) gated the median
+  registers' old next-state nets from islands up to 140 um away (1.55 ns)
+  and used the flops' scan muxes.
 * The metal revision's two new registers are spare flops renamed to the
-  registers' names, which sign-off's equivalence needs. The frozen table
-  lists them as its only exceptions.
+  registers' names, which sign-off's equivalence needs. Which two follows
+  the spare layout's islands, so the frozen table excepts the spare cells
+  by pattern (every listed name must match a change), and the goals hold
+  cells added and removed to two each and resized and moved to none. The
+  metal stage releases the held signal nets that lie over a used spare's
+  pin and routes them again with the changed nets (51 in MC13), since held
+  wiring shut a spare's output in. A released net is routed again with no
+  slew check but the stage's report: one came back at 793 um from 577 um
+  and 0.530 ns on the flow's extraction (under 0.5 ns at sign-off).
 * The spare revision is not the base flow. Up to placement it takes the
   fast revision's stages, and its trunk and ribs route without the wide rule
-  (records *A1 to A6*). Its utilization is 47.0%, over the 45 to 46% that
-  the plan expected and under the ceiling of 50%. Six of its islands stand
-  by the median registers for the first planned change.
+  (records *A1 to A6*). Its route stage holds capacity back at the centre
+  gap's south mouth for the first detailed route, and its ECO stage routes
+  detoured nets again, gives rib nets over 1.5 mm a twin stage, repairs
+  capacitance with a 10% margin and sizes 2,088 cells down to reach 49.7%
+  utilization from 50.5% (record *Release 1.4.1*). The repair on global
+  routes finds over twice the slow pins of the fast layout on the same
+  floorplan, for a cause not found. Six of its islands stand by the median
+  registers for the first planned change.
+* The fast and spare trees meet the insertion limit only through their ECO
+  stages, which take pads and root buffers out of late taps and skip
+  fanout stages on their way. Each skip loads the stage before with one
+  more input (up to 0.06 ns on its other branches where fifteen were
+  skipped in a trial), and the tree stage itself still builds branches over
+  the limit (3.599 ns in W9, 3.604 ns in A17).
 * Sign-off records the fast revision's mean clock arrival and holds no
   limit on the latest one, and reads its single-width ribs with about 9%
-  more capacitance than the flow (run W5). In run W9 it reads clk at 3.698 / 0.433 ns and fails the electrical item at a rib stage's input (0.556 ns).
+  more capacitance than the flow (run W5). In run W9 it read clk at
+  3.698 / 0.433 ns and failed the electrical item at a rib stage's input
+  (0.556 ns), the end of a 1,950 um wire; the ECO stage now moves that
+  stage to the middle of the wire (run W11).
 * The fast revision's trunk and ribs route at single width. Their RMS
   current leaves 12% of the technology LEF's limit at ff in the 0.14 um met2
   pin access of the worst rib (the specification, *Current in the trunk and
   ribs*). With the plan's rule of twice the width and spacing the router
   took 15% of their wire down to met1 and met2, and the clock insertion came
   to 3.769 ns (run L12). Without it they keep to met3 and met4 (2.4% on met1
-  and met2), and the insertion was 3.454 ns in run W2 and is 3.599 ns in
-  run W9. The base and ECO revisions keep the rule and its met1 and met2
+  and met2), and the insertion was 3.454 ns in run W2 and 3.599 ns in
+  run W9, and is 3.379 ns after the ECO stage in run W11. The base and ECO revisions keep the rule and its met1 and met2
   runs (run R8).
 * The fast revision's output-row read register (``ord_rdata``) is left to
   the placer, not held at the centre of its bank row. Bands there missed the
   read by up to 2.0 ns and overflowed the channels (record *L1 to L14*).
-* The fast revision's utilization is 49.5% against its ceiling of 50%
-  (run W9), which leaves little room for a later change on this outline.
+* The fast revision's utilization is 49.4% against its ceiling of 50%
+  (run W11), which leaves little room for a later change on this outline.
 * One mutant survives in every revision: the lost reset of the sequencer's
   restart flag. A core reset that begins at the end of a CONTINUOUS frame
   keeps the flag for one cycle, and the flag then copies the shadow weights

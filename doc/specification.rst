@@ -1135,6 +1135,15 @@ trunk and ribs once they are built, and they route on met3 and met4 at
 single width, with 2.4% of their wire on met1 and met2, almost all of it pin
 access. The wide rule is given up for this.
 
+On the routed database the ECO stage brings the latest sinks under the limit.
+A rib stage whose input wire runs over 1.2 mm with more than 0.4 ns of slew
+moves to the middle of its way, and each tap whose latest sink comes over
+3.38 ns on the stage's own extraction loses the pad ahead of it, or the root
+buffer of the tree below it, or takes its clock one fanout stage earlier,
+where the trunk stage's fanout stages stand together. Gate copies keep their
+root buffer. The target lies 0.12 ns under the limit, since sign-off's
+extraction reads the insertion about 0.1 ns later than the flow's.
+
 Current in the trunk and ribs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1270,8 +1279,17 @@ macro input shared by several banks. The islands are placed in a step of
 their own at the end of placement, on the legal placement. The trunk and
 ribs route without the wide rule, as in the fast revision, since with it the
 router took them down to met1 and met2 and clk insertion came to 3.556 ns
-(run A4). Routing and finish are the base revision's, and the ECO stage adds
-the fast revision's pad sizing.
+(run A4). Routing and finish are the base revision's, but the route stage
+holds back 40% of the capacity at the centre gap's south mouth for the
+first detailed route, set after the repair on global routes, and keeps nets
+over 1 mm from the repair on routed wires. The ECO stage is the fast
+revision's, with its pad sizing, late taps and rib moves, and with four
+settings of the spare layout: signal nets routed to over twice the half
+perimeter of their pins and over 800 um are routed again, a rib net with
+over 1.5 mm of wire to several stages gets a twin stage, slew repair keeps a
+10% capacitance margin, and combinational cells with over 0.3 ns of setup
+slack are sized down until 8,000 um2 are saved, which keeps the layout
+under its 50% utilization ceiling.
 
 Island
 ~~~~~~

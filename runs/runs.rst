@@ -1145,3 +1145,111 @@ area without fill.
      - n/a
      - 0.54
      - Release 1.4: the AXI4-Lite reset repair
+   * - W10
+     - ECO stage trials on W9's routed database (scratch folder): rib moves, late taps, express line; see the record
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - A17
+     - spare route with the mouth reserve set after the repair (3778510): first detailed route clean, 50.5% and clk 3.604 ns before the ECO stage
+     - +0.516
+     - 0
+     - 0.092
+     - 0
+     - n/a
+     - 0.53
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - W11
+     - release 1.4.1 fast layout (de777b1): SIGNOFF PASS (28 passed), recorded; clk 3.379 ns flow, 3.449 ns on sign-off's SPEF
+     - +0.306
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 0.51
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - A18
+     - spare ECO stage at d6193a9: own checks pass (49.4%, clk 3.476 ns); SIGNOFF FAIL on electrical, 56 pins
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0.53
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - MC10
+     - metal change on A18 (de777b1): route stopped, no access point for a spare's output (DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - A19
+     - recovery off ports, macro pins and long wires, 10% capacitance margin: --only parasitics,electrical, 530 pins (scan enables)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 0.53
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - A20
+     - spare ECO stage at cf5fd9a: SIGNOFF PASS (28 passed), recorded; clk 3.461 ns flow, 3.562 ns on sign-off's SPEF (own check fails)
+     - +0.411
+     - 0
+     - 0.042
+     - 0
+     - 0
+     - 0.51
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - MC11
+     - metal change on A20 (f373512): 35 held nets released, routes clean, comparison passes; worst changed pin 0.531 ns; proof copy stopped on an antenna diode
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - A21
+     - late taps to 3.38 ns in three rounds (6ab338a): clk 3.433 ns flow; sign-off run stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - A22
+     - release 1.4.1 spare layout (78a38f2): SIGNOFF PASS (28 passed), recorded; every own check passes; clk 3.375 ns flow, 3.472 ns on sign-off's SPEF; 49.7%
+     - +0.330
+     - 0
+     - 0.146
+     - 0
+     - 0
+     - 0.51
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - MC12
+     - release 1.4.1 metal change on A22 (78a38f2): benches, proof and own clock report pass; SIGNOFF FAIL, 28 passed, electrical (2 pins on one 623 um hop, 0.621 ns)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0.51
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
+   * - MC13
+     - release 1.4.1 metal change on A22 (e9c54b7), chains through the island half way: SIGNOFF PASS (29 passed), recorded; own slew target fails (0.530 ns on a released net)
+     - +0.330
+     - 0
+     - 0.147
+     - 0
+     - 0
+     - 0.51
+     - Release 1.4.1: the fast, spare and metal layouts of the repaired RTL
