@@ -160,7 +160,7 @@ Access rules
   APPLY_PENDING to 0, and cancels a START queued behind the running frame. A
   running frame finishes on its copied configuration, and its DONE is lost if
   it ends while the register file is in reset. A write whose response is
-  still outstanding when the reset asserts has taken effect once, or not at
-  all if the reset came before it took effect.
+  still outstanding when the reset asserts takes effect at most once, and may
+  still take effect if it lands within two axil_clk edges of the assertion.
 * No port accepts a transfer during its domain's reset or for four cycles of
   its clock after release.
